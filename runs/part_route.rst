@@ -92,7 +92,38 @@ The slew repair worked, but the drop grew. The 30 pins over 0.5% sit at the east
 (x 129 to 131 um, y 172.5 um) and at the top of the two SRAM channels (y 205 um). The shifted straps left
 each channel one M5 pair instead of two, and none at x 130.98 um beside the fourth SRAM, where the SRAM clock
 buffers stand. A fourth run (F4) returned the straps to their first offset with one more M5 pair 1 um
-inside the east edge and reached GDS, but its sign-off run was cut off, so it has no figures, and its
-strap pattern has not landed. The trunk share was measured on the 109 nets with the trunk rule. The rest of the trunk wire,
+inside the east edge (section 5). The trunk share was measured on the 109 nets with the trunk rule. The rest of the trunk wire,
 277.5 um on M2 to M4, is pin access, and it puts the share below the 95% target. The own clock-layer script
 has not yet been run on this database.
+
+5 Fourth routed run
+===================
+
+Run F4 keeps the first strap offset, which gives every SRAM channel its two M5 pairs, and adds one M5 pair
+1 um inside the east edge in the phase of the others, where the first run had 5 um of rail beyond the last
+strap. Its scripts are those of F3 otherwise. ``signoff run signoff/pce_part.toml --record`` passed ir and
+failed on three slew pins::
+
+    FAIL  electrical   21 of 25 items passed
+          fail slew/func_aged/SS: 3 pins over; worst u_history/place31573/A 0.09122 ns (at most 0.08),
+               g_lane[0].u_demod/_15863_/A 0.08108 ns (at most 0.08)
+    FAIL  ir           (only the pending row, which nothing failed under any more)
+    figures: setup_slack_ns=0.028008 hold_slack_ns=0.007126 power_mw=81.346 cell_area_um2=16416
+
+===============================  =====================  =====================
+Figure                           F3                     F4
+===============================  =====================  =====================
+Setup WNS, SS aged               +29.5                  +28.0
+Hold WNS, FF                     +8.0                   +7.1
+Pins over 80 ps                  0                      3 at SS (91.2 ps worst)
+Static IR drop, VDD / VSS        0.837% / 0.819%        0.391% / 0.353%
+Clock skew, port skew            ..                     49.7 ps, 25.4 ps
+Cells, utilization               138,338, 56%           138,381, 56%
+===============================  =====================  =====================
+
+The drop is inside the 0.5% share. The history buffer at 91.2 ps drives the same 77 um net that F1 read at
+91.4 ps: global routing puts it under 60 ps and extraction half again as slow, so repair to 60 ps at
+global route covers it only when the route happens to come out short. Run F5 repairs data nets to 56 ps
+after global route with no unbuffered run over 60 um, and the leftovers to 50 ps. The figures of F4 were
+written to ``runs/signoff.csv`` by that run.
+

@@ -23,6 +23,7 @@ top_gp_real         pce_top   6cf1150     global place     -7,698     -17.4e6   
 part_route_f1       pce_part  84f8574     signoff          +28.5      0           +8.2      0         0            18,990
 part_route_f3       pce_part  a9794cd     signoff          +29.5      0           +8.0      0         0            19,222
 top_gp_pipelined    pce_top   b090314     global place     +33.8      0           not run   not run   not run      see record
+part_route_f4       pce_part  b090314     signoff          +28.0      0           +7.1      0         0            19,225
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -34,5 +35,5 @@ The runs that decided something have a record of their own:
 - ``part_timing.rst``: the partition's RTL timing fixes (part_gp_rtl_before, part_gp_rtl_after).
 - ``top_placement.rst``: the top placed against a stand-in partition (top_gp_standin).
 - ``top_placement_real.rst``: the top drawn around the synthesized partition (top_gp_real).
-- ``part_route.rst``: the partition's clock tree, routing and first whole sign-off run (part_route_f1).
+- ``part_route.rst``: the partition's clock tree, routing and whole sign-off runs (part_route_f1, f3, f4).
 - ``top_placement_pipelined.rst``: the top placed within its target with the pipelined loop products (top_gp_pipelined).

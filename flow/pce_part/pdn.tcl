@@ -20,10 +20,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 offset centres the 31 strap pairs on the core, so neither edge has
-# more than 2.7 um of rail beyond its last strap. With an offset of 0.3 the
-# east edge had 5 um, and its clock buffers saw 0.62% of drop.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.700
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# One more M5 pair 1 um inside the east edge, in the phase of the others. The
+# regular straps end 5 um short of it, and the clock buffers by the clk pin
+# saw 0.62% of drop there. Shifting all the straps instead took them off the
+# SRAM channels, where the SRAM clock buffers then saw 0.84%.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 166.188 \
+  -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
