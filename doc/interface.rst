@@ -193,20 +193,20 @@ every register keeps its value.
 
 The registers are listed below. Fields not named read as zero and ignore writes.
 
-=============  ========  ======  =============================================================  ============
-Address        Name      Access  Fields                                                         Reset
-=============  ========  ======  =============================================================  ============
-0x000          CTRL      rw      bit 0 ENABLE                                                   0
-0x004          STATUS    ro/w1c  bit 0 ENABLED, bit 1 FULL, bit 2 SKEW (w1c), bit 3 STREAMING    0
-0x008          TONE      rw*     bits 2:0 KX, bits 6:4 KY                                       0x31
-0x00C          WINDOWS   ro      bits 15:0 window sets closed since enabling (wraps)            0
-0x010          LATE      ro      bits 15:0 late tables since enabling (saturates)               0
-0x014          TABLES    ro      bits 15:0 tables swapped to the stream since enabling (wraps)  0
-0x018          ID        ro      0x50434501                                                     0x50434501
-0x100-0x17C    PILOT     rw*     entry 2s+t at 0x100+4(2s+t); bits 31:16 real, 15:0 imaginary   0x01000000
-0x200-0x27C    RECIP     rw*     entry 2s+t at 0x200+4(2s+t); bits 31:16 real, 15:0 imaginary   0x40000000
-0x280-0x2FC    RECIP_EXP rw*     entry 2s+t at 0x280+4(2s+t); bits 3:0 exponent e                0x8
-=============  ========  ======  =============================================================  ============
+=============  =========  ======  =============================================================  ============
+Address        Name       Access  Fields                                                         Reset
+=============  =========  ======  =============================================================  ============
+0x000          CTRL       rw      bit 0 ENABLE                                                   0
+0x004          STATUS     ro/w1c  bit 0 ENABLED, bit 1 FULL, bit 2 SKEW (w1c), bit 3 STREAMING    0
+0x008          TONE       rw*     bits 2:0 KX, bits 6:4 KY                                       0x31
+0x00C          WINDOWS    ro      bits 15:0 window sets closed since enabling (wraps)            0
+0x010          LATE       ro      bits 15:0 late tables since enabling (saturates)               0
+0x014          TABLES     ro      bits 15:0 tables swapped to the stream since enabling (wraps)  0
+0x018          ID         ro      0x50434501                                                     0x50434501
+0x100-0x17C    PILOT      rw*     entry 2s+t at 0x100+4(2s+t); bits 31:16 real, 15:0 imaginary   0x01000000
+0x200-0x27C    RECIP      rw*     entry 2s+t at 0x200+4(2s+t); bits 31:16 real, 15:0 imaginary   0x40000000
+0x280-0x2FC    RECIP_EXP  rw*     entry 2s+t at 0x280+4(2s+t); bits 3:0 exponent e                0x8
+=============  =========  ======  =============================================================  ============
 
 Registers marked rw* can be written only while CTRL.ENABLE is 0. PILOT[s][t] is the pilot of tone t
 (0 for X, 1 for Y) of subcarrier s in sample units, each part signed with 8 fraction bits. RECIP[s][t] and

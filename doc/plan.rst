@@ -169,7 +169,7 @@ Table entry          16          8                Jones matrix entry, no unit
 ===================  ==========  ===============  ===================================================
 
 The exponent lets the reciprocal of every pilot that PILOT can hold keep 14 bits of precision. With e from 0 to
-15, |R| runs from about 2^-7 to 2^9, which covers pilots from 1/256 to 128 sample units. Software chooses for
+15, the magnitude of R runs from about 2^-7 to 2^9, which covers pilots from 1/256 to 128 sample units. Software chooses for
 each entry the largest e that keeps both parts of M in range. A pilot of 8 sample units, for example, is
 PILOT = 0x08000000, with RECIP = 0x40000000 and RECIP_EXP = 11.
 
@@ -279,15 +279,15 @@ partition. It must finish within 240 cycles, so that the coefficients land befor
 and follow fast polarization transients on aerial fiber. The budget below assumes continuous valid and
 ``INTERP_TAPS`` = 4.
 
-==========================================================================  ==================
-Step                                                                        Cycles after close
-==========================================================================  ==================
-Last accumulate, running-sum update, ``win_done`` registered at the top     0 to 12
+===========================================================================  ==================
+Step                                                                         Cycles after close
+===========================================================================  ==================
+Last accumulate, running-sum update, ``win_done`` registered at the top      0 to 12
 ``est_req`` to partitions 0 to 3 in turn, 16 estimates each, 64 SRAM writes  12 to 90
-Interpolator follows the writes, one output a cycle, 64 loop outputs        30 to 100
-Pilot multiply, coefficients to the partitions, ``coef_commit`` to all four 100 to 110
-Table slice for this window, 64 outputs                                     110 to 200
-==========================================================================  ==================
+Interpolator follows the writes, one output a cycle, 64 loop outputs         30 to 100
+Pilot multiply, coefficients to the partitions, ``coef_commit`` to all four  100 to 110
+Table slice for this window, 64 outputs                                      110 to 200
+===========================================================================  ==================
 
 The bench measures 110 cycles from the last beat of a window at the input to the first beat that leaves
 with the new coefficients, at ``INTERP_TAPS`` = 2. The interpolator is busy for 128 of every 256 cycles, and
@@ -366,6 +366,28 @@ is left between the east table SRAM and the core's east edge, so that the cells 
 next to their pins, and the four ``smp_out_valid`` pins sit together at the north end of the output band,
 next to the core reset register that clears them.
 
+7.1 Placed outline
+------------------
+
+The outline below is the one the first routed runs were placed in, and it is recorded at RTL freeze so that
+it can join the limits. Coordinates are in um, with the origin at the southwest corner of the die. The core
+is the die moved in by 1.08 um (four rows) on every side.
+
+==========  =======================================================  =====================================
+Level       Die                                                      Blocks
+==========  =======================================================  =====================================
+pce_part    169.614 x 208.44 rectangle, core 1.08 1.08 168.534        four fakeram_256x64 in a row along the
+            207.36                                                    north edge, two mirrored pairs
+pce_top     L polygon (0, 0) (399.384, 0) (399.384, 578.88)           u_part0 to u_part3 at x 6.048, y 6.144
+            (199.692, 578.88) (199.692, 868.59) (0, 868.59),          + 216 p, R0; fakeregfile_64x64 at
+            notch 199.692 x 289.71                                    (207.738, 420.288); fakeram_256x128
+                                                                      at (342.036, 492.672) MY and
+                                                                      (370.764, 492.672) R0
+==========  =======================================================  =====================================
+
+The top is larger than the 262 x 524 um of the first estimate because the partition came out at
+169.6 x 208.4 um after synthesis, and the partition pitch of 216 um keeps the supply straps in one phase.
+
 8 Clock and power
 =================
 
@@ -414,3 +436,11 @@ Every flip-flop but the reset synchronizers is on a scan chain. Each partition h
 domain. The top has 7 core chains and one APB chain, with lockup latches wherever a chain changes clock.
 Chains are stitched by placement after global placement. The scan ports stand in the RTL with their outputs
 tied low, and the flow connects them. Clock gates pass the clock when ``scan_en`` or ``test_mode`` is high.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit b090314, the last commit that changed ``rtl/`` or ``macros/``, in the outline of
+section 7.1. The first routed runs of both levels are built from it. A later RTL change needs a reason from
+a report, a review finding or a failing test, and names it in its commit. Coverage runs in CI from the
+freeze on, at 90% of lines and branches at both levels.

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Top placement around the synthesized partition
-=============================================
+==============================================
 
 The top's outline was drawn again around the partition's placed abstract (169.6 x 208.4 um), with the
 notch at half the width and a third of the height as the specification gives it. The die is an L of
