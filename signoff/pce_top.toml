@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # pce_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/pce_top.limits.toml"
+include = ["signoff/pce_top.limits.toml", "flow/pce_top/power_sources.toml"]
 design  = "designs/pce_top.json"
 
 [files]

@@ -145,7 +145,8 @@ final-part: route-part
 # LEF and one Liberty per corner, each corner in a session of its own. The
 # routed views come from the final database and its extracted parasitics.
 # Until then the clock tree database gives views marked as estimates.
-PART_VIEW_CORNERS = slow fast
+PART_VIEW_CORNERS = slow fast typical
+PART_IDEAL_CORNERS = slow fast
 PART_VIEWS        = $(PART_WORK)/pce_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_WORK)/pce_part_$(corner).lib)
 
 define part_views
@@ -175,7 +176,7 @@ views-part-ideal: cts-part
 	@$(PART_IF_CHANGED) $(PART_STAMPS)/views_ideal $(PART_IDEAL)/pce_part.lef \
 	  $(PART_RESULTS)/4_cts.odb $(PART_SDC) $(PART_SETTINGS) flow/scripts/block_views.tcl \
 	  flow/scripts/zero_tree_path.py -- \
-	  sh -c 'for corner in $(PART_VIEW_CORNERS); do \
+	  sh -c 'for corner in $(PART_IDEAL_CORNERS); do \
 	    $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl \
 	      RUN_LOG_NAME_STEM=views_ideal_$$corner CORNERS=$$corner VIEW_SOURCE=4_cts VIEW_CLOCK=ideal \
 	      VIEW_SDC=$(CURDIR)/constraints/pce_part.sdc VIEW_FOLDER=$(abspath $(PART_IDEAL)) \

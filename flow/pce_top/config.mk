@@ -31,6 +31,8 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
 PCE_PART_LEF  ?= $(PROJECT_ROOT)/build/pce_part/pce_part.lef
 PCE_PART_SLOW ?= $(PROJECT_ROOT)/build/pce_part/pce_part_slow.lib
 PCE_PART_FAST ?= $(PROJECT_ROOT)/build/pce_part/pce_part_fast.lib
+PCE_PART_GDS  ?= $(PROJECT_ROOT)/build/pce_part/final.gds
+export PCE_PART_SLOW
 
 TOP_MEMORIES = fakeram_256x128 fakeregfile_64x64
 MEMORY_LEFS  = $(foreach memory,$(TOP_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
@@ -59,7 +61,8 @@ export MACRO_ROWS_HALO_Y   = 2.16
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export CLOCK_LAYERS          = M6 M7
+export MIN_CLK_ROUTING_LAYER = $(firstword $(CLOCK_LAYERS))
 
 # ============================================================================
 # Placement
@@ -75,3 +78,8 @@ export PLACE_DENSITY                 = 0.55
 # The first stage of a two-flop synchronizer may not end a chain.
 export SCAN_GROUPS   = {32 38 clk} {39 39 pclk}
 export SCAN_NOT_LAST = *_sync*first_stage*
+
+# ============================================================================
+# Clock tree, routing and final stages
+# ============================================================================
+include $(TOP_FLOW)/layout.mk

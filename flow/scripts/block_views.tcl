@@ -17,6 +17,10 @@ set design $::env(DESIGN_NAME)
 # ============================================================================
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The flow defines no typical corner, so its list is the kit's TT files.
+if {$view_corner eq "typical" && ![info exists ::env(TYPICAL_LIB_FILES)]} {
+  set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# layout.mk : top settings from the clock tree to the final layout
+# ----------------------------------------------------------------------------
+# Included by config.mk. The stages up to global placement do not read it,
+# so a change here reruns only the stages after placement.
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+# The placement optimizer stops with "bad optional access" on this core,
+# where the rows end at the notch and the partitions span 772 rows. The
+# legalizer alone serves.
+export ENABLE_DPO = 0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The builder's BUFx12 tree serves the top's registers only. post_cts.tcl
+# adds the H-tree to the partitions and the register branch delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -apply_ndr none
+export PRE_CTS_TCL  = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+
+# ============================================================================
+# Routing
+# ============================================================================
+# The partition's global route hook is level-neutral and serves the top.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pce_part/post_global_route.tcl
+
+# ============================================================================
+# Final
+# ============================================================================
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pce_part/post_final.tcl
+
+# The partition's GDS joins the merge. The SRAM abstracts have no layout.
+export ADDITIONAL_GDS  = $(PCE_PART_GDS)
+export GDS_ALLOW_EMPTY = fake.*
