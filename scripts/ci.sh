@@ -39,8 +39,8 @@ step resets_test    make test-check-resets
 # ============================================================================
 # Function
 # ============================================================================
-step signoff_part   signoff run signoff/pce_part.toml --only lock,design,bench,mutants -j 6
-step signoff_top    signoff run signoff/pce_top.toml --only lock,design,bench,mutants -j 6
+step signoff_part   signoff run signoff/pce_part.toml --only lock,design,bench,coverage,mutants -j 6
+step signoff_top    signoff run signoff/pce_top.toml --only lock,design,bench,coverage,mutants -j 6
 
 # ============================================================================
 # Implementation
