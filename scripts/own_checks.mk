@@ -10,7 +10,9 @@ CHECKS_WORK ?= $(CHECKS)/work
 
 .PHONY: xcheck test-xcheck scan-shift-part scan-shift-top test-scan-shift-part \
         slvt-part slvt-top test-slvt-part clock-layers-part clock-layers-top \
-        test-clock-layers-part
+        test-clock-layers-part flat-timing flat-timing-part test-flat-timing-part \
+        utilization-part utilization-top test-utilization-part test-utilization-top \
+        clock-tree-part clock-tree-top test-clock-tree-part
 
 # ============================================================================
 # Unknown control outputs after reset
@@ -110,3 +112,110 @@ test-clock-layers-part:
 	! CLOCK_ODB=$(ROUTED_PART_ODB) CLOCK_LAYERS=M2 CLOCK_FIGURE=$(CHECKS)/test_clock_layers_part.txt \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/clock_layers.tcl
 	grep -q "FAIL [0-9.]*% of .* trunk wire on M2" $(CHECKS)/test_clock_layers_part.txt
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# Both levels' final netlists, the top's parasitics and the partition's read
+# once per instance, one session per mode and corner. The partition alone
+# runs the same way against its own SDC. A flat session of the top takes
+# about 8.5 GB and 8 minutes, so two run at once unless FLAT_JOBS says more.
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS    ?= 2
+FLAT_PARTS    = u_part0 u_part1 u_part2 u_part3
+FLAT_TIGHT    = $(CHECKS_WORK)/flat_tight
+
+FLAT_PART_INPUTS = FLAT_DESIGN=pce_part FLAT_NETLISTS=$(PART_WORK)/final.v \
+                   FLAT_SPEF=$(PART_WORK)/final.spef FLAT_SDC=constraints/pce_part.sdc
+FLAT_TOP_INPUTS  = FLAT_DESIGN=pce_top FLAT_NETLISTS="$(PART_WORK)/final.v $(TOP_WORK)/final.v" \
+                   FLAT_SPEF=$(TOP_WORK)/final.spef FLAT_BLOCKS="$(FLAT_PARTS)" \
+                   FLAT_BLOCK_SPEF=$(PART_WORK)/final.spef FLAT_SDC=constraints/pce_top.sdc
+
+flat-timing:
+	$(FLAT_TOP_INPUTS) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) \
+	  bash scripts/flat_timing.sh $(CHECKS_WORK)/flat_timing $(CHECKS)/flat_timing.txt
+
+flat-timing-part:
+	$(FLAT_PART_INPUTS) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) \
+	  bash scripts/flat_timing.sh $(CHECKS_WORK)/flat_timing_part $(CHECKS)/flat_timing_part.txt
+
+# The partition at slow, func_aged must fail setup with the core period cut
+# to 900 ps, and must fail on parasitics that end after about half the nets.
+test-flat-timing-part:
+	rm -rf $(FLAT_TIGHT)
+	mkdir -p $(FLAT_TIGHT)/constraints
+	cp constraints/pce_part.sdc constraints/modes.tcl $(FLAT_TIGHT)/constraints/
+	sed -i 's/set core_period   941.17/set core_period   900.00/' $(FLAT_TIGHT)/constraints/modes.tcl
+	grep -q "func_aged   { set core_period   900.00" $(FLAT_TIGHT)/constraints/modes.tcl
+	cd $(FLAT_TIGHT) && ! FLAT_DESIGN=pce_part FLAT_NETLISTS=$(abspath $(PART_WORK))/final.v \
+	  FLAT_SPEF=$(abspath $(PART_WORK))/final.spef FLAT_SDC=constraints/pce_part.sdc \
+	  FLAT_MODES=func_aged FLAT_CORNERS=slow \
+	  bash $(CURDIR)/scripts/flat_timing.sh $(abspath $(FLAT_TIGHT))/period \
+	  $(abspath $(CHECKS))/test_flat_timing_period.txt
+	grep -q "FAIL worst setup -[0-9.]* ps (func_aged slow)" $(CHECKS)/test_flat_timing_period.txt
+	awk '{print} /^\*END/ && NR > 3000000 {exit}' $(PART_WORK)/final.spef > $(FLAT_TIGHT)/half.spef
+	! $(FLAT_PART_INPUTS) FLAT_SPEF=$(FLAT_TIGHT)/half.spef FLAT_MODES=func_aged FLAT_CORNERS=slow \
+	  bash scripts/flat_timing.sh $(FLAT_TIGHT)/half $(CHECKS)/test_flat_timing_spef.txt
+	grep -q "FAIL func_aged slow parasitics missing on [1-9]" $(CHECKS)/test_flat_timing_spef.txt
+
+# ============================================================================
+# Partition utilization and top channels
+# ============================================================================
+# The placed databases can stand in, for example
+# UTIL_TOP_ODB=$(TOP_RESULTS)/3_3_place_gp.odb.
+UTIL_PART_ODB ?= $(ROUTED_PART_ODB)
+UTIL_TOP_ODB  ?= $(ROUTED_TOP_ODB)
+
+utilization-part:
+	@mkdir -p $(CHECKS)
+	UTIL_ODB=$(UTIL_PART_ODB) UTIL_FIGURE=$(CHECKS)/utilization_part.txt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/utilization.tcl
+
+utilization-top:
+	@mkdir -p $(CHECKS)
+	UTIL_ODB=$(UTIL_TOP_ODB) UTIL_FIGURE=$(CHECKS)/utilization_top.txt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/utilization.tcl
+
+# The placed partition, at 51.7%, must fail a 50% limit, and the top's
+# 7.56 um channels between partitions must fail a 7 um limit.
+test-utilization-part:
+	@mkdir -p $(CHECKS)
+	! UTIL_ODB=$(PART_RESULTS)/3_3_place_gp.odb UTIL_LIMIT=50 UTIL_FIGURE=$(CHECKS)/test_utilization_part.txt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/utilization.tcl
+	grep -q "FAIL [0-9.]*% of the [0-9]* um2 core" $(CHECKS)/test_utilization_part.txt
+
+test-utilization-top:
+	@mkdir -p $(CHECKS)
+	! UTIL_ODB=$(UTIL_TOP_ODB) UTIL_CHANNEL=7 UTIL_FIGURE=$(CHECKS)/test_utilization_top.txt \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/utilization.tcl
+	grep -q "FAIL widest plain channel [0-9.]* um (u_part[0-3]-u_part[0-3])" $(CHECKS)/test_utilization_top.txt
+
+# ============================================================================
+# Clock arrival, skew and port register spread
+# ============================================================================
+# One session at CLOCK_TREE_CORNER in func_aged, on the same inputs as flat
+# timing. A session that ends without a line is written down as a failure.
+CLOCK_TREE_CORNER ?= slow
+
+define clock_tree
+@mkdir -p $(CHECKS) $(CHECKS_WORK)/$(1)
+@rm -f $(CHECKS)/$(1).txt
+$(3) FLAT_CORNER=$(CLOCK_TREE_CORNER) CLOCK_TREE_FIGURE=$(CHECKS)/$(1).txt \
+  sta -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(CHECKS_WORK)/$(1)/sta.log 2>&1 || \
+  { [ -s $(CHECKS)/$(1).txt ] || echo "clock_tree $(2): FAIL no result, see $(CHECKS_WORK)/$(1)/sta.log" \
+    > $(CHECKS)/$(1).txt; cat $(CHECKS)/$(1).txt; exit 1; }
+@cat $(CHECKS)/$(1).txt
+endef
+
+clock-tree-part:
+	$(call clock_tree,clock_tree_part,pce_part,$(FLAT_PART_INPUTS))
+
+clock-tree-top:
+	$(call clock_tree,clock_tree_top,pce_top,$(FLAT_TOP_INPUTS))
+
+# The partition's port registers, within 30 ps of the mean, must fail a
+# 10 ps limit.
+test-clock-tree-part:
+	! CLOCK_TREE_SPREAD=10 $(MAKE) --no-print-directory clock-tree-part \
+	  CHECKS=$(CHECKS)/test_clock_tree CHECKS_WORK=$(CHECKS_WORK)/test_clock_tree
+	grep -q "FAIL port registers [-+][0-9.]* to [-+][0-9.]* ps" $(CHECKS)/test_clock_tree/clock_tree_part.txt

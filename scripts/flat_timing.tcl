@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : one mode and corner of flat timing in sta
+# ----------------------------------------------------------------------------
+# Run by sta from the project root, one session per FLAT_MODE and
+# FLAT_CORNER (scripts/flat_timing.sh starts them). Only one corner is
+# loaded, because with several the SDC's mean clock arrival mixes their
+# latencies. FLAT_DESIGN is linked from FLAT_NETLISTS with FLAT_SPEF, and
+# each instance in FLAT_BLOCKS takes FLAT_BLOCK_SPEF. The result line goes
+# to FLAT_RESULT.
+
+set design $::env(FLAT_DESIGN)
+set corner $::env(FLAT_CORNER)
+
+# The clock tree check brings its own finish
+if {[info procs finish] eq ""} {
+  file delete -force $::env(FLAT_RESULT)
+  proc finish {line} {
+    set channel [open $::env(FLAT_RESULT) w]
+    puts $channel $line
+    close $channel
+    puts "flat_timing: $line"
+  }
+}
+
+# ============================================================================
+# Liberty of the corner
+# ============================================================================
+# The cell libraries come first, so that their ps and fF are the session's
+# units. The memories have a typical view only, which every corner reads.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_tags {slow SS fast FF typical TT}
+if {![dict exists $corner_tags $corner]} {
+  finish "$::env(FLAT_MODE) $corner FAIL unknown corner"
+  exit 1
+}
+set tag [dict get $corner_tags $corner]
+
+set libraries {}
+foreach threshold {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $kit/asap7sc7p5t_${group}_${threshold}_${tag}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      finish "$::env(FLAT_MODE) $corner FAIL expected one $group $threshold $tag library, found [llength $found]"
+      exit 1
+    }
+    lappend libraries [lindex $found 0]
+  }
+}
+foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
+  lappend libraries $kit/$memory.lib
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+set inputs {}
+foreach netlist $::env(FLAT_NETLISTS) {
+  lappend inputs $netlist "routed netlist"
+}
+lappend inputs $::env(FLAT_SPEF) parasitics $::env(FLAT_SDC) constraints
+if {[info exists ::env(FLAT_BLOCKS)]} {
+  lappend inputs $::env(FLAT_BLOCK_SPEF) parasitics
+}
+foreach {input kind} $inputs {
+  if {![file exists $input]} {
+    finish "$::env(FLAT_MODE) $corner FAIL no $kind $input"
+    exit 1
+  }
+}
+
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+if {![link_design -no_black_boxes $design]} {
+  finish "$::env(FLAT_MODE) $corner FAIL $design does not link"
+  exit 1
+}
+
+read_spef $::env(FLAT_SPEF)
+if {[info exists ::env(FLAT_BLOCKS)]} {
+  foreach block $::env(FLAT_BLOCKS) {
+    read_spef -path $block $::env(FLAT_BLOCK_SPEF)
+  }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The clock is marked as built before the SDC is read, so that its port
+# budgets count from the propagated mean arrival.
+set ::SIGNOFF_MODE     $::env(FLAT_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The top's SDC derates only its own typical-only memories. The partition's
+# SRAMs take the partition's derate, which modes.tcl applies again here with
+# the same mode.
+if {[info exists ::env(FLAT_BLOCKS)]} {
+  set typical_only_macros {fakeram_256x64}
+  source constraints/modes.tcl
+}
+
+# ============================================================================
+# Parasitics coverage
+# ============================================================================
+# A net without parasitics would time as an ideal wire. Drivers whose net
+# has no load (clock tree dummy loads, unused SRAM read bits) are the only
+# ones allowed to go without.
+proc has_load {pin} {
+  if {[$pin net] eq "NULL"} {
+    return 0
+  }
+  set pins [$pin connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
+}
+
+with_output_to_variable coverage { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set partial     -1
+set first       ""
+foreach line [split $coverage "\n"] {
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [has_load $pin]} {
+      incr unannotated
+      if {$first eq ""} {
+        set first $name
+      }
+      if {$unannotated <= 20} {
+        puts "flat_timing: no parasitics at $name"
+      }
+    }
+  }
+}
+puts "flat_timing: $unannotated loaded drivers unannotated, $partial partially"
+if {$partial != 0 || $unannotated != 0} {
+  finish "$::env(FLAT_MODE) $corner FAIL parasitics missing on $unannotated loaded drivers (first $first) and $partial partially"
+  exit 1
+}
+
+# The clock tree check reads its design through this script and stops here
+if {[info exists ::flat_load_only]} {
+  return
+}
+
+# ============================================================================
+# Slack
+# ============================================================================
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout}
+
+# A design without timed paths reports an infinite slack
+set figures {}
+foreach {side check} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  if {$worst > 1e6} {
+    finish "$::env(FLAT_MODE) $corner FAIL no $check paths timed"
+    exit 1
+  }
+  lappend figures $worst [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+}
+finish [format "%s %s setup %.1f %.1f hold %.1f %.1f" $::env(FLAT_MODE) $corner {*}$figures]
