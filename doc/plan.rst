@@ -350,8 +350,9 @@ in R0 orientation, so their clock latency and pin positions are the same. ``u_pa
 between ``u_part2`` and ``u_part3`` and the notch. The corridor holds the repeaters of lane 3, of
 ``u_part3``'s loop and configuration buses, and of the APB and test wires from the north edge, because M7
 over a partition runs north and south only and cannot turn east before the partition ends. The plain
-channels are a 6 um strip on the west edge for the input port buffers and 5.4 um between partitions, which
-puts the partitions on a pitch that keeps their M6 supply straps in one phase for the top's via stacks.
+channels are a 6 um strip on the west edge for the input port buffers and 7.56 um between partitions, which
+puts the partitions on a 216 um pitch (a multiple of 43.2 um) that keeps their M6 supply straps in one phase for
+the top's via stacks.
 
 Inside a partition the four SRAMs stand in a row along the north edge as two mirrored pairs, flush with the
 core edge, with their pin edges facing a shared channel. The four subcarrier lanes run west to east below
