@@ -10,21 +10,56 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
+report() {
+  local name=$1 status=$2 seconds=$3
   local log=build/ci/$name.log
-  local start=$SECONDS
   echo "=== $name"
-  if "$@" >"$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "    passed in $((SECONDS - start)) s"
+    echo "    passed in $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "    FAILED in $((SECONDS - start)) s, last lines of $log:"
+    echo "    FAILED in $seconds s, last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    | /'
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# Side-by-side steps report in order once the last of them has ended
+background=()
+
+step_in_background() {
+  local name=$1
+  shift
+  rm -f "build/ci/$name.status"
+  (
+    start=$SECONDS
+    "$@" >"build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" >"build/ci/$name.status"
+  ) &
+  background+=("$name")
+}
+
+wait_for_background() {
+  local name status seconds
+  wait
+  for name in "${background[@]}"; do
+    status=1
+    seconds=0
+    if [ -s "build/ci/$name.status" ]; then
+      read -r status seconds <"build/ci/$name.status"
+    fi
+    report "$name" "$status" "$seconds"
+  done
+  background=()
 }
 
 # ============================================================================
@@ -40,12 +75,17 @@ step resets_test    make test-check-resets
 # Function
 # ============================================================================
 step signoff_part   signoff run signoff/pce_part.toml --only lock,design,bench,coverage,mutants -j 6
-step signoff_top    signoff run signoff/pce_top.toml --only lock,design,bench,coverage,mutants -j 6
+
+# The top's function checks read only sources, so they run beside the
+# partition's placement, which keeps few of its threads busy.
+step_in_background signoff_top signoff run signoff/pce_top.toml --only lock,design,bench,coverage,mutants -j 6
 
 # ============================================================================
 # Implementation
 # ============================================================================
-step place_part     make place-part
+step_in_background place_part make place-part
+wait_for_background
+
 step floorplan_part make check-floorplan-part
 step early_part     make early-part
 step synth_top      make synth-top
