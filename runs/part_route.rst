@@ -123,7 +123,12 @@ Cells, utilization               138,338, 56%           138,381, 56%
 
 The drop is inside the 0.5% share. The history buffer at 91.2 ps drives the same 77 um net that F1 read at
 91.4 ps: global routing puts it under 60 ps and extraction half again as slow, so repair to 60 ps at
-global route covers it only when the route happens to come out short. Run F5 repairs data nets to 56 ps
-after global route with no unbuffered run over 60 um, and the leftovers to 50 ps. The figures of F4 were
-written to ``runs/signoff.csv`` by that run.
+global route covers it only when the route happens to come out short. The figures of F4 were written to
+``runs/signoff.csv`` by that run, and F4 is the partition that the top is built on.
+
+A fifth run (F5) repaired data nets after global route to 56 ps with no unbuffered run over 60 um
+(``repair_design -slew_margin 30 -max_wire_length 60``) and the leftovers to 50 ps. The repair with the
+wire-length bound had not finished after 50 minutes on the 136,539 nets, where the one without it takes
+81 seconds, so the run was stopped and its hook did not land. The three pins stay in ``signoff/pending``.
+The next fix is a scripted ECO on the routed database that buffers the three nets alone.
 

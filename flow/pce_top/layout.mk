@@ -29,8 +29,15 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 # ============================================================================
 # Routing
 # ============================================================================
-# The partition's global route hook is level-neutral and serves the top.
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pce_part/post_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+
+# Repair with global-route parasitics took 100 minutes at the top in its
+# first run (33 for repair_design, 66 for repair_timing, 24 times the
+# partition's), and the slew-margin repair after it had not advanced after
+# 15 minutes. This pass routes the clock tree stage's repaired netlist as it
+# is, and the run record gives what that leaves.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ============================================================================
 # Final

@@ -26,8 +26,9 @@ TOP_ABSTRACT    = $(PCE_PART_LEF) $(PCE_PART_SLOW) $(PCE_PART_FAST)
 TOP_ORFS_PLACE  = $(TOP_ORFS) PCE_PART_LEF=$(abspath $(PCE_PART_LEF)) \
                   PCE_PART_SLOW=$(abspath $(PCE_PART_SLOW)) PCE_PART_FAST=$(abspath $(PCE_PART_FAST))
 
-ROUTED_PART     = build/pce_part/pce_part.lef build/pce_part/pce_part_slow.lib \
-                  build/pce_part/pce_part_fast.lib build/pce_part/final.gds
+ROUTED_VIEWS    = build/pce_part/pce_part.lef build/pce_part/pce_part_slow.lib \
+                  build/pce_part/pce_part_fast.lib
+ROUTED_PART     = $(ROUTED_VIEWS) build/pce_part/final.gds
 TOP_ORFS_LAYOUT = $(TOP_ORFS) PCE_PART_LEF=$(abspath build/pce_part/pce_part.lef) \
                   PCE_PART_SLOW=$(abspath build/pce_part/pce_part_slow.lib) \
                   PCE_PART_FAST=$(abspath build/pce_part/pce_part_fast.lib) \
@@ -94,7 +95,7 @@ detail-place-top: place-top
 # From here on the partition's routed views replace the ideal ones.
 cts-top: detail-place-top views-part
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
-	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT) $(TOP_SDC) $(ROUTED_PART) \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT) $(TOP_SDC) $(ROUTED_VIEWS) \
 	  flow/pce_top/pre_cts.tcl flow/pce_top/post_cts.tcl flow/scripts/clock_tree_steps.tcl \
 	  flow/scripts/long_life.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts
@@ -106,7 +107,7 @@ cts-top: detail-place-top views-part
 grt-top: cts-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT) \
-	  flow/pce_part/post_global_route.tcl flow/scripts/repair_slew_leftovers.tcl $(TOP_SUMMARY) -- \
+	  flow/pce_top/pre_global_route.tcl flow/pce_top/post_global_route.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-5_1_grt
 	@grep -A 12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log | tail -n 13
 	@head -n 7 $(TOP_REPORTS)/5_1_grt_summary.rpt
