@@ -24,6 +24,7 @@ part_route_f1       pce_part  84f8574     signoff          +28.5      0         
 part_route_f3       pce_part  a9794cd     signoff          +29.5      0           +8.0      0         0            19,222
 top_gp_pipelined    pce_top   b090314     global place     +33.8      0           not run   not run   not run      see record
 part_route_f4       pce_part  b090314     signoff          +28.0      0           +7.1      0         0            19,225
+top_route_r1        pce_top   b090314     signoff          -144.0     -17,570     -46.4     0         24,692       see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -36,4 +37,5 @@ The runs that decided something have a record of their own:
 - ``top_placement.rst``: the top placed against a stand-in partition (top_gp_standin).
 - ``top_placement_real.rst``: the top drawn around the synthesized partition (top_gp_real).
 - ``part_route.rst``: the partition's clock tree, routing and whole sign-off runs (part_route_f1, f3, f4).
+- ``top_route.rst``: the top's clock tree, routing and first whole sign-off run (top_route_r1).
 - ``top_placement_pipelined.rst``: the top placed within its target with the pipelined loop products (top_gp_pipelined).

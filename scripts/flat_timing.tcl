@@ -111,7 +111,7 @@ if {[info exists ::env(FLAT_BLOCKS)]} {
 # has no load (clock tree dummy loads, unused SRAM read bits) are the only
 # ones allowed to go without.
 proc has_load {pin} {
-  if {[$pin net] eq "NULL"} {
+  if {![$pin is_top_level_port] && [$pin net] eq "NULL"} {
     return 0
   }
   set pins [$pin connected_pin_iterator]
@@ -136,7 +136,11 @@ foreach line [split $coverage "\n"] {
     set partial $count
   } elseif {[regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1 || [has_load $pin]} {
+    # A top-level port is the top instance's pin, which get_pins leaves out
+    if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+      set pin [sta::find_pin $name]
+    }
+    if {[llength $pin] != 1 || $pin eq "NULL" || [has_load $pin]} {
       incr unannotated
       if {$first eq ""} {
         set first $name

@@ -107,3 +107,52 @@ name  = "pce_part"
 lef   = "build/pce_part/pce_part.lef"
 gds   = "build/pce_part/final.gds"
 lib   = { slow = "build/pce_part/pce_part_slow.lib", fast = "build/pce_part/pce_part_fast.lib", typical = "build/pce_part/pce_part_typical.lib" }
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the bridge tracks an access from apb_psel to apb_pready and decodes word addresses only (interface specification, section 3.1)"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.reset_out_n"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_core_reset_sync.first_stage", "u_apb_core_reset_sync.reset_out_n", "u_core_reset_sync.first_stage", "u_core_reset_sync.reset_out_n"]
+reason = "core reset, synchronized into the core domain and, for the bridge, into the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_core_reset_n"]
+reason = "the APB domain's copy of the core reset, which the core synchronizes back to see its release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_address"]
+reason = "held stable while the request is high; the core takes them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_error", "u_regs.response_rdata"]
+reason = "held stable while the acknowledge is high; the bridge takes them after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func_aged", "func_fresh"]
+reason = "scan data moves only in shift, where the chains are timed at 100 MHz"

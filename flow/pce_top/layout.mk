@@ -42,6 +42,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ============================================================================
 # Final
 # ============================================================================
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pce_part/post_final.tcl
 
 # The partition's GDS joins the merge. The SRAM abstracts have no layout.

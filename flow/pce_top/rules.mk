@@ -126,7 +126,7 @@ route-top: grt-top
 final-top: route-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/final $(TOP_WORK)/final.gds \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LAYOUT) $(ROUTED_PART) \
-	  flow/pce_part/post_final.tcl $(TOP_SUMMARY) -- \
+	  flow/pce_top/pre_final.tcl flow/pce_part/post_final.tcl $(TOP_SUMMARY) -- \
 	  sh -c '$(TOP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	    for kind in odb gds v spef sdc; do \
 	      cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done'

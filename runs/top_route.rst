@@ -1,0 +1,112 @@
+===========================================
+Top clock tree, routing and first sign-off
+===========================================
+
+The top was taken from its placement (``top_gp_pipelined``, re-placed against the views of partition run
+F4) through the clock tree, global and detailed routing to GDS at 8 threads, on the routed views of
+``part_route_f4``. Every figure that involves the SRAMs or the partition's views is an estimate: the SRAMs
+have typical-only views, and the partition's views carry no derate.
+
+1 Clock tree
+============
+
+The tree builder serves the top's registers only. Its tree for ``core_clk`` has 531 buffers in 12 levels
+over 5,409 sinks, with an average sink wire of 449 um, because the ``clk`` pin at the notch's inner corner
+is up to 760 um from the output registers at the southeast corner. Before any balancing the registers'
+mean arrival was 780.9 ps at SS, against 294.4 ps at the partitions' ``clk`` pins plus the 310.5 ps of
+clock tree path inside the partition (the mean of the view's 279.9 and 341.2 ps).
+
+``post_cts.tcl`` then builds the H-tree of the plan: a BUFx16f root at the pin, two buffers to the column's
+midpoint at y 448.0 um, four a side to the pair midpoints at y 232.0 and 664.0 um and two to each partition
+pin, all at x 178.7 um, so every path from the midpoint has the same buffers and wire. The register branch
+arrived 165.6 ps after the partitions' registers, so seven BUFx12 ahead of the H-tree bring the two to
+-6.2 ps apart. Tree sizing made 39 buffers BUFx16f and 23 BUFx24 for the 40 ps limit. The two clock gates'
+branches arrive 25.4 and 20.1 ps after the ungated registers and took no buffers.
+
+::
+
+    [INFO FLW-0735] post_cts.tcl: 7 delay buffers ahead of clk_htree_root_1, registers -6.2 ps from the
+                    partitions' mean (165.6 ps before)
+
+After timing repair the clock tree stage read setup -6.8 ps (TNS -50.3 ps) at SS and hold +11.5 ps at SS
+and +8.5 ps at FF, with placement parasitics and 99,945 cells at 46% utilization.
+
+2 Global route
+==============
+
+The first global route did not converge. After 30 iterations about 100 gcells were over by one or two
+tracks, all at the partitions' east-edge pins, where the gcells lie half inside the partition's
+obstruction. The H-tree's last nets, with the trunk rule's double spacing, read a usage of 200 on gcells
+of no capacity, and the router dropped the rule from one net per 30 iterations::
+
+    violation type: Horizontal congestion
+        srcs: net:clk_htree_lane0_2_net
+        comment: capacity:0 usage:200 overflow:200
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_htree_lane2_1_net
+
+The run was stopped. ``pre_global_route.tcl`` now keeps back 15% of each layer instead of the stock 25% (the
+top's rows are 46% full) and takes the rule off the four nets into the partitions' ``clk`` pins. The next
+global route ended with no overflow on any layer (9.1% usage in all).
+
+That route was repaired at global route as the flow does it: ``repair_design`` inserted 1,968 buffers in
+1,056 nets in 33 minutes, and ``repair_timing`` took setup from -46.6 ps (584 endpoints) to +0.04 ps and
+left the worst hold endpoint at -12.3 ps as the repair counts it (with its 10 ps margin), in 66 minutes, 24 times the partition's time for the same
+steps. The slew-margin hook after it had not finished its first repair after 15 minutes, so the run was
+stopped and the pass that follows skips repair at global route (``SKIP_INCREMENTAL_REPAIR``) to reach GDS
+in this session. Without repair the global route read setup -198.1 ps and hold -42.4 ps at FF.
+
+3 Detailed route and final
+==========================
+
+Detailed routing took 25 minutes (15.4 GB) and ended with no violation after four iterations. Two final
+steps stopped on the top's outline and were given a hook (``pre_final.tcl``): the flow deletes every
+obstruction before it writes the DEF, and the notch's obstructions are reserved by the database
+(ODB-1111); and the flow's drop analysis needs a resistance on M8 and M9 (PSM-0021). The flow's own drop
+analysis, fed over all top straps, read 2.00%. The final stage read, with extracted parasitics::
+
+    6_final   cells 99945 (and 529437 taps, fill and decap), 46% utilization
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow           -144.0       -17570.0        -37.0         -105.0
+    fast            165.6            0.0        -46.4       -16968.3
+
+4 Sign-off
+==========
+
+``signoff run signoff/pce_top.toml --record`` (run r1, on the routed partition ``part_route_f4``) ended
+SIGNOFF FAIL. Passed: lock, size, design, equiv, rtl, bench, gatesim, coverage, mutants, placement, grid,
+routing, power, parasitics, corners, sdc, constrained, exceptions, LVS and goals. Failed::
+
+    fail setup/func_aged/SS: -0.14402 ns, u_part3/smp_out_data[421] to u_out_retime/...; 496 endpoints
+    fail hold/func_aged/FF: -0.046406 ns, u_stream/mtx_data[125] to u_table/word[36]/SI; 1973 endpoints
+    fail slew/func_aged/SS: 772 pins over; worst u_part3/cfg_addr[5] 1.51 ns
+    fail slew/func_aged/TT (clocks): 143.19 ps at u_table/word[36]/CLK; 7 of 6142 pins over
+    fail drop/VDD: 5.2413 % (at most 1.5), 36.7 mV at u_part3 (90.855, 758.721)
+    fail rule/M7.W.2: 2330; rule/V8.S.1-2: 22362 (in the grid's via arrays)
+    fail lef/pce_part: 10 differences from the LEF that the layout was made with
+    fail levels pce_part: the partition's last whole run says FAIL
+
+Structure and crossings failed for missing configuration (the unread APB inputs and the crossing list);
+with those entries added, ``--only structure,crossings`` passes (run r1b). The figures went to
+``runs/signoff.csv``.
+
+5 Own checks
+============
+
+====================================  ============================================================
+Check                                 Result on top_route r1
+====================================  ============================================================
+Clock trunk wire on M6 and M7         PASS 95.8% of 9,197 um
+SLVT share                            PASS 12.6%
+Plain channels                        PASS 7.56 um widest
+Scan shift, every chain               PASS 40 chains, 48,308 flops, partitions' chains included
+Flat timing, func_aged                FAIL setup -144.2 ps (SS), hold -46.4 ps (FF)
+Clock arrival and port registers      FAIL -115.6 to +45.8 ps about 820.1 ps, skew 172.4 ps
+====================================  ============================================================
+
+6 Next
+======
+
+The route needs its repair at global route back, with the hook's slew repair made fast enough for the
+top. The floorplan must read the routed partition LEF, the grid's M7 and V8 connects a wider cut pitch, and
+the partitions more feed points: in flat timing their registers sit 76 ps after the top's, so the branch
+delay of section 1 comes out three buffers too long.

@@ -7,76 +7,78 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed partition](runs/pictures/pce_part_routed.png)
+![Routed top with its four partitions](runs/pictures/pce_top_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS and its whole sign-off run fails only
-on static IR drop (and its size, which is listed); the next partition run addresses the drop. The
-top is placed around the real partition within its target but not yet routed, so it has no whole sign-off
-run.
+The design is **not signed off**. Both levels are routed to GDS. The partition's whole sign-off run passes
+timing in every mode and corner, IR drop, DRC and LVS, and fails three data slew pins; its size is listed.
+The top is routed with the H-tree, LVS-clean, and its whole sign-off run fails timing, slew, IR drop and DRC
+(its first routed pass skipped repair at global route). Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 The table below compares each target with the latest measured figure, naming the run and the commit that
 produced it. Runs are recorded in `runs/`. Figures that involve the SRAMs rest on their typical-only views,
-so they are estimates, and the top's boundary figures rest on a partition abstract from an unrouted
-partition.
+so they are estimates, and the top's figures rest on the partition's views, which carry no derate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, d581203 |
-| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, d581203 |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +29.5 ps (SS, `func_aged`), hold +8.0 ps (FF) | `part_route_f3`, a9794cd |
-| Partition clock transition, data transition | 40 ps, 80 ps | pass at every pin (F1 had 19 data pins up to 91.4 ps) | `part_route_f3`, a9794cd |
-| Partition clock skew, port registers against their mean | sign-off bars | skew 49 ps, port skew 25 ps, both pass | `part_route_f1`, 84f8574 |
-| Partition static IR drop | 0.5% | 0.837% (F1: 0.615%) | `part_route_f3`, a9794cd |
-| Partition DRC and LVS | clean | pass, pass | `part_route_f1`, 84f8574; DRC router-clean in `part_route_f3` |
-| Partition utilization | 52% | 52% placed, 56% routed, of a 169.6 x 208.4 um die | `part_route_f3`, a9794cd |
-| Partition cells | at most 75,000 | 102,924 without buffers and ties | `part_route_f1`, 84f8574 |
-| SLVT share of cells | at most 32% | 24.0% partition, 8.2% top, placed | `make slvt-part`, `make slvt-top` on the placed levels, 19951b2 |
-| Top setup at SS, `func_aged`, placed | WNS no worse than -47 ps | +33.8 ps, TNS 0 (boundary paths against estimated partition views) | `top_gp_pipelined`, b090314 |
-| Top synthesized cells | at most 42,000 | 41,086 at `INTERP_TAPS` = 2 | `top_gp_pipelined`, b090314 |
-| Bench on RTL, both levels | pass | pass, 9 runs in 12.5 s | signoff bench, d581203 |
-| Coverage, lines and branches | 90% | 100% and 99.1% | `part_route_f1`, 84f8574 |
-| Mutants caught (all, control) | 85% and 70% | top 30/30 and 15/20, partition 28/30 and 17/20 | signoff mutants, d581203 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 94.3% of the trunk-rule nets (flow report); top not routed | `part_route_f3`, a9794cd |
-| Top routing, IR drop, DRC, LVS | sign-off bars | not run | |
+| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `part_route_f4`, b149d9a |
+| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `part_route_f4`, b149d9a |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.0 ps (SS, `func_aged`), hold +7.1 ps (FF) | `part_route_f4`, b149d9a |
+| Partition data and clock transition | 80 ps, 40 ps | 3 data pins over, 91.2 ps worst; clocks 24.2 ps | `part_route_f4`, b149d9a |
+| Partition clock skew, port registers against their mean | sign-off bars | skew 49.7 ps, port skew 25.4 ps, both pass | `part_route_f4`, b149d9a |
+| Partition static IR drop | 0.5% | 0.391% VDD, 0.353% VSS | `part_route_f4`, b149d9a |
+| Partition DRC and LVS | clean | pass, pass | `part_route_f4`, b149d9a |
+| Partition utilization | 52% | 51.7% placed, 56.0% routed | `make utilization-part` on `part_route_f4`, e6f5bec |
+| Partition cells | at most 75,000 | 102,924 without buffers and ties | `part_route_f4`, b149d9a |
+| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.0 ps, hold +7.1 ps | `make flat-timing-part` on `part_route_f4`, e6f5bec |
+| SLVT share of cells | at most 32% | partition 21.4%, top 12.6%, routed | `make slvt-part`, `make slvt-top` on `part_route_f4` and `top_route` |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 94.7% of 7,142 um, top 95.8% of 9,197 um | `make clock-layers-part`, `make clock-layers-top` |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on the placed top, e6f5bec |
+| Top setup and hold, every mode and corner, routed | no negative slack | setup -144.0 ps (SS), hold -46.4 ps (FF); this pass skipped repair at global route | `top_route` r1 |
+| Top static IR drop | 1.5% | 5.24% VDD, 4.74% VSS | `top_route` r1 |
+| Top DRC and LVS | clean | DRC fails M7.W.2 and V8.S.1-2 in the grid; LVS passes | `top_route` r1 |
+| Flat timing across the hierarchy | no negative slack | `func_aged`: setup -144.2 ps, hold -46.4 ps; other modes not run | `make flat-timing` on `top_route` r1 |
+| Bench on RTL and netlists, both levels | pass | pass | signoff bench and gatesim, `part_route_f4`, b149d9a |
+| Coverage, lines and branches | 90% | top 99.4% and 98.5%, partition 100% and 99.1% | signoff coverage, b1927e7 |
+| Mutants caught (all, control) | 85% and 70% | top 30/30 and 15/20, partition 28/30 and 17/20 | signoff mutants, `part_route_f4`, b149d9a |
 
 ## Status
 
 Closed:
 
 - Specification, interface specification and design review, including the six cases of the second reading
-  of the plan (review rows 14 to 19): number formats with a reciprocal exponent, tone frequencies and
-  centred table points, two plain flops after every reset synchronizer, the port-register budget, and the
-  disable and short-reset behaviour, each with its test.
+  of the plan (review rows 14 to 19), each with its test.
 - Bit-accurate model with its vectors, RTL of every unit, and the self-checking bench: every run passes, the
-  throughput is 2,048 bits per cycle and the loop takes 110 cycles. Mutants, coverage and gate simulation
-  pass at the partition.
-- Partition from RTL to GDS with its clock tree, scan chains, timing views and a whole sign-off run that
-  passes timing in every mode and corner, DRC, LVS, equivalence, crossings and gate simulation.
-- The project's own checks: reset structure, four-state reset simulation, scan shift through every chain of
-  both placed levels, SLVT share and the clock-wire layer share (the last not yet run on a routed database).
+  throughput is 2,048 bits per cycle and the loop takes 110 cycles.
+- RTL freeze at commit b090314, with the placed outline of both levels recorded in the specification,
+  section 7.1, and coverage in CI from the freeze on.
+- Partition from RTL to GDS with its clock tree, scan chains and timing views (slow, fast and typical, each
+  corner in a session of its own), and a whole sign-off run that passes timing, IR drop, DRC, LVS,
+  equivalence, crossings, gate simulation, coverage and mutants.
+- Top from RTL to GDS with the H-tree to the four partitions, its registers balanced to the partitions'
+  insertion delay, and the grid landing on the partitions' M6 straps.
+- The project's own checks: reset structure, four-state reset simulation, scan shift through every chain,
+  SLVT share, clock-wire layer share, partition utilization and top channels, clock arrival and skew, and
+  flat timing across the hierarchy, each seen to fail on a bad input.
 
 Open:
 
-- Partition IR drop: 0.837% against 0.5% in the second routed run, which fixed the data slew. The cause is
-  found (`runs/part_route.rst`), a run with a corrected strap pattern reached GDS but was not signed off, and the miss is listed
-  in `signoff/pending`. The partition's clock trunk share is 94.3% against 95%.
-- Size. The partition has 102,924 cells without buffers and ties (bar 75,000), and is listed in
-  `signoff/pending`. The top now synthesizes to 41,086 cells (bar 42,000), which no whole top sign-off run
-  has counted yet.
-- The top meets its placement target (+33.8 ps) with a thin margin, against partition views that are
-  estimates. Its clock tree, routing, GDS, whole sign-off run, IR drop, the grid landing on the partitions,
-  and flat timing across the hierarchy are not done.
-- The partition's sign-off figures are not yet recorded in `runs/signoff.csv`, because its first whole run
-  fails two checks.
+- The top (`runs/top_route.rst`, `signoff/pending`): setup, hold and data slew, because this pass skipped repair
+  at global route, which took 100 minutes in the first route; IR drop 5.24% against 1.5%; DRC in the top
+  grid's M7 pads and V8 arrays; clock slew on seven table registers; the floorplan read the partition LEF of
+  the clock tree stage; port-register spread and skew from the own clock check. The other three modes of flat
+  timing were not run.
+- Partition data slew: three pins up to 91.2 ps against 80 ps. A repair with a 60 um wire bound at global
+  route did not finish in 50 minutes, so the next fix is an ECO that buffers those nets.
+- Partition utilization (56.0% routed against 52%) and clock trunk share (94.7% against 95%), from the own
+  checks.
+- Size. The partition has 102,924 cells without buffers and ties (bar 75,000).
 - Mutants surviving within the bars: at the top 93 and 96 (the synchronizer of the APB copy of the core
   reset inverted) and 105 (the request condition of that flag stuck), which change only when the core
   becomes ready for requests while the bridge cannot raise one, and 94 and 107 (a late configuration
   readback, an extra estimate pulse after reset); in the partition 15, 17, 102, 104 and 109, which change
   only partition ports in ways that the top never drives or reads, so a partition-level bench is needed.
-- RTL freeze is not declared.
-- CI takes about 23 minutes, against an aim of 20, mostly the mutants and the partition's placement.
 
 Known weaknesses:
 
@@ -97,6 +99,14 @@ Known weaknesses:
   for 2,000 cycles, before the loop or the matrix port are active.
 - The reset synchronizers have no test bypass, and the two plain flops after each are on the scan chains,
   so the resets follow scan data during shift.
+- The partition's timing views carry no derate, so setup arcs into the partition are up to about 15 ps
+  optimistic at the top. Hold fixing uses BUFx2, because the platform's dont-use list bars the HB delay
+  cells.
+- The top's clock tree reaches sinks 760 um from the `clk` pin, so its registers and the partitions' sit
+  about 780 ps behind the pin at SS, and the derates on that unshared clock path cost the boundary paths
+  setup margin.
+- CI takes about 17 minutes. A checkout without the locked limits beside it passes the lock check as not
+  applicable.
 
 ## Building
 
@@ -110,9 +120,12 @@ Verilog, KLayout and Python 3.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-part` | Partition from RTL through global placement, under `build/pce_part` |
 | `make final-part` | Partition clock tree, routing, GDS, netlist and SPEF under `build/pce_part` |
-| `make views-part` | Partition LEF and one Liberty per corner, each corner in a session of its own |
+| `make final-top` | Top clock tree, routing and GDS with the partitions merged, under `build/pce_top` |
+| `make views-part` | Partition LEF and one Liberty per corner (slow, fast, typical), each in a session of its own |
 | `make check-resets`, `make xcheck` | Reset structure check and four-state reset simulation |
 | `make scan-shift-part`, `make slvt-part` | Scan shift through every chain, SLVT share |
+| `make flat-timing`, `make clock-tree-part` | Flat timing across the hierarchy, clock arrival and skew |
+| `make utilization-part`, `make utilization-top` | Partition utilization, top channel widths |
 | `make views-part-ideal` | Partition views for the top's placement, ideal clock, from the clock tree stage |
 | `make place-top` | Top from RTL through global placement, under `build/pce_top` |
 | `make generated` | Rewrites the weight table and the model's test vectors |
