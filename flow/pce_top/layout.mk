@@ -32,12 +32,17 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
-# Repair with global-route parasitics took 100 minutes at the top in its
-# first run (33 for repair_design, 66 for repair_timing, 24 times the
-# partition's), and the slew-margin repair after it had not advanced after
-# 15 minutes. This pass routes the clock tree stage's repaired netlist as it
-# is, and the run record gives what that leaves.
+# The flow's repair at global route is skipped: post_global_route.tcl first
+# balances the register branch again with the routed clock wires, and then
+# repairs design rules and timing as the flow would. That repair took 100
+# minutes at the top in its first run (33 for repair_design, 66 for
+# repair_timing); the route without it missed setup by 144 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Lead of the partitions' registers over the register branch that extraction
+# added to the global route's estimate in top_route r1 (55 against 18 ps);
+# post_global_route.tcl sets the branch this far behind them.
+export TOP_BRANCH_ROUTE_LEAD_PS = 37
 
 # ============================================================================
 # Final

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/clock_tree_steps.tcl
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] branch_balance.tcl]
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -140,42 +141,11 @@ balance_gated_branches $register_net core_clk $slow
 # buffer, the H-tree's or the register branch's, bring the top's registers to
 # the mean of that window behind the partitions' pins, within half a buffer.
 # The register branch reaches sinks 760 um from the clk pin and arrives last.
-proc view_tree_path {file} {
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  set paths {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 733 "post_cts.tcl: $file has no ${kind}_clock_tree_path"
-    }
-    lappend paths $value
-  }
-  return $paths
-}
-
-proc partition_pin_arrival {partitions corner} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach entry $partitions {
-    set vertex [lindex [[get_pins [lindex $entry 0]/clk] vertices] 0]
-    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]}]
-  }
-  return [expr {$total / [llength $partitions]}]
-}
-
-proc branch_gap {partitions tree_path pins corner} {
-  estimate_parasitics -placement
-  set target [expr {[partition_pin_arrival $partitions $corner] + $tree_path}]
-  set mean   [mean_arrival [dict get [::clock_arrival::latencies] core_clk] $pins $corner]
-  return [expr {$mean - $target}]
-}
-
 lassign [view_tree_path $::env(PCE_PART_SLOW)] tree_min tree_max
 set tree_path [expr {($tree_min + $tree_max) / 2 * 1e-12}]
 set register_pins [register_pins [lmap {name value} [tree_nets $register_net] {lindex $value 0}]]
 
-set gap [branch_gap $partition_pins $tree_path $register_pins $slow]
+set gap [branch_gap $partition_pins $tree_path $register_pins $slow -placement]
 set first_gap $gap
 if {$gap > 0} {
   set delayed clk_htree_root_1
@@ -192,7 +162,7 @@ while {abs($gap) > 0.5 * $step && abs($gap) > 5e-12 && $gap * $first_gap > 0} {
     -buffer_name clk_branch_delay -location [list $root_x [expr {$root_y - 4.0}]]
   incr added
   set before $gap
-  set gap    [branch_gap $partition_pins $tree_path $register_pins $slow]
+  set gap    [branch_gap $partition_pins $tree_path $register_pins $slow -placement]
   set step   [expr {abs($before - $gap)}]
 }
 utl::info FLW 735 [format "post_cts.tcl: %d delay buffers ahead of %s, registers %.1f ps from the partitions' mean (%.1f ps before)" \

@@ -1,5 +1,133 @@
 # ----------------------------------------------------------------------------
-# post_global_route.tcl : top summary after global routing
+# post_global_route.tcl : branch delay with routed clock wires, then repair
 # ----------------------------------------------------------------------------
+# The flow's own repair is skipped at the top (SKIP_INCREMENTAL_REPAIR), so
+# that the register branch is balanced again before repair sees the clock.
+source $::env(FLOW_SCRIPTS)/clock_tree_steps.tcl
+source [file join [file dirname [info script]] branch_balance.tcl]
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set slow   [lindex $::env(CORNERS) 0]
+
+proc reroute_incremental {report} {
+  global_route -end_incremental -congestion_report_file $report
+}
+
+# ============================================================================
+# Constraints with the routed clock
+# ============================================================================
+# Port delays count from the registers' mean clock arrival, which the global
+# route's clock wires move, so the SDC is read again as after the tree.
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# ============================================================================
+# Branch delay with the global route's clock wires
+# ============================================================================
+# The branch was balanced with placement estimates after the tree. In the
+# first routed top (top_route r1) the registers on it then sat 6.2 ps ahead
+# of the partitions' registers with placement estimates, 18.3 ps with the
+# global route's wires and 55 ps with extracted parasitics (76 ps in flat
+# timing). So the branch is set here to TOP_BRANCH_ROUTE_LEAD_PS behind the
+# partitions' mean by the global route's estimate, the 37 ps that extraction
+# moved it in that run. A BUFx12 ahead of the H-tree is about 25 ps: delay
+# buffers from the clock tree stage are taken off while the registers lead,
+# or added while they lag, within half a buffer.
+set target [expr {$::env(TOP_BRANCH_ROUTE_LEAD_PS) * 1e-12}]
+set register_root ""
+foreach inst [$block getInsts] {
+  if {[string match clk_register_root* [$inst getName]]} {
+    set register_root $inst
+  }
+}
+set htree_root [$block findInst clk_htree_root_1]
+if {$register_root eq "" || $htree_root eq "NULL"} {
+  utl::error FLW 750 "post_global_route.tcl: no register root or H-tree root"
+}
+set register_net  [[$register_root findITerm Y] getNet]
+set register_pins [register_pins [lmap {name value} [tree_nets $register_net] {lindex $value 0}]]
+set partitions    [partition_clock_pins]
+lassign [view_tree_path $::env(PCE_PART_SLOW)] tree_min tree_max
+set tree_path [expr {($tree_min + $tree_max) / 2 * 1e-12}]
+
+# The delay buffer that drives the H-tree root, or "" when none does
+proc htree_delay_buffer {htree_root} {
+  set net [[$htree_root findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_branch_delay* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Takes a delay buffer out of the tree by the resizer, which keeps the
+# parasitics in step (an odb edit here left them inconsistent, EST-0104).
+proc remove_tree_buffer {buffer} {
+  set name [$buffer getName]
+  if {[llength [get_cells -quiet $name]] != 1} {
+    utl::error FLW 753 "post_global_route.tcl: no single cell $name"
+  }
+  remove_buffers $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 754 "post_global_route.tcl: $name was not removed"
+  }
+}
+
+set gap       [expr {[branch_gap $partitions $tree_path $register_pins $slow -global_routing] - $target}]
+set first_gap $gap
+set removed 0
+set added   0
+set step    0.0
+while {abs($gap) > 0.5 * $step && abs($gap) > 5e-12 && $gap * $first_gap > 0} {
+  if {$removed + $added == 12} {
+    utl::error FLW 751 [format "post_global_route.tcl: 12 changes leave the branches %.1f ps apart" [expr {$gap * 1e12}]]
+  }
+  global_route -start_incremental
+  set delay [htree_delay_buffer $htree_root]
+  if {$gap < 0 && $delay ne ""} {
+    remove_tree_buffer $delay
+    incr removed
+  } else {
+    set pin [expr {$gap < 0 ? "[$register_root getName]/A" : "clk_htree_root_1/A"}]
+    lassign [box_centre [[$block findInst [lindex [split $pin /] 0]] getBBox]] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -buffer_name clk_branch_delay -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron - 2.0}]]
+    detailed_placement
+    incr added
+  }
+  reroute_incremental $::env(REPORTS_DIR)/congestion_branch_delay.rpt
+  set before $gap
+  set gap    [expr {[branch_gap $partitions $tree_path $register_pins $slow -global_routing] - $target}]
+  set step   [expr {abs($before - $gap)}]
+}
+utl::info FLW 752 [format "post_global_route.tcl: %d delay buffers taken off, %d added; registers %.1f ps from the partitions' mean, target %.1f (%.1f ps before)" \
+  $removed $added [expr {($gap + $target) * 1e12}] [expr {$target * 1e12}] [expr {($first_gap + $target) * 1e12}]]
+
+# ============================================================================
+# Repair with global-route parasitics
+# ============================================================================
+# As the flow does it when its own repair is on: design rules, then setup
+# and hold, each followed by legalisation and a reroute of the moved nets.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Summary
+# ============================================================================
 set ::summary_stage 5_1_grt
 source $::env(FLOW_SCRIPTS)/stage_summary.tcl

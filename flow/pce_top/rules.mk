@@ -96,7 +96,7 @@ detail-place-top: place-top
 cts-top: detail-place-top views-part
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT) $(TOP_SDC) $(ROUTED_VIEWS) \
-	  flow/pce_top/pre_cts.tcl flow/pce_top/post_cts.tcl flow/scripts/clock_tree_steps.tcl \
+	  flow/pce_top/pre_cts.tcl flow/pce_top/post_cts.tcl flow/pce_top/branch_balance.tcl flow/scripts/clock_tree_steps.tcl \
 	  flow/scripts/long_life.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts
 	@head -n 7 $(TOP_REPORTS)/4_cts_summary.rpt
@@ -107,7 +107,8 @@ cts-top: detail-place-top views-part
 grt-top: cts-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT) \
-	  flow/pce_top/pre_global_route.tcl flow/pce_top/post_global_route.tcl $(TOP_SUMMARY) -- \
+	  flow/pce_top/pre_global_route.tcl flow/pce_top/post_global_route.tcl flow/pce_top/branch_balance.tcl \
+	  flow/scripts/clock_tree_steps.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-5_1_grt
 	@grep -A 12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log | tail -n 13
 	@head -n 7 $(TOP_REPORTS)/5_1_grt_summary.rpt
