@@ -132,3 +132,15 @@ wire-length bound had not finished after 50 minutes on the 136,539 nets, where t
 81 seconds, so the run was stopped and its hook did not land. The three pins stay in ``signoff/pending``.
 The next fix is a scripted ECO on the routed database that buffers the three nets alone.
 
+
+ECO attempt on F4 (not landed)
+------------------------------
+
+A scripted ECO on the routed database of F4 extracted it (OpenRCX, the platform's rules), read three
+pins over 80 ps at the slow corner, and repaired data nets to 72 ps with ``repair_design`` on the
+extracted parasitics: four nets changed, on new or resized cells. With the fillers removed, the other
+cells locked around legalisation, the four nets' wires destroyed and an incremental global route, the
+detailed router then rerouted the whole block and ended its first pass with 2,962,227 violations and
+disconnected nets that the ECO had not touched (``checkConnectivity break``), in 10 minutes and 21.8 GB.
+The ECO wrote no database and its stage did not land; the three slew pins stay in ``signoff/pending``.
+Why the router did not keep the existing wires was not found in this session.

@@ -25,6 +25,7 @@ part_route_f3       pce_part  a9794cd     signoff          +29.5      0         
 top_gp_pipelined    pce_top   b090314     global place     +33.8      0           not run   not run   not run      see record
 part_route_f4       pce_part  b090314     signoff          +28.0      0           +7.1      0         0            19,225
 top_route_r1        pce_top   b090314     signoff          -144.0     -17,570     -46.4     0         24,692       see record
+top_route_r2        pce_top   b090314     signoff          -27.7      -671        -6.2      0         24,679       see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -37,5 +38,5 @@ The runs that decided something have a record of their own:
 - ``top_placement.rst``: the top placed against a stand-in partition (top_gp_standin).
 - ``top_placement_real.rst``: the top drawn around the synthesized partition (top_gp_real).
 - ``part_route.rst``: the partition's clock tree, routing and whole sign-off runs (part_route_f1, f3, f4).
-- ``top_route.rst``: the top's clock tree, routing and first whole sign-off run (top_route_r1).
+- ``top_route.rst``: the top's clock tree, routing and whole sign-off runs (top_route_r1, and top_route_r2 with the branch delay set again and repair at global route).
 - ``top_placement_pipelined.rst``: the top placed within its target with the pipelined loop products (top_gp_pipelined).

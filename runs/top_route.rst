@@ -103,10 +103,85 @@ Flat timing, func_aged                FAIL setup -144.2 ps (SS), hold -46.4 ps (
 Clock arrival and port registers      FAIL -115.6 to +45.8 ps about 820.1 ps, skew 172.4 ps
 ====================================  ============================================================
 
-6 Next
+6 Second pass: branch delay and repair at global route (r2)
+============================================================
+
+Run r2 (commit 0669a62) restarts from the clock tree database of r1. Extraction had shown the register
+branch ahead of the partitions' registers: with the routed views and r1's SPEF the branch's 6,051 register
+pins arrived at 690.0 ps at SS, against 745 ps for the partitions' registers (their clk pins at 431 to
+446 ps plus the views' mean clock tree path), so 55 ps apart, where the placement estimate after the tree
+had read 6.2 ps and the global route of r1 18.3 ps. ``post_global_route.tcl`` now reads the SDC again,
+measures the branch with global-route parasitics and takes delay buffers off ahead of the H-tree until the
+branch sits ``TOP_BRANCH_ROUTE_LEAD_PS`` (37 ps, the lead that extraction added in r1) behind the
+partitions' registers, within half a buffer. An odb edit of the tree there left the estimator
+inconsistent (EST-0104 at the next ``repair_design``), so buffers come off by ``remove_buffers``::
+
+    [INFO FLW-0752] post_global_route.tcl: 3 delay buffers taken off, 0 added; registers 52.5 ps from the
+                    partitions' mean, target 37.0 (-18.3 ps before)
+
+The hook then repairs as the flow would, with the flow's own repair at global route still skipped.
+``repair_design`` inserted 1,968 buffers in 1,056 nets in 24.5 minutes; ``repair_timing`` took setup from
+233 violating endpoints to +0.16 ps and left hold at -12.3 ps as it counts it (10 ps margin), in 25.7
+minutes against 66 in the first route. The global route read setup -1.9 ps and hold -11.6 ps at FF, with no
+overflow (9.05% usage). Detailed routing took 25.9 minutes with no violation, and the final report read::
+
+    6_final   cells 102,700, 46% utilization
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow            -27.7         -670.8          1.1            0.0
+    fast            208.4            0.0         -6.2          -33.3
+
+``signoff run signoff/pce_top.toml --record`` on r2 (on ``part_route_f4``) passed lock, size, design,
+structure, equiv, crossings, bench, coverage, gatesim, placement, rtl, power, parasitics, corners,
+mutants, grid, LVS, exceptions, constrained and sdc, and left open::
+
+    setup/func_aged/SS: -0.027706 ns, u_part3/smp_out_data[332] to u_out_retime; 68 of 14,956 endpoints
+    hold/func_aged/FF: -0.006241 ns, u_stream/read_address[6] to u_table/word[106]/SI; 11 endpoints
+    hold/func_aged/TT: -0.000654 ns, u_out_retime to u_interp/partial_real[102]/SI; 1 endpoint
+    slew/func_aged/SS: 450 pins over; worst u_part3/cfg_addr[5] 1.352 ns, u_part2/cfg_addr[5] 1.092 ns
+    slew/func_aged/TT (clocks): 140.41 ps at u_table/word[36]/CLK; 7 of 6,142 pins over
+    drop/VDD: 5.2413 %, 36.7 mV at u_part3 (90.855, 758.721); drop/VSS: 4.7424 %
+    lef/pce_part: 10 differences from the LEF that the layout was made with
+
+    rule/M7.W.2: 2,326 and rule/V8.S.1-2: 22,353, in the grid's landing pads and via arrays (the
+    deck ran on 696 of the die's 3,480 windows)
+
+The run ended SIGNOFF OPEN: everything that failed stands in ``signoff/pending``.
+
+Repair at global route bought 116 ps of setup and 40 ps of hold, and slew misses fell from 772 pins to
+450. The slew that is left is on long nets that global routing read under 72 ps: extraction reads the
+routed wires up to 1.35 ns on the nets into the partitions' configuration pins, as it read the
+partition's long nets half again as slow. The drop is unchanged, since the grid is.
+
+Where the drop sits. Sign-off's solver draws each partition's 81.3 mW at the midpoint of each of its M6
+supply pins, so the current of a partition enters the top grid along its centre line (x 90.9 um), which
+is where the worst drop lies. A probe that drew each partition's power evenly along its straps instead
+(a scratch script run on r1's database, not landed, with loads that the solver attached imperfectly near the strap ends)
+still read rows inside the partitions at 1.4% to 1.9% of drop, so the top grid itself falls short of the
+1.5% share, and the M8 and M9 straps are at most 2 um wide (MAXWIDTH in the technology LEF): the grid
+needs more straps over the partitions, not wider ones.
+
+Own checks on r2:
+
+====================================  ============================================================
+Check                                 Result on top_route r2
+====================================  ============================================================
+Clock trunk wire on M6 and M7         PASS 95.8% of 9,192 um
+SLVT share                            PASS 10.8% (8,823 of 81,978 cells)
+Plain channels                        PASS 7.56 um widest
+Scan shift, every chain               PASS 40 chains, 48,308 flops
+Flat timing, 4 modes, slow and fast   FAIL setup -42.9 ps (func_aged slow), hold -6.2 ps
+                                      (func_aged fast); func_fresh slow +29.4 ps; hold in the shift
+                                      modes at fast -1.3 and -1.6 ps
+Clock arrival and port registers      FAIL -52.8 to +87.6 ps about 756.0 ps, skew 143.4 ps; partitions'
+                                      register means 750.0 to 764.8 ps against 752.8 ps for the
+                                      top's own (76 ps apart in r1)
+====================================  ============================================================
+
+7 Next
 ======
 
-The route needs its repair at global route back, with the hook's slew repair made fast enough for the
-top. The floorplan must read the routed partition LEF, the grid's M7 and V8 connects a wider cut pitch, and
-the partitions more feed points: in flat timing their registers sit 76 ps after the top's, so the branch
-delay of section 1 comes out three buffers too long.
+The slew left after repair needs a post-route ECO on the extracted top (or a tighter slew target on the
+long nets at global route), and the last setup and hold endpoints an ECO after it. The floorplan must read
+the routed partition LEF, the grid's M7 and V8 connects need a wider cut pitch, and the grid more M8 and
+M9 straps over the partitions. The branch delay should be set from extraction rather than from r1's
+measured lead; the port registers' spread (clock arrival check) is the register tree's own.

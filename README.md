@@ -7,12 +7,12 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions](runs/pictures/pce_top_routed.png)
+![Routed top with its four partitions, run top_route r2](runs/pictures/pce_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The partition's whole sign-off run passes
 timing in every mode and corner, IR drop, DRC and LVS, and fails three data slew pins; its size is listed.
-The top is routed with the H-tree, LVS-clean, and its whole sign-off run fails timing, slew, IR drop and DRC
-(its first routed pass skipped repair at global route). Every miss stands in `signoff/pending` with its figure.
+The top is routed with the H-tree, LVS-clean, and its whole sign-off run (second pass, with repair at
+global route) misses setup by 27.7 ps and hold by 6.2 ps, and fails data slew on long nets, IR drop and DRC. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,13 +32,15 @@ so they are estimates, and the top's figures rest on the partition's views, whic
 | Partition utilization | 52% | 51.7% placed, 56.0% routed | `make utilization-part` on `part_route_f4`, e6f5bec |
 | Partition cells | at most 75,000 | 102,924 without buffers and ties | `part_route_f4`, b149d9a |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.0 ps, hold +7.1 ps | `make flat-timing-part` on `part_route_f4`, e6f5bec |
-| SLVT share of cells | at most 32% | partition 21.4%, top 12.6%, routed | `make slvt-part`, `make slvt-top` on `part_route_f4` and `top_route` |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 94.7% of 7,142 um, top 95.8% of 9,197 um | `make clock-layers-part`, `make clock-layers-top` |
+| SLVT share of cells | at most 32% | partition 21.4%, top 10.8%, routed | `make slvt-part` on `part_route_f4`, `make slvt-top` on `top_route` r2 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 94.7% of 7,142 um, top 95.8% of 9,192 um | `make clock-layers-part` on `part_route_f4`, `make clock-layers-top` on `top_route` r2 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on the placed top, e6f5bec |
-| Top setup and hold, every mode and corner, routed | no negative slack | setup -144.0 ps (SS), hold -46.4 ps (FF); this pass skipped repair at global route | `top_route` r1 |
-| Top static IR drop | 1.5% | 5.24% VDD, 4.74% VSS | `top_route` r1 |
-| Top DRC and LVS | clean | DRC fails M7.W.2 and V8.S.1-2 in the grid; LVS passes | `top_route` r1 |
-| Flat timing across the hierarchy | no negative slack | `func_aged`: setup -144.2 ps, hold -46.4 ps; other modes not run | `make flat-timing` on `top_route` r1 |
+| Top setup and hold, every mode and corner, routed | no negative slack | setup -27.7 ps (SS, 68 endpoints), hold -6.2 ps (FF, 11 endpoints) | `top_route` r2, 0669a62 |
+| Top data and clock transition | 80 ps, 40 ps | 450 data pins over, 1.352 ns worst; 7 clock pins at 140.4 ps (TT) | `top_route` r2, 0669a62 |
+| Top static IR drop | 1.5% | 5.24% VDD, 4.74% VSS | `top_route` r2, 0669a62 |
+| Top DRC and LVS | clean | DRC fails M7.W.2 (2,326) and V8.S.1-2 (22,353) in the grid; LVS passes | `top_route` r2, 0669a62 |
+| Top port registers about their mean clock arrival | 30 ps | -52.8 to +87.6 ps, skew 143.4 ps; partitions' register means 750.0 to 764.8 ps against 752.8 ps for the top's | `make clock-tree-top` on `top_route` r2, 0669a62 |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -42.9 ps (`func_aged` slow), hold -6.2 ps (`func_aged` fast) | `make flat-timing` on `top_route` r2, 0669a62 |
 | Bench on RTL and netlists, both levels | pass | pass | signoff bench and gatesim, `part_route_f4`, b149d9a |
 | Coverage, lines and branches | 90% | top 99.4% and 98.5%, partition 100% and 99.1% | signoff coverage, b1927e7 |
 | Mutants caught (all, control) | 85% and 70% | top 30/30 and 15/20, partition 28/30 and 17/20 | signoff mutants, `part_route_f4`, b149d9a |
@@ -57,20 +59,24 @@ Closed:
   corner in a session of its own), and a whole sign-off run that passes timing, IR drop, DRC, LVS,
   equivalence, crossings, gate simulation, coverage and mutants.
 - Top from RTL to GDS with the H-tree to the four partitions, its registers balanced to the partitions'
-  insertion delay, and the grid landing on the partitions' M6 straps.
+  insertion delay and set again with the global route's clock wires, repair at global route in 50 minutes,
+  and the grid landing on the partitions' M6 straps.
 - The project's own checks: reset structure, four-state reset simulation, scan shift through every chain,
   SLVT share, clock-wire layer share, partition utilization and top channels, clock arrival and skew, and
   flat timing across the hierarchy, each seen to fail on a bad input.
 
 Open:
 
-- The top (`runs/top_route.rst`, `signoff/pending`): setup, hold and data slew, because this pass skipped repair
-  at global route, which took 100 minutes in the first route; IR drop 5.24% against 1.5%; DRC in the top
-  grid's M7 pads and V8 arrays; clock slew on seven table registers; the floorplan read the partition LEF of
-  the clock tree stage; port-register spread and skew from the own clock check. The other three modes of flat
-  timing were not run.
+- The top (`runs/top_route.rst`, `signoff/pending`), run r2: setup -27.7 ps on 68 endpoints from lane 3's
+  sample outputs to the output retiming, hold -6.2 ps on 11 endpoints; 450 data pins over the slew limit on
+  long nets that global routing read under the repair target; IR drop 5.24% against 1.5% (the grid needs
+  more M8 and M9 straps over the partitions); DRC in the top grid's M7 pads and V8 arrays; clock slew on
+  seven table registers; the floorplan read the partition LEF of the clock tree stage; port-register spread
+  and skew from the own clock check. The register branch is set at global route from the lead that
+  extraction added in r1 (37 ps), a measured figure, not one taken from extraction in the same run.
 - Partition data slew: three pins up to 91.2 ps against 80 ps. A repair with a 60 um wire bound at global
-  route did not finish in 50 minutes, so the next fix is an ECO that buffers those nets.
+  route did not finish in 50 minutes, and a scripted ECO on the routed database (`runs/part_route.rst`)
+  ended in a detailed route that rerouted the whole block with 2.96 million violations, so it did not land.
 - Partition utilization (56.0% routed against 52%) and clock trunk share (94.7% against 95%), from the own
   checks.
 - Size. The partition has 102,924 cells without buffers and ties (bar 75,000).
@@ -103,7 +109,7 @@ Known weaknesses:
   optimistic at the top. Hold fixing uses BUFx2, because the platform's dont-use list bars the HB delay
   cells.
 - The top's clock tree reaches sinks 760 um from the `clk` pin, so its registers and the partitions' sit
-  about 780 ps behind the pin at SS, and the derates on that unshared clock path cost the boundary paths
+  about 755 ps behind the pin at SS in `top_route` r2, and the derates on that unshared clock path cost the boundary paths
   setup margin.
 - CI takes about 17 minutes. A checkout without the locked limits beside it passes the lock check as not
   applicable.
