@@ -93,7 +93,7 @@ handoff-gds-top: $(TOP_FINAL) $(PART_FINAL)
 # the same script.
 HANDOFF_TOP_VIEW_SDC   = $(HANDOFF_WORK)/pce_top_views.sdc
 HANDOFF_TOP_VIEW_PARTS = $(HANDOFF_WORK)/view_parts_top
-HANDOFF_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+HANDOFF_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK)/orfs_top) \
   RESULTS_DIR=$(abspath $(TOP_WORK)) NUM_CORES=$(HANDOFF_THREADS) \
   PCE_PART_LEF=$(abspath $(PART_WORK)/pce_part.lef) \
