@@ -248,11 +248,17 @@ utl::info FLW 1104 "eco_route.tcl: $unrouted nets without wires go to the detail
 # ============================================================================
 # Detailed route
 # ============================================================================
-# The routing layers are the floorplan's, kept in the database.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+# The routing layers are the floorplan's, kept in the database. With no
+# net to route the router has no guide at all and stops (DRT-0626), so it
+# runs only when the repair changed something.
+if {$unrouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+} else {
+  utl::info FLW 1108 "eco_route.tcl: nothing to route, the routed database stands as it is"
+}
 
-if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+if {$unrouted > 0 && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set iterations 0
   while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
