@@ -9,7 +9,7 @@ pce_part,excepted_endpoints,0
 pce_part,exceptions,2
 pce_part,hold_slack_ns,0.007126
 pce_part,period_ns,0.94117
-pce_part,power_mw,81.3455
+pce_part,power_mw,77.1387
 pce_part,setup_slack_ns,0.028008
 pce_part,synth_cells,106724
 pce_part,timed_endpoints,87964
