@@ -246,13 +246,36 @@ proc register_places {names} {
   }]
 }
 
+# Lane 2's band lies 130 to 330 um south of its leg, and its run from the
+# leg read 60.6 ps late at global route in run s1 with no delay buffer left
+# to take off. Its tap therefore sits two buffers higher on the north trunk,
+# at the input of clk_htree_north_3, and the lane takes delay buffers like
+# the others.
+set tap_levels {2 2}
+
 set tap_nets {}
 foreach entry $partition_pins {
   lassign $entry inst_name pin_y
   set lane    [string range $inst_name end end]
   set first   [$block findInst clk_htree_lane${lane}_1]
   lassign [box_centre [$first getBBox]] first_x tap_y
-  set tap_net [new_buffer $lane_master clk_lane${lane}_tap $tree_x $tap_y [[$first findITerm A] getNet]]
+  set tap_input [$first findITerm A]
+  set levels [expr {[dict exists $tap_levels $lane] ? [dict get $tap_levels $lane] : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver "NULL"
+    foreach iterm [[$tap_input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      utl::error FLW 743 "post_cts.tcl: no trunk buffer $level levels above [$first getName]"
+    }
+    set tap_input [$driver findITerm A]
+    lassign [box_centre [$driver getBBox]] first_x tap_y
+  }
+  set tap_net [new_buffer $lane_master clk_lane${lane}_tap $tree_x $tap_y [$tap_input getNet]]
+  utl::info FLW 744 "post_cts.tcl: lane $lane tapped at the input of [[$tap_input getInst] getName]"
   dict set tap_nets $lane [list $tap_net $tap_y]
   set data  {}
   set valid {}

@@ -42,22 +42,18 @@ utl::info FLW 722 "pre_cts.tcl: [llength $::block_clocks] block clock pins taken
 # The sample output registers of lane p are clocked from partition p's leg of
 # the H-tree (post_cts.tcl), so their clock leaves the builder's tree here.
 # Left on it, they drew the register tree 760 um out to the southeast corner.
+source [file join [file dirname [info script]] clock_branches.tcl]
+
 set clock_net [[$block findBTerm clk] getNet]
-set ::lane_registers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_out_retime/smp_out_(data|valid)\\?\[([0-9]+)\\?\]} [$inst getName] -> kind index]} {
-    continue
+set ::lane_registers [output_lane_registers]
+dict for {lane registers} $::lane_registers {
+  foreach register $registers {
+    set pin [[$block findInst [lindex $register 0]] findITerm CLK]
+    if {[$pin getNet] ne $clock_net} {
+      utl::error FLW 723 "pre_cts.tcl: [$pin getName /] is not on [$clock_net getName]"
+    }
+    $pin disconnect
   }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL"} {
-    continue
-  }
-  if {[$pin getNet] ne $clock_net} {
-    utl::error FLW 723 "pre_cts.tcl: [$pin getName /] is not on [$clock_net getName]"
-  }
-  set lane [expr {$kind eq "data" ? $index / 512 : $index}]
-  dict lappend ::lane_registers $lane [list [$inst getName] $kind]
-  $pin disconnect
 }
 set counts [lmap lane [lsort -integer [dict keys $::lane_registers]] {llength [dict get $::lane_registers $lane]}]
 if {[llength $counts] != 4} {
@@ -73,48 +69,15 @@ utl::info FLW 725 "pre_cts.tcl: output lane registers taken off the tree, [join 
 # tree the stream registers drifted 36 to 53 ps from the lanes between SS
 # and FF, and the synchronizer sat at its deepest leaves, 64 ps after the
 # port registers' mean at SS.
-set inputs {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name ni {clk pclk test_mode} && ![string match scan_* $name]} {
-    lappend inputs $port
-  }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
-set port_instances {}
-foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to $outputs -flat -startpoints_only]] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL"} {
-    dict set port_instances $inst 1
-  }
-}
-
+set found [stream_reset_registers $clock_net]
 set ::port_registers {}
-set left 0
-foreach inst [dict keys $port_instances] {
-  set name [$inst getName]
-  if {[string match u_out_retime/* $name]} {
-    continue
+foreach kind {stream reset} {
+  foreach name [dict get $found $kind] {
+    dict lappend ::port_registers $kind $name
+    [[$block findInst $name] findITerm CLK] disconnect
   }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] ne $clock_net} {
-    continue
-  }
-  if {[string match u_stream/* $name]} {
-    dict lappend ::port_registers stream $name
-  } elseif {[string match u_core_reset_sync/* $name]} {
-    dict lappend ::port_registers reset $name
-  } else {
-    incr left
-    continue
-  }
-  $pin disconnect
 }
+set left [dict get $found left]
 foreach kind {stream reset} {
   if {![dict exists $::port_registers $kind]} {
     utl::error FLW 726 "pre_cts.tcl: no $kind port registers on [$clock_net getName]"

@@ -68,7 +68,8 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/place $(TOP_RESULTS)/3_3_place_gp.odb \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_ABSTRACT) $(TOP_SETTINGS) \
-	  flow/pce_top/place.tcl flow/pce_top/post_global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	  flow/pce_top/place.tcl flow/pce_top/post_global_place.tcl flow/pce_top/clock_branches.tcl \
+	  flow/scripts/scan_stitch.tcl -- \
 	  $(TOP_ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@$(MAKE) --no-print-directory check-placed-top
 
@@ -96,7 +97,8 @@ detail-place-top: place-top
 cts-top: detail-place-top views-part
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT) $(TOP_SDC) $(ROUTED_VIEWS) \
-	  flow/pce_top/pre_cts.tcl flow/pce_top/post_cts.tcl flow/pce_top/branch_balance.tcl flow/scripts/clock_tree_steps.tcl \
+	  flow/pce_top/pre_cts.tcl flow/pce_top/post_cts.tcl flow/pce_top/branch_balance.tcl flow/pce_top/clock_branches.tcl \
+	  flow/scripts/clock_tree_steps.tcl \
 	  flow/scripts/long_life.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts
 	@head -n 7 $(TOP_REPORTS)/4_cts_summary.rpt

@@ -8,6 +8,11 @@
 # latch goes in wherever a chain passes to another clock. SCAN_NOT_LAST holds
 # instance patterns (synchroniser first stages) that may not end a chain.
 # Scan flops have only QN, so every link inverts.
+#
+# A level whose clock splits into branches may set ::scan_branches (flop name
+# to branch) and ::scan_branch_order before sourcing this. A group's flops are
+# then taken branch by branch, each branch from south to north, so that a
+# chain changes branch only where one branch ends.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -16,6 +21,13 @@ set core   [$block getCoreArea]
 set buffer_master [$db findMaster $::env(PORT_BUFFER)]
 set buffer_in     A
 set buffer_out    Y
+
+set branches     {}
+set branch_order {""}
+if {[info exists ::scan_branches]} {
+  set branches     $::scan_branches
+  set branch_order $::scan_branch_order
+}
 
 set not_last {}
 if {[info exists ::env(SCAN_NOT_LAST)]} {
@@ -103,6 +115,30 @@ proc sweep {net} {
   }
 }
 
+# A stripe's flops split by clock root, in the group's order, then by branch
+proc stripe_segments {stripe roots} {
+  set segments {}
+  foreach root $roots {
+    set current ""
+    set segment {}
+    foreach member $stripe {
+      if {[lindex $member 1] ne $root} {
+        continue
+      }
+      if {[llength $segment] && [lindex $member 4] != $current} {
+        lappend segments $segment
+        set segment {}
+      }
+      set current [lindex $member 4]
+      lappend segment $member
+    }
+    if {[llength $segment]} {
+      lappend segments $segment
+    }
+  }
+  return $segments
+}
+
 proc port_point {bterm} {
   set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -149,7 +185,11 @@ foreach group $groups {
   foreach root $roots {
     if {[dict exists $flops_by_root $root]} {
       foreach flop [dict get $flops_by_root $root] {
-        lappend members [list $flop $root {*}[centre $flop]]
+        set branch ""
+        if {[dict exists $branches [$flop getName]]} {
+          set branch [dict get $branches [$flop getName]]
+        }
+        lappend members [list $flop $root {*}[centre $flop] [lsearch -exact $branch_order $branch]]
       }
     }
   }
@@ -157,25 +197,23 @@ foreach group $groups {
     utl::error FLW 402 "scan_stitch.tcl: group $group has [llength $members] scan flops"
   }
 
-  # Stripes from south to north, equal in count
+  # Stripes from south to north, equal in count, branch by branch
   set members [lsort -integer -index 3 $members]
+  set members [lsort -integer -index 4 $members]
   set size    [expr {double([llength $members]) / $chain_count}]
 
   for {set c 0} {$c < $chain_count} {incr c} {
     set stripe [lrange $members [expr {round($c * $size)}] [expr {round(($c + 1) * $size) - 1}]]
-    set low    [lindex $stripe 0 3]
-    set high   [lindex $stripe end 3]
-    set height [expr {max(1, $high - $low + 1)}]
-    set rows   [expr {max(2, 2 * round($height / (10.0 * $micron)))}]
 
     # Serpentine: even rows run west, odd rows run east
     set ordered {}
-    foreach root $roots {
+    foreach segment [stripe_segments $stripe $roots] {
+      set low    [lindex [lsort -integer -index 3 $segment] 0 3]
+      set high   [lindex [lsort -integer -index 3 $segment] end 3]
+      set height [expr {max(1, $high - $low + 1)}]
+      set rows   [expr {max(2, 2 * round($height / (10.0 * $micron)))}]
       set by_row {}
-      foreach member $stripe {
-        if {[lindex $member 1] ne $root} {
-          continue
-        }
+      foreach member $segment {
         set row [expr {min($rows - 1, int(double([lindex $member 3] - $low) / $height * $rows))}]
         dict lappend by_row $row $member
       }
