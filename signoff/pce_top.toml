@@ -121,6 +121,14 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "the bridge tracks an access from apb_psel to apb_pready and decodes word addresses only (interface specification, section 3.1)"
 
 # ============================================================================
+# Lockup latches
+# ============================================================================
+[[allow]]
+what   = "latch"
+names  = ["clk_scan_lockup_*"]
+reason = "low-level lockup latches on scan links between clock branches of the core clock, placed by the clock tree stage beside the launching register"
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]
