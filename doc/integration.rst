@@ -12,9 +12,10 @@ line's clock-recovery block fills the notch in the northeast corner and hands ``
 of the notch, near its inner corner. APB, the resets and the test ports enter on the north edge above the
 top's corridor.
 
-The figures in this document are those of the release run, which is ``part_route_f4`` for the partition and
-``top_route`` r2 for the top, from the sign-off runs of those databases and from the project's own checks on
-them. Every figure that involves the SRAMs rests on their typical-only views and is an estimate (section 11).
+Release 1.0 rests on the whole run ``signoff_s1``. The partition's figures in this document are those of
+that run where the run is named (sections 3 and 5), and the top's are those of its final stage in that run
+where named, otherwise of ``top_route`` r2, the routed top of the earlier test build, as each section
+states. Every figure that involves the SRAMs rests on their typical-only views and is an estimate (section 11).
 
 2 Hand-off files
 ================
@@ -83,19 +84,19 @@ clock arrival and an output delay the budget less it, the late arrival for ``-ma
 ``-min``, as the timer counts a reference pin. The arrivals of the release run in ``func_aged`` are given
 below.
 
-==========  ========  ========  ==========  ==========  ===========  ==============================================
+==========  ========  ========  ==========  ==========  ===========  ========================================================
 Level       Clock     Corner    Mean (ps)   Late (ps)   Early (ps)   Reference register
-==========  ========  ========  ==========  ==========  ===========  ==============================================
-pce_part    core_clk  slow      319.9       351.2       288.6        ``g_lane[2].u_cancel/sample_out[103]$_SDFF_PN0_``
-pce_part    core_clk  fast      196.0       214.6       177.5        ``u_history/retired[146]$_DFF_P_``
-pce_part    core_clk  typical   241.1       263.8       218.3        ``u_coef_bank/correction[625]$_DFFE_PP_``
+==========  ========  ========  ==========  ==========  ===========  ========================================================
+pce_part    core_clk  slow      298.5       327.6       269.5        ``g_lane[3].u_cancel/sample_out[96]$_SDFF_PN1_``
+pce_part    core_clk  fast      184.5       201.7       167.3        ``g_lane[0].u_demod/diagonal_difference[36]$_DFF_P_``
+pce_part    core_clk  typical   225.9       247.5       204.4        ``u_regs/recip[11]$_SDFFE_PP0P_``
 pce_top     core_clk  slow      688.6       752.1       625.0        ``u_coef_dist/coef_valid[1]$_SDFF_PP0_``
 pce_top     core_clk  fast      419.4       457.0       381.8        ``u_stream/mtx_data[77]$_DFFE_PP_``
 pce_top     core_clk  typical   516.5       563.7       469.4        ``u_coef_dist/partial_ii[25]$_DFFE_PP_``
 pce_top     apb_clk   slow      94.2        103.8       84.6         ``u_apb_bridge/request_wdata[22]$_DFFE_PP_``
 pce_top     apb_clk   fast      55.8        61.1        50.5         ``u_apb_bridge/apb_prdata[16]$_SDFFE_PN0P_``
 pce_top     apb_clk   typical   69.5        76.5        62.6         ``u_apb_bridge/apb_prdata[26]$_SDFFE_PN0P_``
-==========  ========  ========  ==========  ==========  ===========  ==============================================
+==========  ========  ========  ==========  ==========  ===========  ========================================================
 
 The arrivals differ by corner, so the hand-off SDC has one file per mode and corner. The sample output
 budget of the top at SS, for example, is 380 - 752.1 = -372.1 ps as a number against the ``clk`` pin.
@@ -137,7 +138,9 @@ Port budgets                           380/380/420/5   ``smp_in``, ``smp_out``, 
 5 Results of the release run
 ============================
 
-The results below are those of ``part_route_f4`` and ``top_route`` r2, from their whole sign-off runs at
+The partition's results below are those of ``signoff_s1`` (its release run), and the top's are still those of
+``top_route`` r2, since the top's sign-off run on ``signoff_s1`` had not ended (its flat timing on that run
+reads setup -47.2 ps in ``func_aged`` at SS, and every other mode met). All are from whole sign-off runs at
 SS, TT and FF. The worst corner is named with each figure. Aging shows as the difference between the aged
 and the fresh modes. Transitions and the trunk layers do not depend on the mode, since derates change
 delays but not slews, and are the same in all four.
@@ -145,10 +148,10 @@ delays but not slews, and are the same in all four.
 ==========  ============  ========================  ========================  ========================
 Level       Mode          Setup WNS (ps)            Hold WNS (ps)             Aging cost, setup (ps)
 ==========  ============  ========================  ========================  ========================
-pce_part    func_aged     +28.0 (SS)                +7.1 (FF)                 16.5 at SS
-pce_part    func_fresh    +44.5 (SS)                +12.5 (FF)
-pce_part    shift_aged    +3,651.5 (SS)             +7.1 (FF)                 16.5 at SS
-pce_part    shift_fresh   +3,668.1 (SS)             +12.5 (FF)
+pce_part    func_aged     +28.7 (SS)                +8.5 (FF)                 16.9 at SS
+pce_part    func_fresh    +45.6 (SS)                +11.9 (FF)
+pce_part    shift_aged    +3,652.3 (SS)             +8.5 (FF)                 16.9 at SS
+pce_part    shift_fresh   +3,669.2 (SS)             +11.9 (FF)
 pce_top     func_aged     -27.7 (SS, 68 endpoints)  -6.2 (FF, 11 endpoints)   67.3 at SS
 pce_top     func_fresh    +39.6 (SS)                -2.8 (FF, 3 endpoints)
 pce_top     shift_aged    +198.9 (SS)               -6.2 (FF, 11 endpoints)   37.9 at SS
@@ -160,8 +163,8 @@ The transitions and the trunk layers of the same runs are given below, for every
 ==========  ===================================  ==================================  ==============================
 Level       Data transition, limit 80 ps         Clock transition, limit 40 ps       Trunk wire on the trunk layers
 ==========  ===================================  ==================================  ==============================
-pce_part    91.2 ps at SS, 3 pins over (none     24.2 ps at TT, none over            94.7% of 7,142 um on M5-M6
-            at TT and FF)                                                            (limit 95%)
+pce_part    78.6 ps at SS, none over             27.9 ps at TT, none over            95.7% of 4,355 um on M5-M6
+                                                                                     (limit 95%)
 pce_top     1,352 ps at SS, 450 pins over (252   140.4 ps at TT, 7 pins over         95.8% of 9,192 um on M6-M7
             at TT, 231 at FF), on long nets                                          (limit 95%)
 ==========  ===================================  ==================================  ==============================

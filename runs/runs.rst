@@ -33,6 +33,10 @@ top_grid_g4         pce_top   b090314     grid on r2       not run    not run   
 part_eco_e1         pce_part  b090314     ECO to GDS       +26.0      0           +7.1      0         not run      see record
 part_eco_e2         pce_part  b090314     signoff          +26.0      0           +7.1      0         0            19,225
 top_route_r3        pce_top   b090314     global route     -20.0      -30         not run   0         not run      see record
+signoff_s1          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s1          pce_top   b090314     final stage      -47.2      -1,186      +4.2      0         240 router   see record
+top_clock_c3        pce_top   b090314     global route     -20.5      -504        +9.6      0         not run      see record
+top_clock_c4        pce_top   b090314     global route     -20.8      -353        +9.6      0         not run      see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -55,3 +59,7 @@ The runs that decided something have a record of their own:
 - ``part_views.rst``: the partition's timing views with the derates applied to their checks.
 - ``part_trunk.rst``: the partition's clock trunk share and the tree's clustering (part_trunk_c1).
 - ``part_route.rst``, section 6: the ECO stage on the routed partition (part_eco_e1, part_eco_e2).
+- ``signoff_s1.rst``: the first whole ``make signoff`` from a fresh clone, the partition signed off and the
+  top judged at its final stage (signoff_s1).
+- ``top_clock.rst``, section 8: the scan chains stitched by clock branch and lane 2's higher tap
+  (top_clock_c3, c4).

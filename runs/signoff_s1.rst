@@ -103,3 +103,129 @@ The project's checks on the partition's final database, read as soon as it was w
 
 The trunk share now passes, 95.7% against 94.7% in ``part_route_f4``. With clusters of 20 the tree has
 4,355 um of trunk wire against 7,142 um, and fewer leaf buffers whose inputs are reached on M2 to M4.
+
+The release run of ``signoff`` on the same build, from the project's checkout with the recorded power,
+then passed every check::
+
+    PASS  slack        72 of 72 items passed, 890 s
+    PASS  drc          3 of 3 items passed, 2324 s
+    PASS  mutants      2 of 2 items passed, 2376 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+3 Top
+=====
+
+3.1 Flow
+--------
+
+The top was placed and built on the partition of section 2, with clock structure c2 (``runs/top_clock.rst``,
+section 7). The table below gives its stage summaries.
+
+==================  ==========  ==========  ==========  ==========  ===========
+Stage               Setup SS    Hold SS     Hold FF     Cells       Time
+==================  ==========  ==========  ==========  ==========  ===========
+Global placement    not read    not run     not run     see 3.3     22 min 17 s
+Clock tree          -17.2       -40.4       -60.1       107,620     12 min 40 s
+Global route        -45.7       +10.8       +8.0        110,145     64 min 18 s
+Detailed route      not read    not read    not read    110,145     2 h 11 min
+Final               -50.4       +18.4       +4.2        110,145     about 20 min
+==================  ==========  ==========  ==========  ==========  ===========
+
+The clock tree stage placed 239 lockup latches on scan links between clock branches, and its hold repair
+stopped after 32 buffers (``RSZ-0064``) on ``u_stream/mtx_valid``, whose input ``mtx_ready`` needs both
+hold and its 420 ps setup budget. Global route had no overflow (M2 20.7%, M7 1.5%), and its repair took
+777 hold buffers. Its worst setup paths were the scan inputs behind the lockup latches, which the flow
+times at the functional period and sign-off at the shift period. Lane 2's run came out 60.6 ps late at SS
+with no delay buffer to take off (``runs/top_clock.rst``, section 8).
+
+Detailed routing did not converge. It ran its 64 iterations in 2 h 11 min (7,902 s) and ended with 240
+violations, against 10,485 after the first pass and 351 after the sixteenth::
+
+    [INFO DRT-0199]   Number of violations = 240.
+    Took 7902 seconds: detailed_route -output_drc .../5_route_drc.rpt
+
+All of them lie on M6 within 0.15 um east of the partitions' east edge (x 175.77 to 175.91 um), where
+the partitions' sample output, estimate and configuration pins meet the top's wires: 153 shorts, 61
+spacing and 29 end-of-line violations, between those nets and ``VSS`` or the partitions' obstructions::
+
+    violation type: Metal Spacing
+        srcs: net:lane_data\[1761\] net:VSS
+        bbox = (175.7660, 698.7840) - (175.8110, 698.7930) on Layer M6
+
+Their cause is not yet found. The top's grid changed since r2 (five-pad stacks on the partitions' M6
+supply pins), and the partition's east-edge pins now come from the routed partition's LEF.
+
+At the final stage the flow reads setup -50.4 ps at SS on the lane 3 output registers
+(``u_out_retime/smp_out_data[2027]``, from ``u_part3`` across the corridor) and -25.3 ps on the stream's
+port registers, and hold met at both corners.
+
+3.2 Why the run was stopped
+---------------------------
+
+The detailed route took 2 h 11 min where r2's took 26 min, so the top's final stage was written about six
+hours after the run started. The top's ECO stage (about 30 minutes), its whole sign-off run (about 80
+minutes) and the own checks would have ended past the time set for the run. The run was therefore stopped
+as the top's ECO stage began, and the top's final-stage database was judged instead: ``signoff run signoff/pce_top.toml`` with
+every check but ``drc`` at 9 jobs, ``drc`` alone beside it at 4 jobs, and the own checks of
+``make signoff`` (``flat-timing``, ``clock-tree-top``, ``clock-layers-top``, ``slvt-top``,
+``utilization-top`` and ``scan-shift-top``), each on the same build. The top's ECO stage did not run, and no
+release run of the top was made.
+
+3.3 Results
+-----------
+
+The own checks on the top's final stage are given below::
+
+    scan_shift pce_top: PASS 40 chains hold 48308 of 48308 scan flops, 87 to 1318 flops a chain
+    flat_timing pce_top: FAIL worst setup -47.2 ps (func_aged slow), hold +4.2 ps (func_aged fast);
+      func_aged slow -47.2/+11.1 (TNS -1185.6/0.0), func_fresh slow +16.7/+31.6, shift_aged slow +185.2/+11.1
+    clock_tree pce_top func_aged slow: FAIL port registers -58.3 to +22.9 ps about the register mean
+      663.3 ps, limit 30.0 ps; skew 94.6 ps over 48223 registers (605.1 to 699.7)
+    clock_layers pce_top: FAIL 4 trunk nets unrouted, first clknet_4_14__leaf_u_table\/packing_clk
+    slvt_share pce_top: PASS 14.5% SLVT (16032 of 110250 cells), limit 32.0%
+    utilization pce_top: PASS widest plain channel 7.56 um (u_part0-u_part1), limit 12.0 um
+
+The checks of ``make signoff`` that do not read the top's layout passed on the same commit: the partition's
+flat timing (+28.7 ps setup, +8.5 ps hold), scan shift (8 chains, 10,543 flops) and clock arrival, the
+four-state reset check (0 of 21 control outputs unknown) and the reset structure check. The listed bench
+case ``test=reset_window`` fails as before.
+
+The ``signoff`` run on the top's final stage had passed these checks when this record was written::
+
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  bench        13 of 13 items passed, 150 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  gatesim      18 of 18 items passed, 565 s
+    PASS  power        4 of 4 items passed, 970 s
+    PASS  placement    4 of 4 items passed, 982 s
+    PASS  rtl          6 of 6 items passed, 1018 s
+    PASS  mutants      2 of 2 items passed, 1190 s
+    FAIL  structure    6 of 7 items passed, 76 s
+            fail latch: 239 latches not listed under [[allow]] what = "latch": clk_scan_lockup_1, ...
+
+The structure check failed because the configuration did not list the clock tree stage's lockup latches.
+They are listed since, and the same database then passes it (``signoff run --only structure``). The
+crossing, grid, drop, timing, electrical, clock, routing, LVS and DRC checks had not ended when this record
+was written, so their figures are not given.
+
+4 Hand-off
+==========
+
+``make handoff-part`` and ``make handoff-top`` were run on the run's build, the top's on its final stage.
+The partition's hand-off SDC times the same as the project's SDC in all twelve sessions, and the top's in
+eleven. In ``shift_aged`` at typical one port differs by 0.010 ps, against the check's 0.01 ps::
+
+    pce_top shift_aged typical: FAIL port slack differs by up to 0.010 ps (smp_out_data[1747] max:
+      +9482.258 against +9482.268)
+
+The partition's views disagree with flat timing by up to 24.9 ps of output hold at slow::
+
+    pce_part func_aged slow: FAIL port slack differs by up to 24.949 ps (cfg_rdata[29] min: +94.806
+      against +119.755)
+
+The top GDS check passed (``pce_part`` placed four times with 32,213,741 shapes on 35 layers, 17,415
+second copies removed from 152 cells). The top's views were not compared, since the SDC step stopped the
+make first.

@@ -394,3 +394,92 @@ at the shift period.
   branch stays one segment of its chain and a latch is needed only at the segment's ends. The stitcher
   is shared with the partition, and it is unchanged here.
 - The project's clock check has not been run on c2: it needs a routed and extracted database.
+
+8 Scan chains by clock branch, and lane 2's tap
+===============================================
+
+8.1 Cause
+---------
+
+The whole run ``signoff_s1`` built c2 on the routed partition of that run. Its clock tree stage placed
+239 lockup latches on scan links between branches and read setup -17.2 ps and hold -40.4 ps at SS and
+-60.1 ps at FF, with only 32 hold buffers (``RSZ-0064``). At global route its worst setup paths were the
+scan inputs behind those latches, which the flow times at the functional period::
+
+    u_out_retime/smp_out_data[698]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1457.20 1502.86  -45.66 (VIOLATED)
+    u_out_retime/smp_out_data[740]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1459.16 1504.44  -45.28 (VIOLATED)
+
+Lane 2's run also came out late at global route, with no delay buffer to take off::
+
+    [INFO FLW-0756] post_global_route.tcl: clk_lane2_data_1, +0 delay buffers, 60.6 ps at SS and
+                    47.3 ps at FF from u_part2's register mean
+
+Lane 2's tap is on the output of ``clk_htree_north_4`` at y 664 um, but its band lies at y 305 um, so its
+run is 573 um long with nine buffers (lane 3's is 454 um with seven).
+
+8.2 Change
+----------
+
+Two changes were tried beside the whole run, on its routed partition and at 4 threads.
+
+- ``top_clock`` c3: the stitcher takes a level's clock branches as ``post_global_place.tcl`` gives them
+  (each lane's data registers, each lane's valid register and the stream's port registers, from
+  ``clock_branches.tcl``, which ``pre_cts.tcl`` also uses), and stitches the flops branch by branch,
+  each branch from south to north. A chain then changes branch only where a branch ends. The partition,
+  which has one branch, is stitched as before.
+- ``top_clock`` c4: c3, and lane 2 tapped two buffers higher on the north trunk, at the input of
+  ``clk_htree_north_3`` (y 592 um).
+
+8.3 Results
+-----------
+
+Both runs repeated the placement and clock tree stages of ``signoff_s1`` with the changes, from the same
+synthesis and partition, and went to global route. The table below compares them with the whole run.
+
+=========================================  ====================  ====================  ====================
+Item                                       signoff_s1 (c2)       c3                    c4
+=========================================  ====================  ====================  ====================
+Scan chain wire at placement               37,110 um             30,642 um             30,642 um
+Lockup latches between branches            239                   4                     4
+Clock tree stage, setup SS                 -17.2 (TNS -62)       -25.6 (TNS -958)      -25.6 (TNS -568)
+Clock tree stage, hold SS / FF             -40.4 / -60.1         +3.2 / -14.5          +3.2 / -16.9
+Lane 2 at the clock tree stage, SS / FF    +26.0 / +22.3 ps      +26.0 / +22.3 ps      +8.8 / +6.8 ps
+Lane 2 delay buffers, clock tree stage     0                     0                     3
+Global route, setup SS                     -45.7 (TNS -3,164)    -20.5 (TNS -504)      -20.8 (TNS -353)
+Global route, hold SS / FF                 +10.8 / +8.0          +9.6 / +9.9           +9.6 / +9.7
+Lane 2 at global route, SS / FF            +60.6 / +47.3 ps      +50.2 / +36.0 ps      +5.1 / +5.7 ps
+Register branch at global route, SS        +35.7 ps (target 37)  +64.2 ps (target 37)  +64.0 ps (target 37)
+=========================================  ====================  ====================  ====================
+
+The tool's lines of c3 and c4::
+
+    [INFO FLW-0704] post_global_place.tcl: 2190 scan flops on clock branches of their own
+    [INFO FLW-0406] scan_stitch.tcl: 6136 links, 0 lockup latches, 30642 um of chain wire
+    [INFO FLW-0742] post_cts.tcl: 4 lockup latches on scan links between clock branches
+    [INFO FLW-0744] post_cts.tcl: lane 2 tapped at the input of clk_htree_north_3
+    [INFO FLW-0737] post_cts.tcl: clk_lane2_data_1, 512 registers, 3 delay buffers, 8.8 ps at SS and
+                    6.8 ps at FF from u_part2's register mean
+    [INFO FLW-0756] post_global_route.tcl: clk_lane2_data_1, -1 delay buffers, 5.1 ps at SS and 5.7 ps
+                    at FF from u_part2's register mean
+
+With the chains taken branch by branch the flow's worst setup paths at global route are no longer the scan
+inputs behind latches, and the clock tree stage's hold misses fall from -60.1 to -14.5 ps at FF. Lane 2's
+higher tap brings it within 6 ps of its partition at both corners, with one delay buffer still in hand.
+
+The worst setup paths of c4 at global route run into ``u_part0``'s configuration inputs and the stream's
+port registers::
+
+    u_part0/cfg_wdata[17] (pce_part)     1269.48 1290.32  -20.84 (VIOLATED)
+    u_stream/mtx_data[109]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1450.95 1467.04  -16.09 (VIOLATED)
+
+8.4 Open and unchecked
+----------------------
+
+- Neither c3 nor c4 was routed. Both changes are in the flow after run ``signoff_s1``, which does not
+  carry them.
+- In c3 and c4 the register branch reads 64 ps from the partitions' mean at global route against its
+  target of 37 ps (35.7 ps in ``signoff_s1``), with no delay buffer left to take off, so paths from the
+  top's registers into the partitions lose that much setup (``u_part0/cfg_wdata[17]``). Its target is
+  still the lead measured in r1, not one from the same run's extraction.
+- The paths from ``mtx_ready`` into the stream's port registers meet both a hold requirement against the
+  port's zero minimum delay and the 420 ps setup budget, and read -16 to -25 ps of setup in every run.

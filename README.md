@@ -7,49 +7,48 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions, run top_route r2](runs/pictures/pce_top_routed.png)
+![Routed top with its four partitions, run signoff_s1 at its final stage](runs/pictures/pce_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The partition's ECO stage on its fourth
-routed run (`part_eco_e2`) passes every check of its whole sign-off run, the only failure being the pending
-row that it cleared; the flow has since changed the partition's clock tree clustering and layer RC, so the
-next build of the partition is not yet judged. The top (`top_route` r2) misses setup, hold, data and clock
-slew, IR drop, DRC and the levels check, and the fixes for each of these classes are in the flow but not yet
-in a routed top (see Status). `make signoff` rebuilds both levels from a clean checkout and gives one
-verdict; it has not yet been run whole. Every miss stands in `signoff/pending` with its figure.
+The partition is **signed off**: the release run of `signoff` on the partition built by the whole run
+`signoff_s1` gives SIGNOFF PASS, and the project's own checks on it pass. The top is **not signed off**.
+In `signoff_s1` the top was routed to its final stage, but its detailed route ended with 240 violations, all on M6 at the partitions' east edges, and the
+run was stopped before the top's ECO stage to leave time for judging it. The top's final-stage database
+was judged by `signoff` with every check (the drop, timing, routing and DRC checks of that judgement had not ended when this landed) and by the own checks, and misses
+setup by 47.2 ps in flat timing, the 30 ps spread of its port registers, the router's 240 violations and the trunk check, where 4 trunk nets carry no wire. Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on this run.
 
 ## Targets and results
 
-The table below compares each target with the latest measured figure, naming the run and the commit that
-produced it. Runs are recorded in `runs/`. Figures that involve the SRAMs rest on their typical-only views,
-so they are estimates. The top's r2 figures rest on partition views that carried no derate; the views now
-carry the aged derates on their checks (`runs/part_views.rst`).
+The table below compares each target with the figure of the whole run `signoff_s1` (`runs/signoff_s1.rst`)
+at commit e5ac35d, unless another run is named. Figures that involve the SRAMs rest on their typical-only
+views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `part_route_f4`, b149d9a |
-| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `part_route_f4`, b149d9a |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +26.0 ps (SS, `func_aged`), hold +7.1 ps (FF) | `part_eco_e2` (ECO stage on `part_route_f4`), 73f44bc |
-| Partition data and clock transition | 80 ps, 40 ps | data 75.8 ps worst, none over; clocks 24.2 ps | `part_eco_e2`, 73f44bc |
-| Partition clock skew, port registers against their mean | sign-off bars | skew 49.6 ps, port skew 25.3 ps, both pass | `part_eco_e2`, 73f44bc |
-| Partition static IR drop | 0.5% | 0.391% VDD | `part_eco_e2`, 73f44bc |
-| Partition DRC and LVS | clean | pass, pass | `part_eco_e2`, 73f44bc |
-| Partition utilization at global placement | 52% | 51.7% (56.0% routed) | `make utilization-part` on `part_route_f4` |
-| Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top 41,079 synthesized | signoff size, `part_route_f4`, `top_route` r2 |
-| Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `part_route_f4`, `top_route` r2 |
-| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.0 ps, hold +7.1 ps | `make flat-timing-part` on `part_route_f4`, e6f5bec |
-| SLVT share of cells | at most 32% | partition 21.4%, top 10.8%, routed | `make slvt-part` on `part_route_f4`, `make slvt-top` on `top_route` r2 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 94.7% of 7,142 um, top 95.8% of 9,192 um | `make clock-layers-part` on `part_route_f4`, `make clock-layers-top` on `top_route` r2 |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on the placed top, e6f5bec |
-| Top setup and hold, every mode and corner, routed | no negative slack | setup -27.7 ps (SS, 68 endpoints), hold -6.2 ps (FF, 11 endpoints) | `top_route` r2, 0669a62 |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -20.0 ps (5 endpoints), hold +9.7 ps, overflow 0 | `top_route` r3 (stage summary), e5a2ff2 |
-| Top data and clock transition | 80 ps, 40 ps | 450 data pins over, 1.352 ns worst; 7 clock pins at 140.4 ps (TT) | `top_route` r2, 0669a62 |
-| Top static IR drop | 1.5% | 5.24% VDD, 4.74% VSS; new grid on r2's database 1.382%, 1.128% | `top_route` r2, 0669a62; `top_grid` g4 (`signoff --only ir`) |
-| Top DRC and LVS | clean | DRC fails M7.W.2 (2,326) and V8.S.1-2 (22,353) in the grid; LVS passes | `top_route` r2, 0669a62 |
-| Top port registers about their mean clock arrival | 30 ps | -52.8 to +87.6 ps, skew 143.4 ps; partitions' register means 750.0 to 764.8 ps against 752.8 ps for the top's | `make clock-tree-top` on `top_route` r2, 0669a62 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -42.9 ps (`func_aged` slow), hold -6.2 ps (`func_aged` fast) | `make flat-timing` on `top_route` r2, 0669a62 |
-| Bench on RTL and netlists, both levels | pass | pass | signoff bench and gatesim, `part_route_f4`, b149d9a |
-| Coverage, lines and branches | 90% | top 99.4% and 98.5%, partition 100% and 99.1% | signoff coverage, b1927e7 |
-| Mutants caught (all, control) | 85% and 70% | partition 100% and 100%, top 30/30 and 17/20 | `part_eco_e2`; top `signoff --only lock,design,bench,mutants`, cce9036 |
+| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s1`, e5ac35d |
+| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s1`, e5ac35d |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, 5 not applicable) | `signoff_s1` partition, release run, 6ab7646 |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s1`, e5ac35d |
+| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s1`, e5ac35d |
+| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s1`, e5ac35d |
+| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s1`, e5ac35d |
+| Partition DRC and LVS | clean | pass, pass | `signoff_s1`, e5ac35d |
+| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s1`, e5ac35d |
+| Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
+| Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
+| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s1`, e5ac35d |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part`, `make slvt-top`, `signoff_s1`, e5ac35d |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um, top fails: 4 trunk nets carry no wire (first `clknet_4_14__leaf_u_table/packing_clk`) | `make clock-layers-part`, `make clock-layers-top`, `signoff_s1`, e5ac35d |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
+| Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -45.7 ps (scan inputs behind lockup latches), hold +8.0 ps, overflow 0 | `signoff_s1` (stage summary), e5ac35d |
+| Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
+| Top static IR drop | 1.5% | sign-off check had not ended; grid on r2 rebuilt 1.382% VDD, 1.128% VSS (`top_grid` g4) | `signoff_s1` top final stage, e5ac35d |
+| Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended | `signoff_s1` top final stage, e5ac35d |
+| Top port registers about their mean clock arrival | 30 ps | -58.3 to +22.9 ps about 663.3 ps, skew 94.6 ps | `make clock-tree-top`, `signoff_s1`, e5ac35d |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
+| Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
+| Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
+| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone; top passes | `signoff_s1`, e5ac35d |
 
 ## Status
 
@@ -62,38 +61,39 @@ Closed:
   throughput is 2,048 bits per cycle and the loop takes 110 cycles. A partition bench checks the partition's
   ports that the top never drives or reads.
 - RTL freeze at commit b090314, with the placed outline of both levels recorded in the specification,
-  section 7.1, the planned sizes corrected from the first synthesis (section 1, with cells and flip-flops
-  per unit), and coverage in CI from the freeze on.
-- Both levels from RTL to GDS, and the project's own checks, each seen to fail on a bad input.
-- Size and die area against the limits of the RTL freeze, and the partition's 52% at global placement.
-- The partition's data slew: the ECO stage on its routed database resized two drivers, and the whole
-  sign-off run of the result (`part_eco_e2`) passes every check (`runs/part_route.rst`, section 6).
+  section 7.1, the planned sizes corrected from the first synthesis (section 1), and coverage in CI from
+  the freeze on.
+- The partition, built by `make signoff` from a fresh clone (`signoff_s1`) and signed off by its release
+  run, with every own check on it passing, the trunk share among them (95.7%).
+- `make signoff` runs whole from a fresh clone. Its first run found two faults of the flow, both fixed:
+  the job server of `make -j2` reached the ORFS sub-make, which then read the netlist before writing it,
+  and the ECO stage stopped the router when it had changed nothing (`runs/signoff_s1.rst`, section 1).
 - Flow changes of the closure, each with its record: layer RC fitted to the sign-off extraction
   (`runs/rc_correlation.rst`), a tie cell for each partition pin at the top, repair at global route that
-  keeps the slew buffers, a top grid that meets the 1.5% share on r2's database (`runs/top_grid.rst`), the
-  output lanes on their partitions' H-tree legs (`runs/top_clock.rst`), derated partition views
-  (`runs/part_views.rst`), the top floorplan on the routed partition as a make dependency, clustering of the
-  partition's tree for its trunk share (`runs/part_trunk.rst`), and an ECO stage on the routed database of
-  each level (`runs/part_route.rst`, section 6).
-- `make signoff`, which rebuilds both levels, ECOs included, runs sign-off at each level and every own
-  check, and ends with one summary; `make handoff`, the hand-off views of both levels.
+  keeps the slew buffers, the top grid from its current (`runs/top_grid.rst`), the output lanes on their
+  partitions' H-tree legs (`runs/top_clock.rst`), derated partition views (`runs/part_views.rst`), the
+  top floorplan on the routed partition as a make dependency, the partition tree's clustering
+  (`runs/part_trunk.rst`), and an ECO stage on the routed database of each level.
 
 Open:
 
-- The top's misses on run r2 (`runs/top_route.rst`, `signoff/pending`): setup -27.7 ps, hold -6.2 ps, 450
-  data pins and 7 clock pins over the slew limits, IR drop 5.24%, DRC in the grid, the floorplan on the
-  clock tree stage's LEF, port-register spread and skew, and the levels check. Their fixes are in the flow
-  and judged at placement, the clock tree stage or on r2's database, not yet in a routed top.
-- The top's clock. Structure c1 (output lanes on their partitions' legs), routed globally in r3, failed
-  review rows 20 to 23 at the clock tree stage. Structure c2 answers all four there (port registers within
-  -11.1 to +18.1 ps of their mean at SS and -20.2 to +12.4 ps at FF, lane bands at 35.1 ps, scan links
-  between branches latched), but its stage reads setup -47.7 ps and hold -49.0 ps at FF for reasons not
-  yet found, 93 clock pins of the builder's tree read over 40 ps, and it has not been routed
-  (`runs/top_clock.rst`, section 7).
-- The top's third pass (`top_route` r3, structure c1) reached global route with no overflow, hold met and
-  setup -20.0 ps on five endpoints into the partitions and the matrix stream, and was not routed further.
-- Partition clock trunk share (94.7% against 95%), to be measured on the next routed partition.
-- The hand-off views disagree with flat timing at the boundary (output hold, `rst_n`, `presetn`).
+- The top's sign-off (`signoff/pending`, `runs/signoff_s1.rst`, section 3). On run `signoff_s1` its
+  detailed route did not converge (240 violations on M6 at the partitions' east edges after 64 iterations
+  and 2 h 11 min, cause not yet found), so `make signoff` was stopped before the top's ECO stage and the
+  top's sign-off run. Its final-stage database was judged by `signoff` and the own checks instead: flat
+  setup -47.2 ps (`func_aged` slow) with hold met, port registers -58.3 to +22.9 ps about their mean, and
+  4 trunk nets without wire. The drop, timing, routing and DRC checks of that judgement had not ended when
+  this landed, and no release run of the top was made.
+- The top's clock. In `signoff_s1` lane 2 came out 60.6 ps late at global route with no delay buffer to
+  take off. Tapped two buffers higher (`top_clock` c4, in the flow since) it reads +5.1 ps, but c3 and c4
+  leave the register branch 64 ps from the partitions' mean against a target of 37 ps, and were not
+  routed (`runs/top_clock.rst`, section 8).
+- The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
+  minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
+- The top's ECO stage has never run on a routed top.
+- The hand-off views disagree with flat timing at the boundary (partition output hold up to 24.9 ps
+  optimistic on `signoff_s1`), and one of the top's twelve hand-off SDC sessions differs from the
+  project's SDC by 0.010 ps at one port, against a tolerance of 0.01 ps.
 - The bench case `test=reset_window` fails on the design (a write lands after a second, short core reset),
   and is listed; the RTL is frozen.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
@@ -143,6 +143,23 @@ Known weaknesses:
   setup margin.
 - CI takes about 17 minutes. A checkout without the locked limits beside it passes the lock check as not
   applicable.
+
+## Release 1.0
+
+Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of commit
+e5ac35d, built by the whole run `signoff_s1` (`runs/signoff_s1.rst`). Later commits change only the
+documents, the recorded power of the partition and the top's scan stitching and lane 2 tap
+(`runs/top_clock.rst`, section 8), which that run does not carry.
+
+- `pce_part` is signed off. `signoff run signoff/pce_part.toml --release` on the run's build gives
+  SIGNOFF PASS (29 checks pass, 5 are not applicable). Its hand-off files were built by `make handoff-part`
+  from that build: GDS, LEF, Liberty at slow, fast and typical, the netlist with scan and the
+  power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
+  the same as the project's SDC in all twelve sessions; the Liberty views disagree with flat timing at the
+  boundary by up to 24.9 ps of output hold, a listed miss.
+- `pce_top` is not signed off. The release rests on the run's final-stage database of the top, the best
+  routed top there is, and its hand-off files were built by `make handoff-top` from it (GDS with the partitions merged, LEF, Liberty at three corners, netlists, SPEF, SDC); eleven of its twelve SDC sessions time the same as the project's SDC, and its views were not compared with flat timing, since the SDC step stopped the make first. No release run of the top was made.
+- Open items of the release are those of the Status section above and of `signoff/pending`.
 
 ## Building
 
