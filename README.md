@@ -11,10 +11,12 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 The partition is **signed off**: the release run of `signoff` on the partition built by the whole run
 `signoff_s1` gives SIGNOFF PASS, and the project's own checks on it pass. The top is **not signed off**.
-In `signoff_s1` the top was routed to its final stage, but its detailed route ended with 240 violations, all on M6 at the partitions' east edges, and the
-run was stopped before the top's ECO stage to leave time for judging it. The top's final-stage database
-was judged by `signoff` with every check (the drop, timing, routing and DRC checks of that judgement had not ended when this landed) and by the own checks, and misses
-setup by 47.2 ps in flat timing, the 30 ps spread of its port registers, the router's 240 violations and the trunk check, where 4 trunk nets carry no wire. Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on this run.
+In `signoff_s1` the top was routed to its final stage, but its detailed route ended with 240 violations,
+all on M6 at the partitions' east edges, and the run was stopped before the top's ECO stage to leave time
+for judging it. The top's final-stage database was judged by `signoff` with every check, of which the
+drop, timing, routing and DRC checks had not ended when this landed, and by the own checks. It misses
+setup by 47.2 ps in flat timing, the 30 ps spread of its port registers and the trunk check, where 4 trunk
+nets carry no wire. Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on this run.
 
 ## Targets and results
 
