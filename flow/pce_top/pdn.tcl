@@ -146,6 +146,94 @@ proc add_stack {swire x0 x1 y pads} {
   odb::dbSBox_create $swire $v8 $x $y STRIPE
 }
 
+# ============================================================================
+# Pin access at the partitions' side edges
+# ============================================================================
+# The partitions' M6 signal pins fill the tracks of their east and west
+# edges, the supply tracks among them, since the partitions' own M6 straps
+# stop 1.08 um inside the edge. pdngen ran the top's M6 straps to 0.104 um
+# from the edge, which left a pin on or beside a strap's track no way out:
+# run s1's detailed route ended on 240 shorts and spacing misses between
+# such pins' wires and the strap ends. The top's straps therefore stop
+# 1.08 um outside the edge too, and any via that lands on M6 in that gap
+# goes with them.
+# Gap beside an edge that a shape from x0 to x1 at y0 to y1 reaches into
+proc edge_gap {edges clearance x0 y0 x1 y1} {
+  foreach edge $edges {
+    lassign $edge west south east north
+    if {$y1 <= $south || $y0 >= $north} continue
+    if {$x0 < $east + $clearance && $x1 > $east} {
+      return [list east [expr {$east + $clearance}]]
+    }
+    if {$x1 > $west - $clearance && $x0 < $west} {
+      return [list west [expr {$west - $clearance}]]
+    }
+  }
+  return ""
+}
+
+proc clear_partition_edges {} {
+  set block     [ord::get_db_block]
+  set clearance [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pce_part"} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set trimmed 0
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      set changes {}
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set layers [list [[[$wire getTechVia] getBottomLayer] getName] [[[$wire getTechVia] getTopLayer] getName]]
+          } else {
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          }
+          if {"M6" ni $layers} continue
+        } elseif {[[$wire getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        set gap [edge_gap $edges $clearance [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        if {$gap ne ""} {
+          lappend changes [list $wire {*}$gap]
+        }
+      }
+      foreach change $changes {
+        lassign $change wire side limit
+        if {[$wire isVia]} {
+          odb::dbSBox_destroy $wire
+          incr removed
+          continue
+        }
+        set x0 [$wire xMin]
+        set x1 [$wire xMax]
+        if {$side eq "east"} {
+          set x0 $limit
+        } else {
+          set x1 $limit
+        }
+        set y0    [$wire yMin]
+        set y1    [$wire yMax]
+        set layer [$wire getTechLayer]
+        set type  [$wire getWireShapeType]
+        odb::dbSBox_destroy $wire
+        if {$x1 > $x0} {
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+        }
+        incr trimmed
+      }
+    }
+  }
+  puts "Partition side edges: $trimmed M6 straps stopped 1.08 um short, $removed vias on M6 removed"
+}
+
 proc add_stacks {command args} {
   if {[llength $command] != 1} {
     return
@@ -155,6 +243,7 @@ proc add_stacks {command args} {
   if {$dbu != 1000} {
     error "the stacks are drawn for 1000 database units per um, not $dbu"
   }
+  clear_partition_edges
 
   # Cut arrays in database units, on M7 tracks at 16 + 64n
   stack_via pce_stack_v6 M6 V6 M7 {288 32} {0 48}  4 1  {0 8}  {0 0}
