@@ -18,7 +18,7 @@ HANDOFF_IF_CHANGED = bash flow/scripts/if_changed.sh
 
 .PHONY: handoff handoff-part handoff-top handoff-layout-part handoff-layout-top \
         handoff-views-top handoff-sdc-part handoff-sdc-top handoff-check-views-part \
-        handoff-check-views-top handoff-gds-top test-handoff-sdc-part pin-order test-pin-order
+        handoff-check-views-top handoff-gds-top test-handoff-sdc-part test-handoff-views-part pin-order test-pin-order
 
 handoff: handoff-part handoff-top pin-order
 
@@ -40,14 +40,14 @@ $(PART_FINAL) &:
 $(TOP_FINAL) &:
 	$(MAKE) --no-print-directory eco-top
 
-$(PART_VIEWS) &:
+$(PART_VIEWS) $(PART_MIN_VIEWS) &:
 	$(MAKE) --no-print-directory views-part
 
 # ============================================================================
 # Layout, netlists and parasitics
 # ============================================================================
 # The partition's LEF and Liberty are the views that the top was built
-# with. The power-connected netlist and one SPEF per extraction corner come
+# with, and each Liberty has its min companion. The power-connected netlist and one SPEF per extraction corner come
 # from the final database.
 define handoff_layout
 @mkdir -p $(2) $(HANDOFF_WORK)
@@ -61,8 +61,8 @@ define handoff_layout
 @ls -l $(2)
 endef
 
-handoff-layout-part: $(PART_FINAL) $(PART_VIEWS)
-	$(call handoff_layout,pce_part,$(HANDOFF_PART),$(PART_WORK),$(PART_VIEWS),$(PART_WORK)/final.gds)
+handoff-layout-part: $(PART_FINAL) $(PART_VIEWS) $(PART_MIN_VIEWS)
+	$(call handoff_layout,pce_part,$(HANDOFF_PART),$(PART_WORK),$(PART_VIEWS) $(PART_MIN_VIEWS),$(PART_WORK)/final.gds)
 
 handoff-layout-top: $(TOP_FINAL)
 	$(call handoff_layout,pce_top,$(HANDOFF_TOP),$(TOP_WORK),,)
@@ -84,13 +84,14 @@ handoff-gds-top: $(TOP_FINAL) $(PART_FINAL)
 # As the partition's: the LEF and one Liberty per corner, each view in a
 # session of its own with that corner's partition view, written with the
 # clock propagated and ideal so that derate_view.py applies the SDC's derates
-# to the checks. The top's SDC drives every input with a port buffer, which
-# the model writer would count into every arc, so the views read a copy
-# without it. The flow has no typical corner, so its list is the kit's TT
-# files, the memories and the partition's typical view. The recipe runs in
-# sh -c, so the escaped variables reach ORFS unexpanded. The sessions run a
-# copy of block_views.tcl taken when the step starts, so that all six read
-# the same script.
+# to the checks, and shift_view.py puts the clock-to-output arcs on flat
+# timing and writes a min companion. The top's SDC drives every input with a
+# port buffer, which the model writer would count into every arc, so the
+# views read a copy without it. The flow has no typical corner, so its list
+# is the kit's TT files, the memories and the partition's typical view. The
+# recipe runs in sh -c, so the escaped variables reach ORFS unexpanded. The
+# sessions run a copy of block_views.tcl taken when the step starts, so that
+# all six read the same script.
 HANDOFF_TOP_VIEW_SDC   = $(HANDOFF_WORK)/pce_top_views.sdc
 HANDOFF_TOP_VIEW_PARTS = $(HANDOFF_WORK)/view_parts_top
 HANDOFF_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -105,7 +106,7 @@ handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_VIEW_PARTS)/propagated $(HANDOFF_TOP_VIEW_PARTS)/ideal
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/views_top $(HANDOFF_TOP)/pce_top_typical.lib \
 	  $(TOP_WORK)/final.odb $(TOP_WORK)/final.spef $(PART_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) \
-	  flow/scripts/block_views.tcl flow/scripts/derate_view.py -- \
+	  flow/scripts/block_views.tcl flow/scripts/derate_view.py flow/scripts/shift_view.py flow/scripts/liberty_text.py -- \
 	  sh -c 'cp flow/scripts/block_views.tcl $(HANDOFF_WORK)/block_views.tcl && \
 	    sed "/^set_driving_cell /d" constraints/pce_top.sdc > $(HANDOFF_TOP_VIEW_SDC) && \
 	    [ $$(grep -c "^set_driving_cell " constraints/pce_top.sdc) -eq 1 ] && \
@@ -117,7 +118,10 @@ handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	          VIEW_NOTE="routed, hand-off" > $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log 2>&1 || \
 	          { tail -n 20 $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log; exit 1; }; done; \
 	      $(PYTHON) flow/scripts/derate_view.py $(HANDOFF_TOP_VIEW_PARTS)/ideal/pce_top_$$corner.lib \
-	        $(HANDOFF_TOP_VIEW_PARTS)/propagated/pce_top_$$corner.lib $(HANDOFF_TOP)/pce_top_$$corner.lib || exit 1; done && \
+	        $(HANDOFF_TOP_VIEW_PARTS)/propagated/pce_top_$$corner.lib $(HANDOFF_TOP_VIEW_PARTS)/derated_$$corner.lib && \
+	      $(PYTHON) flow/scripts/shift_view.py $(HANDOFF_TOP_VIEW_PARTS)/derated_$$corner.lib \
+	        $(HANDOFF_TOP_VIEW_PARTS)/propagated/pce_top_$$corner.shift $(HANDOFF_TOP)/pce_top_$$corner.lib \
+	        $(HANDOFF_TOP)/pce_top_$${corner}_min.lib || exit 1; done && \
 	    cp $(HANDOFF_TOP_VIEW_PARTS)/propagated/pce_top.lef $(HANDOFF_TOP)/pce_top.lef'
 	@head -n 1 $(HANDOFF_TOP)/pce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/pce_top_$(corner).lib)
 
@@ -134,6 +138,7 @@ HANDOFF_PART_TIMING = HANDOFF_DESIGN=pce_part HANDOFF_NETLIST=$(PART_WORK)/final
 HANDOFF_TOP_TIMING = HANDOFF_DESIGN=pce_top HANDOFF_NETLIST=$(TOP_WORK)/final.v \
   HANDOFF_SPEF=$(HANDOFF_TOP)/pce_top_CORNER.spef HANDOFF_SDC=constraints/pce_top.sdc \
   HANDOFF_BLOCK_LIBS=$(abspath $(PART_WORK))/pce_part_CORNER.lib \
+  HANDOFF_BLOCK_MIN_LIBS=$(abspath $(PART_WORK))/pce_part_CORNER_min.lib \
   HANDOFF_SDC_FOLDER=$(HANDOFF_TOP)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 HANDOFF_TIMING_SCRIPTS = flow/scripts/handoff_timing.sh flow/scripts/handoff_timing.tcl \
   flow/scripts/handoff_sdc.tcl flow/scripts/handoff_compare.py /opt/signoff/sdc.tcl
@@ -145,9 +150,10 @@ handoff-sdc-part: handoff-layout-part
 	  bash flow/scripts/handoff_timing.sh sdc $(HANDOFF_WORK)/timing_part $(HANDOFF_WORK)/sdc_pce_part.txt
 
 # A top session is the largest on the machine, so they run one at a time.
-handoff-sdc-top: handoff-layout-top $(PART_VIEWS)
+handoff-sdc-top: handoff-layout-top $(PART_VIEWS) $(PART_MIN_VIEWS)
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/sdc_top $(HANDOFF_WORK)/sdc_pce_top.txt \
-	  $(TOP_WORK)/final.v $(HANDOFF_TOP)/pce_top_typical.spef $(PART_VIEWS) $(TOP_SDC) $(HANDOFF_TIMING_SCRIPTS) -- \
+	  $(TOP_WORK)/final.v $(HANDOFF_TOP)/pce_top_typical.spef $(PART_VIEWS) $(PART_MIN_VIEWS) $(TOP_SDC) \
+	  $(HANDOFF_TIMING_SCRIPTS) -- \
 	  env $(HANDOFF_TOP_TIMING) HANDOFF_JOBS=1 \
 	  bash flow/scripts/handoff_timing.sh sdc $(HANDOFF_WORK)/timing_top $(HANDOFF_WORK)/sdc_pce_top.txt
 
@@ -178,8 +184,10 @@ test-handoff-sdc-part: handoff-sdc-part
 # against the flat netlist's session of the SDC check.
 handoff-check-views-part: handoff-sdc-part
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/check_views_part $(HANDOFF_WORK)/views_pce_part.txt \
-	  $(PART_VIEWS) $(HANDOFF_WORK)/sdc_pce_part.txt flow/scripts/handoff_wrapper.py $(HANDOFF_TIMING_SCRIPTS) -- \
-	  env $(HANDOFF_PART_TIMING) HANDOFF_VIEW=$(HANDOFF_PART)/pce_part_CORNER.lib HANDOFF_JOBS=$(HANDOFF_THREADS) \
+	  $(PART_VIEWS) $(PART_MIN_VIEWS) $(HANDOFF_WORK)/sdc_pce_part.txt flow/scripts/handoff_wrapper.py \
+	  $(HANDOFF_TIMING_SCRIPTS) -- \
+	  env $(HANDOFF_PART_TIMING) HANDOFF_VIEW=$(HANDOFF_PART)/pce_part_CORNER.lib \
+	  HANDOFF_VIEW_MIN=$(HANDOFF_PART)/pce_part_CORNER_min.lib HANDOFF_JOBS=$(HANDOFF_THREADS) \
 	  bash flow/scripts/handoff_timing.sh views $(HANDOFF_WORK)/timing_part $(HANDOFF_WORK)/views_pce_part.txt
 
 # The top's unread APB inputs reach no register, so the view has no arc for
@@ -190,9 +198,26 @@ handoff-check-views-top: handoff-sdc-top handoff-views-top
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/check_views_top $(HANDOFF_WORK)/views_pce_top.txt \
 	  $(HANDOFF_TOP)/pce_top_typical.lib $(HANDOFF_WORK)/sdc_pce_top.txt flow/scripts/handoff_wrapper.py \
 	  $(HANDOFF_TIMING_SCRIPTS) -- \
-	  env $(HANDOFF_TOP_TIMING) HANDOFF_VIEW=$(HANDOFF_TOP)/pce_top_CORNER.lib HANDOFF_JOBS=$(HANDOFF_THREADS) \
+	  env $(HANDOFF_TOP_TIMING) HANDOFF_VIEW=$(HANDOFF_TOP)/pce_top_CORNER.lib \
+	  HANDOFF_VIEW_MIN=$(HANDOFF_TOP)/pce_top_CORNER_min.lib HANDOFF_JOBS=$(HANDOFF_THREADS) \
 	  HANDOFF_VIEW_SKIP="$(HANDOFF_TOP_VIEW_SKIP)" \
 	  bash flow/scripts/handoff_timing.sh views $(HANDOFF_WORK)/timing_top $(HANDOFF_WORK)/views_pce_top.txt
+
+# The views' comparison must fail with one port's slack 8 ps higher than the
+# view gives and with one 8 ps lower, which passes the 2 ps of optimism or
+# the 5 ps of pessimism allowed whatever the port's own gap.
+HANDOFF_BAD_VIEW = $(HANDOFF_WORK)/bad_view
+HANDOFF_VIEW_COMPARE = python3 flow/scripts/handoff_compare.py --ports-only --tolerance 2 --pessimism 5 \
+  --skip clk --skip 'scan_*' --skip test_mode $(HANDOFF_WORK)/timing_part/pce_part.handoff.func_aged.slow.txt
+
+test-handoff-views-part: handoff-check-views-part
+	rm -rf $(HANDOFF_BAD_VIEW)
+	mkdir -p $(HANDOFF_BAD_VIEW)
+	for change in 8 -8; do \
+	  awk -v change=$$change '/^port smp_out_data\[0\] / {$$3 = $$3 + change} {print}' \
+	    $(HANDOFF_WORK)/timing_part/pce_part.view.func_aged.slow.txt > $(HANDOFF_BAD_VIEW)/view_$$change.txt && \
+	  ! cmp -s $(HANDOFF_WORK)/timing_part/pce_part.view.func_aged.slow.txt $(HANDOFF_BAD_VIEW)/view_$$change.txt && \
+	  ! $(HANDOFF_VIEW_COMPARE) $(HANDOFF_BAD_VIEW)/view_$$change.txt || exit 1; done
 
 # ============================================================================
 # Pin order of the top (generated document)

@@ -179,9 +179,14 @@ PART_VIEWS        = $(PART_WORK)/pce_part.lef $(foreach corner,$(PART_VIEW_CORNE
 
 # The model writer ignores derates, so each corner is written twice, with the
 # clock propagated and ideal, and derate_view.py applies the SDC's derates to
-# the checks from the two.
+# the checks from the two. It also gives each output its latest path only,
+# underated, so shift_view.py moves those arcs to flat timing's latest
+# arrival over the top's late derate, and writes a min companion per corner
+# with the earliest, for read_liberty -min.
 PART_VIEW_PARTS   = $(PART_WORK)/view_parts
-PART_VIEW_SCRIPTS = flow/scripts/block_views.tcl flow/scripts/derate_view.py
+PART_VIEW_SCRIPTS = flow/scripts/block_views.tcl flow/scripts/derate_view.py flow/scripts/shift_view.py \
+                    flow/scripts/liberty_text.py
+PART_MIN_VIEWS    = $(foreach corner,$(PART_VIEW_CORNERS),$(PART_WORK)/pce_part_$(corner)_min.lib)
 
 define part_views
 @mkdir -p $(PART_VIEW_PARTS)/propagated $(PART_VIEW_PARTS)/ideal
@@ -194,7 +199,10 @@ define part_views
         VIEW_SDC=$(CURDIR)/constraints/pce_part.sdc VIEW_FOLDER=$(abspath $(PART_VIEW_PARTS))/$$clock \
         VIEW_NOTE="$(3)" || exit 1; done; \
     $(PYTHON) flow/scripts/derate_view.py $(PART_VIEW_PARTS)/ideal/pce_part_$$corner.lib \
-      $(PART_VIEW_PARTS)/propagated/pce_part_$$corner.lib $(PART_WORK)/pce_part_$$corner.lib || exit 1; done && \
+      $(PART_VIEW_PARTS)/propagated/pce_part_$$corner.lib $(PART_VIEW_PARTS)/derated_$$corner.lib && \
+    $(PYTHON) flow/scripts/shift_view.py $(PART_VIEW_PARTS)/derated_$$corner.lib \
+      $(PART_VIEW_PARTS)/propagated/pce_part_$$corner.shift $(PART_WORK)/pce_part_$$corner.lib \
+      $(PART_WORK)/pce_part_$${corner}_min.lib || exit 1; done && \
     cp $(PART_VIEW_PARTS)/propagated/pce_part.lef $(PART_WORK)/pce_part.lef'
 @head -n 1 $(PART_VIEWS)
 endef

@@ -51,9 +51,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Lead of the partitions' registers over the register branch that extraction
 # added to the global route's estimate in top_route r1 (55 against 18 ps);
 # post_global_route.tcl sets the branch this far behind them. The output
-# lanes take no lead. The lead stands until the post-route step calls
-# extracted_branch_delays (branch_balance.tcl), which sets both from the
-# run's own extraction, and then goes to 0.
+# lanes take no lead. The lead serves the global route and detailed route
+# only: the top's ECO (eco_branches.tcl) sets the branch and every lane run
+# from the run's own extraction.
 export TOP_BRANCH_ROUTE_LEAD_PS = 37
 
 # ============================================================================

@@ -85,6 +85,107 @@ write_timing_model -scene $view_corner $lib_file
 set lef_file [file join $::env(VIEW_FOLDER) $design.lef]
 write_abstract_lef -bloat_occupied_layers $lef_file
 
+# ============================================================================
+# Clock-to-output on flat timing
+# ============================================================================
+# write_timing_model gives each clock-to-output arc its latest path,
+# underated, and the top then puts its own cell derate on the whole arc. In
+# run s1 the view so read hold on cfg_rdata 24.9 ps later than flat timing
+# at SS, and setup on smp_out_data 10.4 ps earlier. Each output's latest and
+# earliest arrival with the SDC's derates and the SDC's clock driver, less
+# that driver's own delay, over the top's late and early cell factor, is
+# written beside the view with the output's load. shift_view.py sets the
+# view's arcs to the first at that load, and writes a min companion for
+# read_liberty -min with the second.
+proc output_arrivals {outputs} {
+  set arrivals {}
+  foreach entry $outputs {
+    lassign $entry name port
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        # A path end lasts only until the next search, so each is read at once
+        set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+        if {$path eq ""} {
+          continue
+        }
+        if {[get_property [get_property $path startpoint] is_port]} {
+          utl::error FLW 905 "block_views.tcl: $name has a path from an input port, which the view has no arc for"
+        }
+        set clock_port [get_full_name [get_property [get_property $path startpoint_clock] sources]]
+        set driver [dict get $::clock_drivers $clock_port $delay]
+        dict set arrivals $name $edge $delay [expr {[$path data_arrival_time] - $driver}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+if {$view_clock eq "propagated"} {
+  # The stand-alone SDC's driving cell, which the views leave out, on the
+  # clock ports; its own delay is the arrival at the port's first load.
+  set channel [open $::env(VIEW_SDC) r]
+  set sdc_text [read $channel]
+  close $channel
+  set drive [regexp -inline {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $sdc_text]
+  set ::clock_drivers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports [get_full_name $source]]
+      if {[llength $drive] == 3} {
+        set_driving_cell -lib_cell [lindex $drive 1] -pin [lindex $drive 2] $port
+      }
+      set net [get_nets -quiet [get_full_name $port]]
+      if {$net eq ""} {
+        utl::error FLW 906 "block_views.tcl: no net named as clock port [get_full_name $port]"
+      }
+      set load ""
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+          set load $pin
+        }
+      }
+      foreach delay {max min} {
+        set driver 0.0
+        if {[llength $drive] == 3 && $load ne ""} {
+          set driver [sta::time_ui_sta [get_property $load arrival_${delay}_rise]]
+        }
+        dict set ::clock_drivers [get_full_name $port] $delay $driver
+      }
+    }
+  }
+
+  set outputs {}
+  foreach port [all_outputs] {
+    lappend outputs [list [get_full_name $port] $port]
+  }
+  set outputs  [lsort -dictionary -index 0 $outputs]
+  set arrivals [output_arrivals $outputs]
+  set late     [dict get $view_derates "max cell_delay"]
+  set early    [dict get $view_derates "min cell_delay"]
+
+  set shift_file [file join $::env(VIEW_FOLDER) ${design}_$view_corner.shift]
+  set channel [open $shift_file w]
+  puts $channel "# port, load in fF, then for rise and fall the latest and earliest flat clock-to-output over the"
+  puts $channel "# top's derate, in ps; written by flow/scripts/block_views.tcl"
+  set written 0
+  foreach entry $outputs {
+    lassign $entry name port
+    set line [list $name [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]]
+    foreach edge {rise fall} {
+      if {![dict exists $arrivals $name $edge max] || ![dict exists $arrivals $name $edge min]} {
+        lappend line none none
+        continue
+      }
+      lappend line [format %.4f [expr {[dict get $arrivals $name $edge max] / $late * 1e12}]] \
+                   [format %.4f [expr {[dict get $arrivals $name $edge min] / $early * 1e12}]]
+      incr written
+    }
+    puts $channel [join $line " "]
+  }
+  close $channel
+  utl::info FLW 904 "block_views.tcl: $written clock-to-output arrivals in $shift_file"
+}
+
 # Heading lines name the source, and say when the views are estimates
 proc head_file {file line} {
   set channel [open $file r]

@@ -12,26 +12,19 @@
 # path. Setup takes the late factor on the data and the early one on the
 # clock, hold the other way round. Without a propagated view the clock path
 # is zero, as in a view for a top placed with an ideal clock. The late cell
-# factor stands for the wires too, which errs late. Delay arcs are left
-# alone, because the top derates them as cells of its own.
+# factor stands for the wires too, which errs late. Delay arcs are left to
+# shift_view.py.
 import re
 import sys
 
-HEADING = re.compile(r"^/\* (.*?) \*/$")
+from liberty_text import HEADING, INDEX, PIN, TIMING, VALUES, interpolate, numbers
+
 DERATES = re.compile(r"SDC derates not carried: mode (\S+), early cell ([\d.]+) net ([\d.]+), late cell ([\d.]+) net ([\d.]+)")
-PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
-TIMING = re.compile(r"^\s*timing\(\)\s*\{")
 ATTRIBUTE = re.compile(r'^\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?;')
 CONSTRAINT = re.compile(r"^\s*(rise_constraint|fall_constraint)\((\w+)\)\s*\{")
-INDEX = re.compile(r'^\s*(index_[12])\("([^"]+)"\);')
-VALUES = re.compile(r"^(\s*)values\((.*)\);\s*$")
 
 LATE_CHECKS = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
 EARLY_CHECKS = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
-
-
-def numbers(text):
-    return [float(value) for value in text.replace('"', "").replace("\\", "").replace(",", " ").split()]
 
 
 def read_view(path):
@@ -80,18 +73,6 @@ def read_view(path):
             tables[key] = (number, dict(index), numbers(match.group(2)))
             group = None
     return heading.group(1), lines, tables
-
-
-def interpolate(axis, values, point):
-    """Linear in one axis, extrapolated past its ends as the timer does"""
-    if len(axis) == 1:
-        return values[0]
-    upper = 1
-    while upper < len(axis) - 1 and point > axis[upper]:
-        upper += 1
-    lower = upper - 1
-    weight = (point - axis[lower]) / (axis[upper] - axis[lower])
-    return values[lower] + weight * (values[upper] - values[lower])
 
 
 def resample(index, values, target):

@@ -5,6 +5,7 @@
 # and its constraints, ECO_SPEF its extracted parasitics, ECO_OUTPUT the
 # database written. ECO_REPAIR lists the repairs (design, setup, hold), and
 # ECO_SLEW_MARGIN, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN their margins.
+# ECO_BRANCH_TCL, where set, is sourced ahead of the repairs.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -130,6 +131,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock changes of the level go first, so that repair sees the clock that
+# the routed database will have.
+if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
+  source $::env(ECO_BRANCH_TCL)
+}
 
 # Each data net over the slew limit first gets the first faster driver that
 # brings its loads ECO_SLEW_MARGIN percent inside the limit. The net

@@ -2,11 +2,12 @@
 # ----------------------------------------------------------------------------
 # handoff_compare.py : slack of two timing sessions, port by port
 # ----------------------------------------------------------------------------
-# usage: python3 flow/scripts/handoff_compare.py [--tolerance PS] [--skip GLOB]...
-#        [--ports-only] REFERENCE CANDIDATE
+# usage: python3 flow/scripts/handoff_compare.py [--tolerance PS] [--pessimism PS]
+#        [--skip GLOB]... [--ports-only] REFERENCE CANDIDATE
 # Reads the result files of two flow/scripts/handoff_timing.tcl sessions.
 # Exit status 1 where a figure or a port differs by more than the tolerance,
-# or a file is missing or unread.
+# or a file is missing or unread. With --pessimism, a port's slack may be
+# that much lower in the candidate, and only the tolerance higher.
 import argparse
 import fnmatch
 import re
@@ -36,6 +37,7 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--pessimism", type=float, default=None)
     parser.add_argument("--skip", action="append", default=[])
     parser.add_argument("--ports-only", action="store_true")
     parser.add_argument("reference")
@@ -62,7 +64,9 @@ def main():
     if set(reference_ports) != set(candidate_ports):
         missing = sorted(set(reference_ports) ^ set(candidate_ports))
         problems.append(f"{len(missing)} ports in one session only, first {missing[0]}")
+    pessimism = options.tolerance if options.pessimism is None else options.pessimism
     worst = (0.0, "", "")
+    over = (0.0, "", "")
     for port in kept:
         if port not in candidate_ports:
             continue
@@ -72,18 +76,24 @@ def main():
             gap = abs(new - old)
             if gap > worst[0]:
                 worst = (gap, port, side)
+            excess = gap - (options.tolerance if new > old else pessimism)
+            if excess > over[0]:
+                over = (excess, port, side)
     compared = f"{len(kept)} ports"
-    if worst[0] > options.tolerance:
-        gap, port, side = worst
+    if over[0] > 0:
+        _, port, side = over
         old = reference_ports[port][side == "min"]
         new = candidate_ports[port][side == "min"]
-        problems.append(f"port slack differs by up to {gap:.3f} ps ({port} {side}: {old:+.3f} against {new:+.3f})")
+        problems.append(f"port slack differs by up to {worst[0]:.3f} ps, past its bound at {port} {side}: "
+                        f"{old:+.3f} against {new:+.3f}")
 
     figures = f"setup {reference['setup']:+.3f}/{candidate['setup']:+.3f} hold {reference['hold']:+.3f}/{candidate['hold']:+.3f} ps"
     if problems:
         print(f"{name}: FAIL {'; '.join(problems)}; {figures}, {compared}")
         return 1
-    print(f"{name}: PASS {figures}, {compared} within {options.tolerance} ps, worst {worst[0]:.3f} ps")
+    bounds = f"{options.tolerance} ps" if pessimism == options.tolerance else \
+        f"+{options.tolerance}/-{pessimism} ps"
+    print(f"{name}: PASS {figures}, {compared} within {bounds}, worst {worst[0]:.3f} ps ({worst[1]} {worst[2]})")
     return 0
 
 

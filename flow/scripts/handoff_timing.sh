@@ -7,8 +7,9 @@
 # sdc: in each mode and corner, one session times the final netlist under the
 # project's SDC and writes the hand-off SDC to HANDOFF_SDC_FOLDER, a second
 # times it under that SDC, and the two must agree port by port.
-# views: the block's Liberty view of each corner, alone in a wrapper, is
-# timed under the func_aged hand-off SDC against the sdc run's flat session.
+# views: the block's Liberty view of each corner, with its min companion
+# (HANDOFF_VIEW_MIN) when given, alone in a wrapper, is timed under the
+# func_aged hand-off SDC against the sdc run's flat session.
 # Inputs come in HANDOFF_* variables; CORNER in a path names the corner.
 set -u
 
@@ -23,6 +24,8 @@ timeout=${HANDOFF_TIMEOUT:-3600}
 script=$(dirname "$0")/handoff_timing.tcl
 HANDOFF_BLOCK_LIBS=${HANDOFF_BLOCK_LIBS:-}
 HANDOFF_VIEW=${HANDOFF_VIEW:-}
+HANDOFF_VIEW_MIN=${HANDOFF_VIEW_MIN:-}
+HANDOFF_BLOCK_MIN_LIBS=${HANDOFF_BLOCK_MIN_LIBS:-}
 HANDOFF_SPEF=${HANDOFF_SPEF:-}
 compare="python3 $(dirname "$0")/handoff_compare.py"
 
@@ -46,7 +49,7 @@ command -v sta > /dev/null || fail "no sta on PATH"
 for corner in $corners; do
   spef=${HANDOFF_SPEF//CORNER/$corner}
   [ -s "$spef" ] || fail "no parasitics $spef"
-  for library in ${HANDOFF_BLOCK_LIBS//CORNER/$corner}; do
+  for library in ${HANDOFF_BLOCK_LIBS//CORNER/$corner} ${HANDOFF_BLOCK_MIN_LIBS//CORNER/$corner}; do
     [ -s "$library" ] || fail "no block view $library"
   done
 done
@@ -55,7 +58,9 @@ case $kind in
   views)
     [ -n "$HANDOFF_VIEW" ] || fail "HANDOFF_VIEW not set"
     for corner in $corners; do
-      [ -s "${HANDOFF_VIEW//CORNER/$corner}" ] || fail "no view ${HANDOFF_VIEW//CORNER/$corner}"
+      for view in ${HANDOFF_VIEW//CORNER/$corner} ${HANDOFF_VIEW_MIN//CORNER/$corner}; do
+        [ -s "$view" ] || fail "no view $view"
+      done
     done ;;
   *) fail "unknown kind '$kind'" ;;
 esac
@@ -69,16 +74,17 @@ session() {
   local stem=$work/$design.$role.$mode.$corner
   local netlist=$HANDOFF_NETLIST top=$design spef=${HANDOFF_SPEF//CORNER/$corner}
   local libraries=${HANDOFF_BLOCK_LIBS//CORNER/$corner} sdc=$HANDOFF_SDC project=1 write=
+  local min_libraries=${HANDOFF_BLOCK_MIN_LIBS//CORNER/$corner}
   case $role in
     project) write=$HANDOFF_SDC_FOLDER/${design}_${mode}_$corner.sdc ;;
     handoff) sdc=$HANDOFF_SDC_FOLDER/${design}_${mode}_$corner.sdc project=0 ;;
     view)    netlist=$work/${design}_view.v top=${design}_view spef= project=0
-             libraries=${HANDOFF_VIEW//CORNER/$corner}
+             libraries=${HANDOFF_VIEW//CORNER/$corner} min_libraries=${HANDOFF_VIEW_MIN//CORNER/$corner}
              sdc=$HANDOFF_SDC_FOLDER/${design}_${mode}_$corner.sdc ;;
   esac
   rm -f "$stem.txt"
   HANDOFF_DESIGN=$design HANDOFF_TOP=$top HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
-    HANDOFF_NETLIST=$netlist HANDOFF_SPEF=$spef HANDOFF_BLOCK_LIBS=$libraries \
+    HANDOFF_NETLIST=$netlist HANDOFF_SPEF=$spef HANDOFF_BLOCK_LIBS=$libraries HANDOFF_MIN_LIBS=$min_libraries \
     HANDOFF_SDC=$sdc HANDOFF_PROJECT=$project HANDOFF_WRITE=$write HANDOFF_RESULT=$stem.txt \
     /usr/bin/time -f "handoff_timing: %e s, %M kB" timeout "$timeout" \
     sta -no_init -no_splash -threads 1 -exit "$script" > "$stem.log" 2>&1
@@ -86,7 +92,7 @@ session() {
 }
 export -f session
 export work design timeout script HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_SDC_FOLDER
-export HANDOFF_BLOCK_LIBS HANDOFF_VIEW
+export HANDOFF_BLOCK_LIBS HANDOFF_VIEW HANDOFF_VIEW_MIN HANDOFF_BLOCK_MIN_LIBS
 
 pairs=()
 if [ "$kind" = sdc ]; then
@@ -126,7 +132,12 @@ for pair in "${pairs[@]}"; do
     for glob in "${globs[@]}"; do
       skips+=(--skip "$glob")
     done
-    line=$($compare --ports-only --tolerance "${HANDOFF_VIEW_TOLERANCE:-2}" "${skips[@]}" \
+    # A view's checks put the late cell derate on the block's wires too,
+    # which flat timing derates by 1.05 only, so the view may be lower by a
+    # few ps (4.6 ps at an input of the partition at SS in run s1); it may
+    # never be higher past the tolerance.
+    line=$($compare --ports-only --tolerance "${HANDOFF_VIEW_TOLERANCE:-2}" \
+      --pessimism "${HANDOFF_VIEW_PESSIMISM:-5}" "${skips[@]}" \
       "$work/$design.handoff.$1.$2.txt" "$work/$design.view.$1.$2.txt") || verdict=FAIL
   fi
   lines+=("$line")

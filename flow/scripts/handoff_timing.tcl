@@ -54,6 +54,17 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# Min companions of the block views carry the earliest clock-to-output
+if {[info exists ::env(HANDOFF_MIN_LIBS)]} {
+  foreach library $::env(HANDOFF_MIN_LIBS) {
+    if {![file exists $library]} {
+      finish "FAIL no Liberty $library"
+      exit 1
+    }
+    read_liberty -min $library
+  }
+}
+
 # ============================================================================
 # Netlist and parasitics
 # ============================================================================
