@@ -434,6 +434,20 @@ proc split_macro_leaves {root} {
       utl::info FLW 738 [format "post_cts.tcl: %d registers of %s lie across a macro from %s, now on clkbuf_split_%d" \
         [llength $far] $net_name [$driver getName] $split]
     }
+
+    # A leaf buffer left with no load goes, with its net: run s1's final
+    # database kept four such buffers, whose one-pin nets had no wire.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      utl::info FLW 745 "post_cts.tcl: [$driver getName] has no load left and is removed with $net_name"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
   }
   return $split
 }
