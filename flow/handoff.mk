@@ -114,7 +114,8 @@ handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	      for clock in propagated ideal; do \
 	        $(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(abspath $(HANDOFF_WORK))/block_views.tcl \
 	          RUN_LOG_NAME_STEM=views_$${corner}_$$clock CORNERS=$$corner VIEW_SOURCE=final VIEW_CLOCK=$$clock \
-	          VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC)) VIEW_FOLDER=$(abspath $(HANDOFF_TOP_VIEW_PARTS))/$$clock \
+	          VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC)) VIEW_DRIVER_SDC=$(CURDIR)/constraints/pce_top.sdc \
+	          VIEW_FOLDER=$(abspath $(HANDOFF_TOP_VIEW_PARTS))/$$clock \
 	          VIEW_NOTE="routed, hand-off" > $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log 2>&1 || \
 	          { tail -n 20 $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log; exit 1; }; done; \
 	      $(PYTHON) flow/scripts/derate_view.py $(HANDOFF_TOP_VIEW_PARTS)/ideal/pce_top_$$corner.lib \

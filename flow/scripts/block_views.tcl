@@ -123,7 +123,12 @@ proc output_arrivals {outputs} {
 if {$view_clock eq "propagated"} {
   # The stand-alone SDC's driving cell, which the views leave out, on the
   # clock ports; its own delay is the arrival at the port's first load.
-  set channel [open $::env(VIEW_SDC) r]
+  # VIEW_DRIVER_SDC names that SDC where VIEW_SDC is a copy without it.
+  set driver_sdc $::env(VIEW_SDC)
+  if {[info exists ::env(VIEW_DRIVER_SDC)]} {
+    set driver_sdc $::env(VIEW_DRIVER_SDC)
+  }
+  set channel [open $driver_sdc r]
   set sdc_text [read $channel]
   close $channel
   set drive [regexp -inline {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $sdc_text]
