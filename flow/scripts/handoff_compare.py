@@ -7,7 +7,9 @@
 # Reads the result files of two flow/scripts/handoff_timing.tcl sessions.
 # Exit status 1 where a figure or a port differs by more than the tolerance,
 # or a file is missing or unread. With --pessimism, a port's slack may be
-# that much lower in the candidate, and only the tolerance higher.
+# that much lower in the candidate, and only the tolerance higher. With
+# --relative, each bound grows by that share of the slack, for the timer's
+# single-precision times on long shift-mode paths.
 import argparse
 import fnmatch
 import re
@@ -38,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=0.01)
     parser.add_argument("--pessimism", type=float, default=None)
+    parser.add_argument("--relative", type=float, default=0.0)
     parser.add_argument("--skip", action="append", default=[])
     parser.add_argument("--ports-only", action="store_true")
     parser.add_argument("reference")
@@ -51,7 +54,7 @@ def main():
     # Session figures
     if not options.ports_only:
         for key, value in reference.items():
-            if abs(candidate[key] - value) > options.tolerance:
+            if abs(candidate[key] - value) > options.tolerance + options.relative * abs(value):
                 problems.append(f"{key} {value:+.3f} against {candidate[key]:+.3f}")
 
     # Ports
@@ -76,7 +79,8 @@ def main():
             gap = abs(new - old)
             if gap > worst[0]:
                 worst = (gap, port, side)
-            excess = gap - (options.tolerance if new > old else pessimism)
+            bound = (options.tolerance if new > old else pessimism) + options.relative * abs(old)
+            excess = gap - bound
             if excess > over[0]:
                 over = (excess, port, side)
     compared = f"{len(kept)} ports"
@@ -93,6 +97,8 @@ def main():
         return 1
     bounds = f"{options.tolerance} ps" if pessimism == options.tolerance else \
         f"+{options.tolerance}/-{pessimism} ps"
+    if options.relative:
+        bounds += f" and {options.relative:g} of the slack"
     print(f"{name}: PASS {figures}, {compared} within {bounds}, worst {worst[0]:.3f} ps ({worst[1]} {worst[2]})")
     return 0
 

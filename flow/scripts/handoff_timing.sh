@@ -122,7 +122,10 @@ verdict=PASS
 for pair in "${pairs[@]}"; do
   set -- $pair
   if [ "$kind" = sdc ]; then
-    line=$($compare "$work/$design.project.$1.$2.txt" "$work/$design.handoff.$1.$2.txt") || verdict=FAIL
+    # OpenSTA keeps times in single precision, about 0.001 ps a step at the
+    # 10 ns shift period, and a long path adds a few of those steps.
+    line=$($compare --relative 2e-6 "$work/$design.project.$1.$2.txt" "$work/$design.handoff.$1.$2.txt") \
+      || verdict=FAIL
   else
     # Clock ports are left out, as their slack is the block's own worst. So
     # are the test ports: the views are written with them free, the sessions
