@@ -82,30 +82,33 @@ handoff-gds-top: $(TOP_FINAL) $(PART_FINAL)
 # Top views
 # ============================================================================
 # As the partition's: the LEF and one Liberty per corner, each view in a
-# session of its own with that corner's partition view, written with the
-# clock propagated and ideal so that derate_view.py applies the SDC's derates
-# to the checks, and shift_view.py puts the clock-to-output arcs on flat
-# timing and writes a min companion. The top's SDC drives every input with a
-# port buffer, which the model writer would count into every arc, so the
-# views read a copy without it. The flow has no typical corner, so its list
-# is the kit's TT files, the memories and the partition's typical view. The
-# recipe runs in sh -c, so the escaped variables reach ORFS unexpanded. The
-# sessions run a copy of block_views.tcl taken when the step starts, so that
-# all six read the same script.
+# session of its own, written with the clock propagated and ideal so that
+# derate_view.py applies the SDC's derates to the checks, and shift_view.py
+# puts the clock-to-output arcs on flat timing and writes a min companion.
+# Each session reads the partition's view of the same corner and clock as
+# the model writer gave it, underated: a partition check that already
+# carried its derates would be derated again in the top's, which left the
+# top's sample inputs up to 12.3 ps optimistic at TT on run s1's databases.
+# The top's SDC drives every input with a port buffer, which the model
+# writer would count into every arc, so the views read a copy without it.
+# The flow has no typical corner, so its list is the kit's TT files, the
+# memories and the partition's typical view. The recipe runs in sh -c, so
+# the escaped variables reach ORFS unexpanded. The sessions run a copy of
+# block_views.tcl taken when the step starts, so that all six read the same
+# script.
 HANDOFF_TOP_VIEW_SDC   = $(HANDOFF_WORK)/pce_top_views.sdc
 HANDOFF_TOP_VIEW_PARTS = $(HANDOFF_WORK)/view_parts_top
 HANDOFF_TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/pce_top/config.mk WORK_HOME=$(abspath $(HANDOFF_WORK)/orfs_top) \
   RESULTS_DIR=$(abspath $(TOP_WORK)) NUM_CORES=$(HANDOFF_THREADS) \
-  PCE_PART_LEF=$(abspath $(PART_WORK)/pce_part.lef) \
-  PCE_PART_SLOW=$(abspath $(PART_WORK)/pce_part_slow.lib) \
-  PCE_PART_FAST=$(abspath $(PART_WORK)/pce_part_fast.lib) \
-  TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(MEMORY_LIBS) $(abspath $(PART_WORK)/pce_part_typical.lib)"
+  PCE_PART_LEF=$(abspath $(PART_WORK)/pce_part.lef)
+HANDOFF_PART_RAW = $(abspath $(PART_VIEW_PARTS))
 
 handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_VIEW_PARTS)/propagated $(HANDOFF_TOP_VIEW_PARTS)/ideal
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/views_top $(HANDOFF_TOP)/pce_top_typical.lib \
 	  $(TOP_WORK)/final.odb $(TOP_WORK)/final.spef $(PART_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) \
+	  $(foreach clock,propagated ideal,$(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEW_PARTS)/$(clock)/pce_part_$(corner).lib)) \
 	  flow/scripts/block_views.tcl flow/scripts/derate_view.py flow/scripts/shift_view.py flow/scripts/liberty_text.py -- \
 	  sh -c 'cp flow/scripts/block_views.tcl $(HANDOFF_WORK)/block_views.tcl && \
 	    sed "/^set_driving_cell /d" constraints/pce_top.sdc > $(HANDOFF_TOP_VIEW_SDC) && \
@@ -113,6 +116,9 @@ handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	    for corner in $(HANDOFF_CORNERS); do \
 	      for clock in propagated ideal; do \
 	        $(HANDOFF_TOP_ORFS) run RUN_SCRIPT=$(abspath $(HANDOFF_WORK))/block_views.tcl \
+	          PCE_PART_SLOW=$(HANDOFF_PART_RAW)/$$clock/pce_part_slow.lib \
+	          PCE_PART_FAST=$(HANDOFF_PART_RAW)/$$clock/pce_part_fast.lib \
+	          TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(MEMORY_LIBS) $(HANDOFF_PART_RAW)/$$clock/pce_part_typical.lib" \
 	          RUN_LOG_NAME_STEM=views_$${corner}_$$clock CORNERS=$$corner VIEW_SOURCE=final VIEW_CLOCK=$$clock \
 	          VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC)) VIEW_DRIVER_SDC=$(CURDIR)/constraints/pce_top.sdc \
 	          VIEW_FOLDER=$(abspath $(HANDOFF_TOP_VIEW_PARTS))/$$clock \
@@ -192,8 +198,10 @@ handoff-check-views-part: handoff-sdc-part
 	  bash flow/scripts/handoff_timing.sh views $(HANDOFF_WORK)/timing_part $(HANDOFF_WORK)/views_pce_part.txt
 
 # The top's unread APB inputs reach no register, so the view has no arc for
-# them and the flat session only a dangling port buffer.
-HANDOFF_TOP_VIEW_SKIP = clk pclk scan_* test_mode apb_paddr[0] apb_paddr[1] apb_penable
+# them and the flat session only a dangling port buffer. rst_n and presetn
+# are bounded by set_max_delay from the pin, which a Liberty view cannot
+# carry; the hand-off SDC gives the bound to the reader of the view.
+HANDOFF_TOP_VIEW_SKIP = clk pclk scan_* test_mode apb_paddr[0] apb_paddr[1] apb_penable rst_n presetn
 
 handoff-check-views-top: handoff-sdc-top handoff-views-top
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/check_views_top $(HANDOFF_WORK)/views_pce_top.txt \
