@@ -32,6 +32,8 @@ File                                 pce_part    pce_top     Contents
                                                              and obstructions on every occupied layer
 ``LEVEL_CORNER.lib``                 1.0 MB      3.7 MB      Liberty view at slow, fast and typical, each view
                                                              written in a session of its own
+``LEVEL_CORNER_min.lib``             1.0 MB      3.7 MB      Min companion of each view, for
+                                                             ``read_liberty -min``
 ``LEVEL.v``                          23.0 MB     13.1 MB     Final netlist with the scan chains
 ``LEVEL_pwr.v``                      37.2 MB     51.6 MB     Netlist with supply connections for LVS, physical
                                                              cells included
@@ -46,13 +48,19 @@ step removes the second copy (17,295 shapes in 152 cells) and then checks that t
 placed four times with the same 32,335,900 shapes on 35 layers as the partition's own GDS
 (``flow/scripts/handoff_gds.py``).
 
-The partition's LEF and Liberty are the views that the top was built and signed off with. The top's are
-written the same way, by ``flow/scripts/block_views.tcl`` with each corner's partition view, from the top's
-SDC without the input driving cell, because the model writer would count that cell's delay into every arc.
-Each corner is written with the clock propagated and ideal, and ``flow/scripts/derate_view.py`` applies the
-``func_aged`` derates to the setup and hold checks, which the model writer leaves underated. The first line
-of each of the top's Liberty files names its source and the derates it carries. The partition's views of the
-release run were written before that step, carry no derate, and name only their source (section 10).
+The partition's LEF and Liberty are the views that the top was built and signed off with. Both levels'
+views are written the same way, by ``flow/scripts/block_views.tcl``, one corner to a session, from the
+level's SDC without the input driving cell, because the model writer would count that cell's delay into
+every arc. Each corner is written with the clock propagated and ideal, and ``flow/scripts/derate_view.py``
+applies the ``func_aged`` derates to the setup and hold checks, which the model writer leaves underated.
+The model writer also gives every clock-to-output arc the latest path only, underated, and the reader then
+derates the whole arc as one cell. ``flow/scripts/shift_view.py`` therefore sets each output's arcs to the
+latest flat arrival over the reader's late cell derate, at the SDC's 4 fF load, and writes a min companion,
+``LEVEL_CORNER_min.lib``, with the earliest flat arrival over the early derate. A reader must load the
+companion after the view with ``read_liberty -min``, or hold at the outputs is timed on the latest path
+(24.9 ps optimistic at the partition's ``cfg_rdata`` at SS without it). The top's views read the
+partition's views as the model writer gave them, so that a partition check is derated once. The first line
+of each Liberty file names its source and every step applied to it.
 
 The kit's extraction rules hold one model, so the slow, fast and typical SPEF files are extracted alike, the
 flow's way (model 0 under the corner's name, with the platform's wire and via values), and differ only in

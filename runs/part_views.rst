@@ -124,7 +124,7 @@ ideal edge.
 - Hold on the partition's outputs stays 15 ps optimistic at SS and 6 ps at FF. The model writer gives each
   output one clock-to-output table, which the top uses for both checks, and it sits above the internal
   early path. A single Liberty view cannot carry a separate early arc, so flat timing (``make flat-timing``)
-  covers these paths.
+  covers these paths. Section 7 adds a min companion view for readers that load one.
 - The remaining input differences (3 ps setup and 2 ps hold at the median, up to 22 ps on single pins)
   come from the ideal input slews of the view sessions and the late cell factor on wires. The checks are
   scalar and cannot follow the top's slew at each pin.
@@ -136,3 +136,46 @@ ideal edge.
 - The new views were measured in sessions of the top's final netlist. The top was not floorplanned or
   placed again on them, and the build folder's views were not replaced.
 
+
+7 Clock-to-output arcs on flat timing, both levels
+==================================================
+
+The 6.1 item above was closed on run ``signoff_s1``'s databases, with the hand-off check of section 10 of
+the integration notes (each view alone in a wrapper against the flat netlist, port by port, under the
+hand-off SDC). ``write_timing_model`` takes each clock-to-output arc from the latest path, underated, and
+the reader derates the whole arc as one cell. ``block_views.tcl`` now records, for every output, the
+latest and earliest arrival with the SDC's derates and the stand-alone SDC's clock driver (less that
+driver's own delay, which the reader adds), over the reader's late and early cell factor.
+``shift_view.py`` moves each output's tables so that they give the first at the SDC's 4 fF load, and
+writes ``pce_part_CORNER_min.lib`` with the second, which a reader loads with ``read_liberty -min``. The
+top's views are written the same way, and their sessions read the partition's views as the model writer
+gave them, so that a partition check inside a top check is derated once, by the top's step.
+
+The view's slack less flat timing's, in ps, on run ``signoff_s1``'s databases (``func_aged``; positive is
+optimistic). The partition's first column is the run's own hand-off check, its worst port; the top's views
+were not compared in that run.
+
+==========  ========  =====================  ===============================  ==================
+Level       Corner    Ports                  Run ``signoff_s1``               This method
+==========  ========  =====================  ===============================  ==================
+pce_part    slow      every port             +24.9 (``cfg_rdata[29]`` hold)   -4.6 to +1.2
+pce_part    fast      every port             +13.8 (``cfg_rdata[27]`` hold)   -2.2 to +0.3
+pce_part    typical   every port             +18.0 (``cfg_rdata[27]`` hold)   -3.5 to +0.5
+pce_top     typical   outputs                not compared                     +0.1 to +1.1
+pce_top     typical   sample inputs          not compared                     -1.1 to +0.5
+pce_top     typical   APB inputs             not compared                     -8.3 to +4.3
+==========  ========  =====================  ===============================  ==================
+
+Two steps in between were measured and dropped. Shifting the arcs without the clock driver left the top's
+outputs 3.8 ps optimistic at TT, since the model then saw an ideal clock edge at the port. Reading the
+partition's derated views in the top's view sessions left the top's sample inputs 4.7 to 12.3 ps
+optimistic, because the top's step derated the partition's already derated check again.
+
+The comparison now allows a view to be 5 ps pessimistic and 2 ps optimistic: the view's checks put the
+late cell factor on the block's wires too, which flat timing derates by 1.05. The partition passes at all
+three corners. The top's APB inputs stay outside the bounds (hold 4.3 ps optimistic on ``apb_pwdata``):
+the views are written against an ideal clock edge and their checks are scalar, so the slower edge that the
+APB clock's port buffer gives inside the top is not in them. ``rst_n`` and ``presetn`` are bounded by
+``set_max_delay`` from the pin, which a Liberty file cannot carry, and leave the comparison. The top's slow
+and fast views were not compared here; the release run's figures are in the integration notes.
+``make test-handoff-views-part`` shows the comparison failing with one port moved 8 ps either way.
