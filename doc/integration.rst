@@ -12,10 +12,11 @@ line's clock-recovery block fills the notch in the northeast corner and hands ``
 of the notch, near its inner corner. APB, the resets and the test ports enter on the north edge above the
 top's corridor.
 
-Release 1.0 rests on the whole run ``signoff_s1``. The partition's figures in this document are those of
-that run where the run is named (sections 3 and 5), and the top's are those of its final stage in that run
-where named, otherwise of ``top_route`` r2, the routed top of the earlier test build, as each section
-states. Every figure that involves the SRAMs rests on their typical-only views and is an estimate (section 11).
+Release 1.0 rests on two whole runs of ``make signoff``. The partition's figures in this document are those
+of run ``signoff_s2``, whose partition repeats that of run ``signoff_s1`` stage for stage, and the top's are
+those of its final stage in run ``signoff_s1`` where named, otherwise of ``top_route`` r2, the routed top of
+the earlier test build, as each section states. Every figure that involves the SRAMs rests on their
+typical-only views and is an estimate (section 11).
 
 2 Hand-off files
 ================
@@ -146,8 +147,9 @@ Port budgets                           380/380/420/5   ``smp_in``, ``smp_out``, 
 5 Results of the release run
 ============================
 
-The partition's results below are those of ``signoff_s1`` (its release run), and the top's are still those of
-``top_route`` r2, since the top's sign-off run on ``signoff_s1`` had not ended (its flat timing on that run
+The partition's results below are those of ``signoff_s2``, which are the same figures as those of
+``signoff_s1`` and its release run, and the top's are still those of ``top_route`` r2, since no top sign-off
+run of a whole run has ended (the flat timing of ``signoff_s1``'s top final stage
 reads setup -47.2 ps in ``func_aged`` at SS, and every other mode met). All are from whole sign-off runs at
 SS, TT and FF. The worst corner is named with each figure. Aging shows as the difference between the aged
 and the fresh modes. Transitions and the trunk layers do not depend on the mode, since derates change

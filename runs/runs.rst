@@ -37,6 +37,7 @@ signoff_s1          pce_part  b090314     signoff          +28.7      0         
 signoff_s1          pce_top   b090314     final stage      -47.2      -1,186      +4.2      0         240 router   see record
 top_clock_c3        pce_top   b090314     global route     -20.5      -504        +9.6      0         not run      see record
 top_clock_c4        pce_top   b090314     global route     -20.8      -353        +9.6      0         not run      see record
+signoff_s2          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -63,3 +64,7 @@ The runs that decided something have a record of their own:
   top judged at its final stage (signoff_s1).
 - ``top_clock.rst``, section 8: the scan chains stitched by clock branch and lane 2's higher tap
   (top_clock_c3, c4).
+- ``signoff_s2.rst``: the second whole ``make signoff``, with the top's edge, clock and ECO fixes; the
+  partition signed off by the run's own sign-off (signoff_s2).
+- ``part_views.rst``, section 7: the views' clock-to-output arcs on flat timing and their min companions,
+  on signoff_s1's databases.

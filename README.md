@@ -9,31 +9,34 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 ![Routed top with its four partitions, run signoff_s1 at its final stage](runs/pictures/pce_top_routed.png)
 
-The partition is **signed off**: the release run of `signoff` on the partition built by the whole run
-`signoff_s1` gives SIGNOFF PASS, and the project's own checks on it pass. The top is **not signed off**.
-In `signoff_s1` the top was routed to its final stage, but its detailed route ended with 240 violations,
-all on M6 at the partitions' east edges, and the run was stopped before the top's ECO stage to leave time
-for judging it. The top's final-stage database was judged by `signoff` with every check, of which the
-drop, timing, routing and DRC checks had not ended when this landed, and by the own checks. It misses
-setup by 47.2 ps in flat timing, the 30 ps spread of its port registers and the trunk check, where 4 trunk
-nets carry no wire. Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on this run.
+The partition is **signed off**: in the whole run `signoff_s2`, `make signoff` from a fresh clone, its
+own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same partition pass
+(run `signoff_s1`, which the partition of `signoff_s2` repeats stage for stage). The top is **not signed
+off**. Its latest complete judgement is still that of run `signoff_s1`'s final stage: detailed route left
+240 violations on M6 at the partitions' east edges, flat setup misses by 47.2 ps, and the port registers
+spread beyond 30 ps, while its grid and static drop now pass (1.121% and 1.123% against 1.5%). The causes
+of the routing violations and of the trunk check's unrouted nets were found and fixed in the flow, and
+the top ECO stage now sets the clock branches from the run's own extraction; run `signoff_s2` carries
+these fixes and had reached the top's STAGE_REACHED when this landed. Every miss stands in
+`signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of the whole run `signoff_s1` (`runs/signoff_s1.rst`)
-at commit e5ac35d, unless another run is named. Figures that involve the SRAMs rest on their typical-only
+The table below compares each target with the figure of a whole run: `signoff_s2` at commit 6263cbc
+(`runs/signoff_s2.rst`) for the partition, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for
+the top's routed figures, unless another run is named. Figures that involve the SRAMs rest on their typical-only
 views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s1`, e5ac35d |
-| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s1`, e5ac35d |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, 5 not applicable) | `signoff_s1` partition, release run, 6ab7646 |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s1`, e5ac35d |
-| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s1`, e5ac35d |
+| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s2`, 6263cbc |
+| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s2`, 6263cbc |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s2`, 6263cbc |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s2`, 6263cbc |
+| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s2`, 6263cbc |
 | Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s1`, e5ac35d |
-| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s1`, e5ac35d |
-| Partition DRC and LVS | clean | pass, pass | `signoff_s1`, e5ac35d |
+| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s2`, 6263cbc |
+| Partition DRC and LVS | clean | pass, pass | `signoff_s2`, 6263cbc |
 | Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s1`, e5ac35d |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
@@ -44,13 +47,15 @@ views, so they are estimates.
 | Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -45.7 ps (scan inputs behind lockup latches), hold +8.0 ps, overflow 0 | `signoff_s1` (stage summary), e5ac35d |
 | Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
-| Top static IR drop | 1.5% | sign-off check had not ended; grid on r2 rebuilt 1.382% VDD, 1.128% VSS (`top_grid` g4) | `signoff_s1` top final stage, e5ac35d |
+| Top static IR drop | 1.5% | 1.121% VDD, 1.123% VSS; grid check passes | `signoff run --only grid,ir` on `signoff_s1`'s top final stage, e5ac35d |
 | Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended | `signoff_s1` top final stage, e5ac35d |
 | Top port registers about their mean clock arrival | 30 ps | -58.3 to +22.9 ps about 663.3 ps, skew 94.6 ps | `make clock-tree-top`, `signoff_s1`, e5ac35d |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
-| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone; top passes | `signoff_s1`, e5ac35d |
+| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
+| Hand-off SDC against the project's SDC | same slack at every port | partition 12 of 12 sessions within 0.01 ps | `make handoff-part`, `signoff_s2`, 6263cbc |
+| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top at TT -8.3 to +4.3 ps on APB inputs, within +1.1/-4.3 ps elsewhere | `make handoff-part`, `signoff_s2`, 6263cbc; top views on `signoff_s1`'s top, 228abcb |
 
 ## Status
 
@@ -65,8 +70,10 @@ Closed:
 - RTL freeze at commit b090314, with the placed outline of both levels recorded in the specification,
   section 7.1, the planned sizes corrected from the first synthesis (section 1), and coverage in CI from
   the freeze on.
-- The partition, built by `make signoff` from a fresh clone (`signoff_s1`) and signed off by its release
-  run, with every own check on it passing, the trunk share among them (95.7%).
+- The partition, built by `make signoff` from a fresh clone and signed off by that run's own sign-off
+  (`signoff_s2`), with every own check on it passing, the trunk share among them (95.7%). Its hand-off SDC
+  times as the project's SDC in all twelve sessions, and its views agree with flat timing at every port
+  within the +2/-5 ps bounds.
 - `make signoff` runs whole from a fresh clone. Its first run found two faults of the flow, both fixed:
   the job server of `make -j2` reached the ORFS sub-make, which then read the netlist before writing it,
   and the ECO stage stopped the router when it had changed nothing (`runs/signoff_s1.rst`, section 1).
@@ -76,26 +83,32 @@ Closed:
   partitions' H-tree legs (`runs/top_clock.rst`), derated partition views (`runs/part_views.rst`), the
   top floorplan on the routed partition as a make dependency, the partition tree's clustering
   (`runs/part_trunk.rst`), and an ECO stage on the routed database of each level.
+- Views with their clock-to-output arcs on flat timing and a min companion for `read_liberty -min`, at
+  both levels (`runs/part_views.rst`, section 7): the partition's output hold, 24.9 ps optimistic on run
+  `signoff_s1`, now agrees within 0.7 ps.
+- The top's grid and static drop pass on run `signoff_s1`'s final stage (1.121% and 1.123%).
+- Causes of two of the top's misses in run `signoff_s1`, fixed in the flow and carried by run
+  `signoff_s2` (`runs/signoff_s2.rst`): the top's VSS straps ended 0.104 um from the partitions' east
+  edges and left pins on their tracks no exit (the 240 routing violations), and leaf buffers left without
+  load by the split of leaves across the table SRAMs (the 4 unrouted trunk nets).
 
 Open:
 
-- The top's sign-off (`signoff/pending`, `runs/signoff_s1.rst`, section 3). On run `signoff_s1` its
-  detailed route did not converge (240 violations on M6 at the partitions' east edges after 64 iterations
-  and 2 h 11 min, cause not yet found), so `make signoff` was stopped before the top's ECO stage and the
-  top's sign-off run. Its final-stage database was judged by `signoff` and the own checks instead: flat
-  setup -47.2 ps (`func_aged` slow) with hold met, port registers -58.3 to +22.9 ps about their mean, and
-  4 trunk nets without wire. The drop, timing, routing and DRC checks of that judgement had not ended when
-  this landed, and no release run of the top was made.
-- The top's clock. In `signoff_s1` lane 2 came out 60.6 ps late at global route with no delay buffer to
-  take off. Tapped two buffers higher (`top_clock` c4, in the flow since) it reads +5.1 ps, but c3 and c4
-  leave the register branch 64 ps from the partitions' mean against a target of 37 ps, and were not
-  routed (`runs/top_clock.rst`, section 8).
+- The top's sign-off (`signoff/pending`). Its last complete judgement is run `signoff_s1`'s final stage
+  (`runs/signoff_s1.rst`, section 3): flat setup -47.2 ps (`func_aged` slow) with hold met, port
+  registers -58.3 to +22.9 ps about their mean, 240 routing violations, and the sign-off deck, LVS and
+  slack checks not ended. Run `signoff_s2`, which carries the fixes above, had reached the top's
+  STAGE_REACHED when this landed (`runs/signoff_s2.rst`, section 2); no release run of the top was made.
+- The top's clock. The global route step sets the register branch by a lead from an earlier run and in
+  `signoff_s2` overshot it (63.3 ps behind the partitions' mean against 37 ps), which left 158 ps of setup
+  on the configuration paths into `u_part0` for timing repair. The top ECO stage now sets the branch and
+  the lane runs from the run's own extraction (`flow/pce_top/eco_branches.tcl`); on run `signoff_s1`'s
+  top it moved 7 delay buffers and took setup from -50.4 to -40.7 ps before repair. The ECO stage has not
+  yet run in a whole run.
 - The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
   minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
-- The top's ECO stage has never run on a routed top.
-- The hand-off views disagree with flat timing at the boundary (partition output hold up to 24.9 ps
-  optimistic on `signoff_s1`), and one of the top's twelve hand-off SDC sessions differs from the
-  project's SDC by 0.010 ps at one port, against a tolerance of 0.01 ps.
+- The top's hand-off views differ from flat timing on the APB inputs (8.3 ps pessimistic setup, 4.3 ps
+  optimistic hold at TT), since the views' checks are scalar and written against an ideal clock edge.
 - The bench case `test=reset_window` fails on the design (a write lands after a second, short core reset),
   and is listed; the RTL is frozen.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
@@ -121,11 +134,11 @@ Known weaknesses:
   for 2,000 cycles, before the loop or the matrix port are active.
 - The reset synchronizers have no test bypass, and the two plain flops after each are on the scan chains,
   so the resets follow scan data during shift.
-- The partition's timing views carry the aged derates on their checks (`runs/part_views.rst`). They are
-  about 10 ps pessimistic for setup and 19 ps for hold in `func_fresh`. One clock-to-output table serves
-  setup and hold, so output hold reads up to 15 ps optimistic at SS against flat timing, and hold at the
-  sample inputs at FF reads -4.2 ps on the views against +7.0 ps flat. Flat timing is the arbiter for
-  boundary paths. Hold fixing uses BUFx2, because the platform's dont-use list bars the HB delay cells.
+- The timing views carry the aged derates on their checks (`runs/part_views.rst`), so they are about
+  10 ps pessimistic for setup and 19 ps for hold in `func_fresh`. A reader that does not load the min
+  companion times hold at the outputs on the latest path, up to 27.9 ps optimistic at SS. Flat timing is
+  the arbiter for boundary paths. Hold fixing uses BUFx2, because the platform's dont-use list bars the HB
+  delay cells.
 - With the fitted layer RC, nets near the slew limit still read 8 to 10% fast at global route at the median,
   so repair aims well inside the limit. ORFS's detailed placement and the project's view and placement
   checks read the platform's RC, not the fitted one.
@@ -149,18 +162,19 @@ Known weaknesses:
 ## Release 1.0
 
 Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of commit
-e5ac35d, built by the whole run `signoff_s1` (`runs/signoff_s1.rst`). Later commits change only the
-documents, the recorded power of the partition and the top's scan stitching and lane 2 tap
-(`runs/top_clock.rst`, section 8), which that run does not carry.
+6263cbc. Its partition is that of the whole run `signoff_s2` (`runs/signoff_s2.rst`), which repeats run
+`signoff_s1` stage for stage. Its top is the final stage of run `signoff_s1` (`runs/signoff_s1.rst`),
+the best routed top there is, since run `signoff_s2` had not routed the top when this landed.
 
-- `pce_part` is signed off. `signoff run signoff/pce_part.toml --release` on the run's build gives
-  SIGNOFF PASS (29 checks pass, 5 are not applicable). Its hand-off files were built by `make handoff-part`
-  from that build: GDS, LEF, Liberty at slow, fast and typical, the netlist with scan and the
+- `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS, and the release run on
+  the same build says RELEASE_PART. Its hand-off files were built by `make handoff-part` from that build:
+  GDS, LEF, Liberty at slow, fast and typical with a min companion each, the netlist with scan and the
   power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
-  the same as the project's SDC in all twelve sessions; the Liberty views disagree with flat timing at the
-  boundary by up to 24.9 ps of output hold, a listed miss.
-- `pce_top` is not signed off. The release rests on the run's final-stage database of the top, the best
-  routed top there is, and its hand-off files were built by `make handoff-top` from it (GDS with the partitions merged, LEF, Liberty at three corners, netlists, SPEF, SDC); eleven of its twelve SDC sessions time the same as the project's SDC, and its views were not compared with flat timing, since the SDC step stopped the make first. No release run of the top was made.
+  the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
+  +2/-5 ps at every port.
+- `pce_top` is not signed off. Its hand-off files of run `signoff_s1` (GDS with the partitions merged,
+  LEF, Liberty, netlists, SPEF, SDC) were built from that run's final stage, with the view scripts of
+  that time; no release run of the top was made.
 - Open items of the release are those of the Status section above and of `signoff/pending`.
 
 ## Building
