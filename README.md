@@ -34,15 +34,15 @@ views, so they are estimates.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s2`, 6263cbc |
 | Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s2`, 6263cbc |
 | Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s2`, 6263cbc |
-| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s1`, e5ac35d |
+| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s2`, 6263cbc |
 | Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s2`, 6263cbc |
 | Partition DRC and LVS | clean | pass, pass | `signoff_s2`, 6263cbc |
-| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s1`, e5ac35d |
+| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s2`, 6263cbc |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
-| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s1`, e5ac35d |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part`, `make slvt-top`, `signoff_s1`, e5ac35d |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um, top fails: 4 trunk nets carry no wire (first `clknet_4_14__leaf_u_table/packing_clk`) | `make clock-layers-part`, `make clock-layers-top`, `signoff_s1`, e5ac35d |
+| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s1`, e5ac35d |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top fails on `signoff_s1`: 4 trunk nets carry no wire (leaf buffers left without load, since removed by the flow) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s1`, e5ac35d |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
 | Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -45.7 ps (scan inputs behind lockup latches), hold +8.0 ps, overflow 0 | `signoff_s1` (stage summary), e5ac35d |
