@@ -47,3 +47,25 @@ The partition's sign-off in ``make signoff`` passed at once, with the power reco
 Setup +28.7 ps, hold +8.5 ps (FF), IR drop 0.364% and 0.376%, power 77.1 mW, mutants 100% with the
 partition bench (93.3% by the design bench alone), DRC and LVS pass. The lock check is not applicable in a
 clone.
+
+The project's own checks on the partition's final database were run beside the top's flow, in a folder of
+their own, and pass with the figures of run ``signoff_s1``::
+
+    clock_layers pce_part: PASS 95.7% of 4355.3 um trunk wire on M5/M6, limit 95.0%
+    clock_tree pce_part func_aged slow: PASS port registers -13.1 to +15.7 ps about the register mean
+      327.9 ps, limit 30.0 ps; skew 37.7 ps over 10543 registers
+    flat_timing pce_part: PASS worst setup +28.7 ps (func_aged slow), hold +8.5 ps (func_aged fast)
+    scan_shift pce_part: PASS 8 chains hold 10543 of 10543 scan flops, 1317 to 1318 flops a chain
+    slvt_share pce_part: PASS 21.5% SLVT (29317 of 136255 cells), limit 32.0%
+    utilization pce_part: PASS 51.7% of the 34542 um2 core at global placement, limit 52.0%; routed 55.3%
+    xcheck: PASS 0 of 21 control outputs unknown
+
+The partition's hand-off (``make handoff-part test-handoff-views-part test-handoff-sdc-part``) passed::
+
+    handoff_sdc pce_part: PASS 12 sessions
+    handoff_views pce_part: PASS 3 sessions
+    pce_part func_aged slow: PASS setup +28.735/+28.856 hold +17.607/+34.319 ps, 1208 ports within
+      +2.0/-5.0 ps, worst 4.594 ps (smp_in_data[36] max)
+
+and both bad-input cases of the views' comparison, one port 8 ps higher and 8 ps lower, failed as they
+must.
