@@ -69,3 +69,52 @@ The partition's hand-off (``make handoff-part test-handoff-views-part test-hando
 
 and both bad-input cases of the views' comparison, one port 8 ps higher and 8 ps lower, failed as they
 must.
+
+2 Top
+=====
+
+2.1 Fixes carried
+-----------------
+
+The top of run ``signoff_s2`` carries the changes made after run ``signoff_s1``:
+
+- Scan chains stitched by clock branch and lane 2 tapped two buffers higher (``runs/top_clock.rst``,
+  section 8).
+- The top's M6 straps stop 1.08 um outside the partitions' side edges. Run ``signoff_s1``'s 240 routing
+  violations all lay on M6 within 0.25 um of the partitions' east edges: a probe of its final database
+  showed the top region's VSS strap at y 34.593 to 34.881 um starting at x 175.766 um, 0.104 um from the
+  partition's edge at 175.662 um, on the same track as the partition's own strap, which stops 1.08 um
+  inside. A partition pin on or beside that track had no way out on M6. The floorplan now reads::
+
+      Partition side edges: 312 M6 straps stopped 1.08 um short, 312 vias on M6 removed
+      M6-to-M9 stacks: 8736 on partition pins, 315 at memories, 8637 elsewhere
+
+- A leaf buffer left without load when the split of leaves across the table SRAMs takes all its
+  registers is removed with its net (the four unrouted trunk nets of run ``signoff_s1``). In this run the
+  split moved registers of 4 leaves and left none empty.
+- The top's ECO stage sets the register branch and every lane run from the run's own extraction before
+  repair (``flow/pce_top/eco_branches.tcl``). On run ``signoff_s1``'s final top the step read the
+  register branch 14.4 ps behind the partitions' mean and the lane runs -31.6 to +33.8 ps from theirs,
+  moved 7 delay buffers, and took setup from -50.4 to -40.7 ps before repair.
+
+2.2 Flow
+--------
+
+==================  ==========  ==========  ==========  ===========
+Stage               Setup SS    Hold SS     Hold FF     Ended
+==================  ==========  ==========  ==========  ===========
+Global placement    not read    not run     not run     08:30
+Clock tree          -0.3        -44.2       -27.1       08:43
+==================  ==========  ==========  ==========  ===========
+
+The clock tree stage placed 4 lockup latches, against 239 in run ``signoff_s1``, and set the register
+branch 0.7 ps from the partitions' register mean at SS (-25.1 ps at FF) with two delay buffers ahead of
+the H-tree. Global routing had no overflow (M2 20.0%, M7 1.4%). Its branch step then overshot: it took
+both H-tree delay buffers off and left the registers 63.3 ps behind the partitions' mean against the
+global route's 37 ps target, so timing repair started at -158.2 ps on the configuration paths into
+``u_part0``::
+
+    [INFO FLW-0752] post_global_route.tcl: 2 delay buffers taken off, 0 added; registers 63.3 ps from
+      the partitions' mean, target 37.0 (6.5 ps before)
+    [INFO RSZ-0038] Inserted 1490 buffers in 823 nets.
+    [INFO RSZ-0094] Found 461 endpoints with setup violations.
