@@ -118,3 +118,23 @@ global route's 37 ps target, so timing repair started at -158.2 ps on the config
       the partitions' mean, target 37.0 (6.5 ps before)
     [INFO RSZ-0038] Inserted 1490 buffers in 823 nets.
     [INFO RSZ-0094] Found 461 endpoints with setup violations.
+
+When this record was landed, global routing's timing repair had run 2,120 iterations in 1 h 5 min and
+stood at -46.6 ps (TNS -18,892 ps over 461 endpoints), on the stream's port registers behind
+``mtx_ready`` and the configuration inputs of ``u_part0``::
+
+    2120* |  10 | 1766 | 139 | 3 | 17 | +0.0% | -46.623 | -18892.1 | -9175.5 | 461 | u_part0/cfg_wdata[25]
+
+Repair at global route took 64 min in the whole of run ``signoff_s1``'s stage; here its design-rule
+repair alone took about 2 h 20 min (1,490 buffers in 823 nets) at the same thread count, for a cause not yet
+found. Detailed routing, the final stage, the ECO stage and the top's sign-off had not started, so
+whether the edge fix clears the routing violations is not yet shown.
+
+3 Release run of the partition
+==============================
+
+``signoff run signoff/pce_part.toml --release -D build=...`` from the project's checkout on run
+``signoff_s2``'s build::
+
+    PASS  routing      6 of 6 items passed, 3523 s
+    SIGNOFF PASS pce_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

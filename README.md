@@ -17,7 +17,7 @@ off**. Its latest complete judgement is still that of run `signoff_s1`'s final s
 spread beyond 30 ps, while its grid and static drop now pass (1.121% and 1.123% against 1.5%). The causes
 of the routing violations and of the trunk check's unrouted nets were found and fixed in the flow, and
 the top ECO stage now sets the clock branches from the run's own extraction; run `signoff_s2` carries
-these fixes and had reached the top's STAGE_REACHED when this landed. Every miss stands in
+these fixes and was in the top's global route, timing repair at -46.6 ps, when this landed. Every miss stands in
 `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
@@ -97,8 +97,8 @@ Open:
 - The top's sign-off (`signoff/pending`). Its last complete judgement is run `signoff_s1`'s final stage
   (`runs/signoff_s1.rst`, section 3): flat setup -47.2 ps (`func_aged` slow) with hold met, port
   registers -58.3 to +22.9 ps about their mean, 240 routing violations, and the sign-off deck, LVS and
-  slack checks not ended. Run `signoff_s2`, which carries the fixes above, had reached the top's
-  STAGE_REACHED when this landed (`runs/signoff_s2.rst`, section 2); no release run of the top was made.
+  slack checks not ended. Run `signoff_s2`, which carries the fixes above, was in the top's
+  global route when this landed, its timing repair at -46.6 ps after 2,120 iterations (`runs/signoff_s2.rst`, section 2); no release run of the top was made.
 - The top's clock. The global route step sets the register branch by a lead from an earlier run and in
   `signoff_s2` overshot it (63.3 ps behind the partitions' mean against 37 ps), which left 158 ps of setup
   on the configuration paths into `u_part0` for timing repair. The top ECO stage now sets the branch and
@@ -167,7 +167,8 @@ Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off
 the best routed top there is, since run `signoff_s2` had not routed the top when this landed.
 
 - `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS, and the release run on
-  the same build says RELEASE_PART. Its hand-off files were built by `make handoff-part` from that build:
+  the same build (`signoff run signoff/pce_part.toml --release`, from the project's
+  checkout) gives SIGNOFF PASS with 29 checks passing and 5 not applicable. Its hand-off files were built by `make handoff-part` from that build:
   GDS, LEF, Liberty at slow, fast and typical with a min companion each, the netlist with scan and the
   power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
   the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
