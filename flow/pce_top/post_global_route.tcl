@@ -36,7 +36,10 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # partitions' mean by the global route's estimate, the 37 ps that extraction
 # moved it in that run. A BUFx12 ahead of the H-tree is about 25 ps: delay
 # buffers from the clock tree stage are taken off while the registers lead,
-# or added while they lag, within half a buffer.
+# or added while they lag, within half a buffer. The delay buffers differ in
+# size, so one change can carry the gap past zero by more than half its own
+# step (run signoff_s2: 6.5 ps to 63.3 ps against 37 ps, in two removals);
+# then one change the other way is made, and the loop ends there.
 set target [expr {$::env(TOP_BRANCH_ROUTE_LEAD_PS) * 1e-12}]
 set register_root ""
 foreach inst [$block getInsts] {
@@ -83,7 +86,9 @@ set first_gap $gap
 set removed 0
 set added   0
 set step    0.0
-while {abs($gap) > 0.5 * $step && abs($gap) > 5e-12 && $gap * $first_gap > 0} {
+set back    0
+while {abs($gap) > 0.5 * $step && abs($gap) > 5e-12 && !$back} {
+  set back [expr {$gap * $first_gap < 0}]
   if {$removed + $added == 12} {
     utl::error FLW 751 [format "post_global_route.tcl: 12 changes leave the branches %.1f ps apart" [expr {$gap * 1e12}]]
   }
