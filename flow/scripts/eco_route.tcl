@@ -236,8 +236,10 @@ global_route -end_incremental -allow_congestion \
 
 # The other nets give up their guides, so that track assignment works on the
 # changed nets alone. The router's first pass still visits the whole block,
-# and keeps every routed net as it is.
+# and keeps every routed net as it is. Their guides are kept here, for the
+# retry below.
 set unrouted 0
+set kept_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -247,6 +249,11 @@ foreach net [$block getNets] {
       incr unrouted
     }
   } else {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set kept_guides [$net getName] $guides
     $net clearGuides
   }
 }
@@ -258,9 +265,72 @@ utl::info FLW 1104 "eco_route.tcl: $unrouted nets without wires go to the detail
 # The routing layers are the floorplan's, kept in the database. With no
 # net to route the router has no guide at all and stops (DRT-0626), so it
 # runs only when the repair changed something.
+#
+# On a routed block the router can stop with DRT-1231, a pin without access
+# point, on a net that the repair did not touch: its kept wire blocks the
+# access. The nets of the pins named in this session's log then lose their
+# wires and get their guides back, and the router runs again, at most three
+# times; a stop with no new net named is the router's own error.
+proc access_point_nets {block} {
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file exists $log_file]} {
+    utl::error FLW 1110 "eco_route.tcl: no log $log_file to read the router's stop from"
+  }
+  set channel [open $log_file r]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net   NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+      set net [$bterm getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 1111 "eco_route.tcl: no net on the pin $pin that the router named"
+    }
+    lappend nets [$net getName]
+  }
+  return [lsort -unique $nets]
+}
+
+proc eco_detailed_route {block kept_guides} {
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+      return
+    }
+    set fresh {}
+    foreach name [access_point_nets $block] {
+      if {$name ni $cleared && [dict exists $kept_guides $name]} {
+        lappend fresh $name
+      }
+    }
+    if {![llength $fresh] || $attempt == 3} {
+      error $message
+    }
+    foreach name $fresh {
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+      lappend cleared $name
+    }
+    utl::warn FLW 1109 "eco_route.tcl: the router stopped on pins without access (DRT-1231); [llength $fresh] nets lose their wires and keep their guides: [lrange $fresh 0 9]"
+  }
+}
+
 if {$unrouted > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  eco_detailed_route $block $kept_guides
 } else {
   utl::info FLW 1108 "eco_route.tcl: nothing to route, the routed database stands as it is"
 }
