@@ -48,6 +48,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 # repair_timing); the route without it missed setup by 144 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Parasitics of the design repair at global route (global_routing or
+# placement, whose layer RC is fitted to extraction); timing repair there
+# always reads the global route's.
+export TOP_GRT_DESIGN_PARASITICS ?= global_routing
+
 # Lead of the partitions' registers over the register branch that extraction
 # added to the global route's estimate in top_route r1 (55 against 18 ps);
 # post_global_route.tcl sets the branch this far behind them. The output

@@ -163,7 +163,11 @@ foreach run $runs {
 # ============================================================================
 # As the flow does it when its own repair is on: design rules, then setup
 # and hold, each followed by legalisation and a reroute of the moved nets.
-estimate_parasitics -global_routing
+# Design repair reads the parasitics that TOP_GRT_DESIGN_PARASITICS names.
+# With global_routing every net it changes is routed again at once, and each
+# such update redoes the whole grid's overflow count: in run signoff_s2 the
+# 828 slew violations took over two hours, 58% of the time in that count.
+estimate_parasitics -$::env(TOP_GRT_DESIGN_PARASITICS)
 repair_design_helper
 global_route -start_incremental
 detailed_placement
