@@ -130,6 +130,41 @@ repair alone took about 2 h 20 min (1,490 buffers in 823 nets) at the same threa
 found. Detailed routing, the final stage, the ECO stage and the top's sign-off had not started, so
 whether the edge fix clears the routing violations is not yet shown.
 
+2.3 End of the first attempt
+----------------------------
+
+The stage kept running after the record above was landed, until the session that ran it ended at 14:42.
+Setup repair stopped at -40.3 ps after 5,100 iterations (272 buffers inserted, 3,796 cells resized), and
+hold repair began on 851 endpoints at -145.0 ps, on the configuration read-back from the partitions into
+``u_regs``, which the late register branch had made short; it stood at -69.8 ps after 560 iterations::
+
+    final | 10 | 3796 | 272 | 12 | 182 | +0.1% | -40.307 | -15503.1 | -2927.7 | 129 | u_stream/mtx_data\[10\]$_DFFE_PP_/D
+    [INFO RSZ-0046] Found 851 endpoints with hold violations.
+        0 |  0 |    0 |   0 | +0.0% | -145.047 | -11230.998 | u_regs/cfg_rdata_entry[30]$_DFF_P_/D
+
+The stage did not end, so the run kept no global-route database.
+
+2.4 Global route again, branch step corrected
+---------------------------------------------
+
+The branch step at global route changes one delay buffer at a time and stopped only once the gap had
+crossed zero; the two delay buffers ahead of the H-tree differ in size, so the second removal carried the
+registers from short of the 37 ps target to 26 ps past it. The step now takes one change back when it
+crosses the target by more than half its own step (commit 0f9e83d). The same clone then ran
+``make eco-top NUM_CORES=12`` at that commit from 15:01; every earlier stage was kept by its input hash,
+and global route began again from the clock tree stage's database::
+
+    [INFO FLW-0752] post_global_route.tcl: 2 delay buffers taken off, 1 added; registers 38.6 ps from
+      the partitions' mean, target 37.0 (6.5 ps before)
+
+Design repair again took 7,898 s on an otherwise idle machine (828 slew violations, 1,488 buffers in 823
+nets), so the slowness of the first attempt was not contention with the partition's sign-off. A profile
+of the running tool at 15:45 (``perf record -g``, 20 s) put 58% of its time in ``std::_Rb_tree_increment``
+under ``grt::FastRouteCore::getOverflow2Dmaze`` and ``FastRouteCore::run``, 8% in
+``check2DEdgesUsage`` and 7% in ``Graph2D::updateCongestionHistory``: with global-route parasitics, each
+net that repair changes is routed again at once, and every such update counts the overflow of the whole
+grid. Timing repair reads the same parasitics and pays the same per change.
+
 3 Release run of the partition
 ==============================
 

@@ -167,9 +167,18 @@ foreach run $runs {
 # With global_routing every net it changes is routed again at once, and each
 # such update redoes the whole grid's overflow count: in run signoff_s2 the
 # 828 slew violations took over two hours, 58% of the time in that count.
-estimate_parasitics -$::env(TOP_GRT_DESIGN_PARASITICS)
-repair_design_helper
-global_route -start_incremental
+# With placement parasitics the incremental route starts first, so that it
+# follows the nets that repair makes (started after them, legalization
+# touched nets it did not know and the tool stopped on signal 11).
+if {$::env(TOP_GRT_DESIGN_PARASITICS) eq "placement"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_design_helper
+} else {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+}
 detailed_placement
 reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
