@@ -165,6 +165,65 @@ under ``grt::FastRouteCore::getOverflow2Dmaze`` and ``FastRouteCore::run``, 8% i
 net that repair changes is routed again at once, and every such update counts the overflow of the whole
 grid. Timing repair reads the same parasitics and pays the same per change.
 
+Timing repair then took setup from -135.4 ps on 389 endpoints to -19.3 ps on 43 (about 3,500 iterations,
+1 h 40 min), and hold repair began on 617 endpoints at -47.0 ps, again on the configuration read-back
+into ``u_regs``::
+
+    final | 10 | 2639 | 201 | 10 | 120 | +0.0% | -19.285 | -15412.7 | -304.7 | 43 | u_stream/mtx_data\[101\]$_DFFE_PP_/D
+    [INFO RSZ-0046] Found 617 endpoints with hold violations.
+
+2.5 Design repair on placement parasitics (run top_grt_p1)
+----------------------------------------------------------
+
+Run ``top_grt_p1`` took the same clock tree stage's database in a clone of its own and ran the global
+route stage alone with ``TOP_GRT_DESIGN_PARASITICS=placement`` (commit 035f72d; the placement estimate
+uses the layer RC fitted to extraction, ``runs/rc_correlation.rst``), at 3 threads. Its first attempt
+started the incremental route after design repair, and legalization then stopped the tool on signal 11
+in ``GlobalRouter::addDirtyNet``, on a net that the router did not know; the incremental route now
+starts first. The branch step gave the same 38.6 ps. The table below sets the two repairs side by side.
+
+=============================  ==========================  ==========================
+Global route stage             Global-route parasitics     Placement parasitics
+                               (``signoff_s2``)            (``top_grt_p1``)
+=============================  ==========================  ==========================
+Slew violations found          828                         302
+Buffers inserted               1,488 in 823 nets           603 in 297 nets
+Design repair time             7,898 s                     19 s
+Setup endpoints to repair      389                         362
+Setup before timing repair     -135.4 ps                   -133.8 ps
+Setup after timing repair      -19.3 ps, 43 endpoints      -19.4 ps, 128 endpoints
+Hold endpoints to repair       617                         618
+=============================  ==========================  ==========================
+
+Setup after timing repair is the same within 0.1 ps. The nets that the placement estimate puts inside the
+slew limit and the global route's outside it are left to the ECO stage, which repairs slew on extracted
+parasitics; how many reach it is read at the end of the stage, which had not come when this was written.
+The flow's default stays on global-route parasitics until it has.
+
+2.6 The hold endpoint that repair does not move
+-----------------------------------------------
+
+In both runs hold repair stopped moving its worst endpoint, ``u_regs/cfg_rdata_entry[30]``, at -47 ps,
+while it went on inserting buffers elsewhere (``top_grt_p1``: TNS at -1,260.6 ps from iteration 320 to
+460, 111 buffers later). A probe of the clock tree stage's database (placement parasitics, SS) shows the
+cause in the clock: the read-back register hangs 783 ps below the clock input, at the end of the
+register branch's own tree (``clk_regs``, ten levels of BUFx12 after a run of eight wire buffers from the
+branch root and two more before its leaf), while the partition's ``clk`` pin is at 490 ps. The
+partition's fastest ``cfg_rdata`` arc then arrives 114.8 ps before the register's hold check with three
+hold buffers already in place, and setup on the same path has 699 ps to spare::
+
+    490.0  490.0   clock network delay (propagated)
+    430.1  920.1 ^ u_part0/cfg_rdata[30] (pce_part)
+    783.1 1724.3   clock network delay (propagated)
+           699.0   slack (MET)
+
+The read-back is taken by ``pce_regs`` only six edges after the partition drives it (``runs/mutants.rst``,
+argument A), so a multicycle path on it would be sound, but only with a proof or a bench assertion, which
+do not exist yet. The same late clock launches the configuration writes: timing repair began at -135.4
+and -133.8 ps in the two runs on ``cfg_wdata`` into ``u_part0``, with the branch step on target, so the
+-158 ps of the first attempt owed only 23 ps to its overshoot. Shortening the ``clk_regs`` tree, or moving the read-back registers onto a shallower
+leaf, acts at the cause. Neither was done here.
+
 3 Release run of the partition
 ==============================
 

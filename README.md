@@ -17,8 +17,12 @@ off**. Its latest complete judgement is still that of run `signoff_s1`'s final s
 spread beyond 30 ps, while its grid and static drop now pass (1.121% and 1.123% against 1.5%). The causes
 of the routing violations and of the trunk check's unrouted nets were found and fixed in the flow, and
 the top ECO stage now sets the clock branches from the run's own extraction; run `signoff_s2` carries
-these fixes and was in the top's global route, timing repair at -46.6 ps, when this landed. Every miss stands in
-`signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
+these fixes. Its top has not yet reached detailed routing: global route runs about four hours at the top,
+since every change that repair makes reroutes the net and recounts the whole grid's overflow, and the
+first attempt ended with its session. Run again with the branch step corrected, it repaired setup to
+-19.3 ps and was repairing hold, stuck at -47.0 ps on the configuration read-back into `u_regs`, when this
+landed (`runs/signoff_s2.rst`, sections 2.3 to 2.6). Every miss stands in `signoff/pending` with its
+figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
@@ -45,7 +49,7 @@ views, so they are estimates.
 | Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top fails on `signoff_s1`: 4 trunk nets carry no wire (leaf buffers left without load, since removed by the flow) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s1`, e5ac35d |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
 | Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -45.7 ps (scan inputs behind lockup latches), hold +8.0 ps, overflow 0 | `signoff_s1` (stage summary), e5ac35d |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -19.3 ps after timing repair, hold -47.0 ps while its repair ran (stage not ended), overflow 0 | `signoff_s2` global route again, 0f9e83d (`runs/signoff_s2.rst`, section 2.4) |
 | Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
 | Top static IR drop | 1.5% | 1.121% VDD, 1.123% VSS; grid check passes | `signoff run --only grid,ir` on `signoff_s1`'s top final stage, e5ac35d |
 | Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended | `signoff_s1` top final stage, e5ac35d |
@@ -99,12 +103,25 @@ Open:
   registers -58.3 to +22.9 ps about their mean, 240 routing violations, and the sign-off deck, LVS and
   slack checks not ended. Run `signoff_s2`, which carries the fixes above, was in the top's
   global route when this landed, its timing repair at -46.6 ps after 2,120 iterations (`runs/signoff_s2.rst`, section 2); no release run of the top was made.
-- The top's clock. The global route step sets the register branch by a lead from an earlier run and in
-  `signoff_s2` overshot it (63.3 ps behind the partitions' mean against 37 ps), which left 158 ps of setup
-  on the configuration paths into `u_part0` for timing repair. The top ECO stage now sets the branch and
-  the lane runs from the run's own extraction (`flow/pce_top/eco_branches.tcl`); on run `signoff_s1`'s
-  top it moved 7 delay buffers and took setup from -50.4 to -40.7 ps before repair. The ECO stage has not
-  yet run in a whole run.
+- The top's clock. The global route step sets the register branch by a lead from an earlier run; its
+  overshoot in `signoff_s2` (63.3 ps against 37 ps) is fixed (38.6 ps on the second attempt). The
+  configuration registers in `u_regs` hang 783 ps below the clock input at SS, at the end of the register
+  branch's own ten-level tree, against 490 ps at the partitions' `clk` pins: setup on `cfg_wdata` into
+  `u_part0` starts timing repair at -135 ps, and hold on the `cfg_rdata` read-back stays at -47 ps through
+  hold repair, though its setup has 699 ps to spare (`runs/signoff_s2.rst`, section 2.6). Not yet acted on.
+  The top ECO stage sets the branch and the lane runs from the run's own extraction
+  (`flow/pce_top/eco_branches.tcl`); on run `signoff_s1`'s top it moved 7 delay buffers and took setup
+  from -50.4 to -40.7 ps before repair. The ECO stage has not yet run in a whole run.
+- The top's global route stage runs about four hours: repair on global-route parasitics reroutes each
+  changed net and recounts the whole grid's overflow (58% of its time in a profile). Design repair on
+  placement parasitics took 19 s against 7,898 s and gave the same setup after timing repair (run
+  `top_grt_p1`); the flow's default stays on global-route parasitics until the slew that this leaves to the
+  ECO stage is read.
+- The ECO stage now answers a router stop on a pin without access (DRT-1231) by taking the named pins'
+  nets off their wires, giving them back their global-route guides and routing again, at most three times
+  (`flow/scripts/eco_route.tcl`). Its reading of the log was run on a written log against the routed
+  partition (two nets found, and an unknown pin stops it with an error); the router has not yet stopped
+  this way in a run, so the retry itself is untried.
 - The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
   minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
 - The top's hand-off views differ from flat timing on the APB inputs (8.3 ps pessimistic setup, 4.3 ps
