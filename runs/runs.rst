@@ -70,7 +70,7 @@ The runs that decided something have a record of their own:
   partition signed off by the run's own sign-off (signoff_s2).
 - ``signoff_s2.rst``, sections 2.3 to 2.6: the top's global route again with the branch step corrected,
   the cause of its slow repair, design repair on placement parasitics (top_grt_p1), and the read-back
-  hold that repair does not move. Both top rows give setup after timing repair at global route and hold
+  hold that holds repair for hundreds of iterations. Both top rows give setup after timing repair at global route and hold
   while its repair ran (marked \*), since neither stage had ended when this was written.
 - ``part_views.rst``, section 7: the views' clock-to-output arcs on flat timing and their min companions,
   on signoff_s1's databases.

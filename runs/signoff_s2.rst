@@ -200,12 +200,13 @@ slew limit and the global route's outside it are left to the ECO stage, which re
 parasitics; how many reach it is read at the end of the stage, which had not come when this was written.
 The flow's default stays on global-route parasitics until it has.
 
-2.6 The hold endpoint that repair does not move
------------------------------------------------
+2.6 The read-back hold
+----------------------
 
-In both runs hold repair stopped moving its worst endpoint, ``u_regs/cfg_rdata_entry[30]``, at -47 ps,
-while it went on inserting buffers elsewhere (``top_grt_p1``: TNS at -1,260.6 ps from iteration 320 to
-460, 111 buffers later). A probe of the clock tree stage's database (placement parasitics, SS) shows the
+In both runs hold repair held its worst endpoint, ``u_regs/cfg_rdata_entry[30]``, at -47 ps for hundreds
+of iterations while it went on inserting buffers (``top_grt_p1``: TNS at -1,260.6 ps from iteration 320
+to 610, 243 buffers later), and only then moved on (``top_grt_p1``: -17.5 ps, TNS -691.2 ps, at
+iteration 640). A probe of the clock tree stage's database (placement parasitics, SS) shows the
 cause in the clock: the read-back register hangs 783 ps below the clock input, at the end of the
 register branch's own tree (``clk_regs``, ten levels of BUFx12 after a run of eight wire buffers from the
 branch root and two more before its leaf), while the partition's ``clk`` pin is at 490 ps. The

@@ -20,8 +20,8 @@ the top ECO stage now sets the clock branches from the run's own extraction; run
 these fixes. Its top has not yet reached detailed routing: global route runs about four hours at the top,
 since every change that repair makes reroutes the net and recounts the whole grid's overflow, and the
 first attempt ended with its session. Run again with the branch step corrected, it repaired setup to
--19.3 ps and was repairing hold, stuck at -47.0 ps on the configuration read-back into `u_regs`, when this
-landed (`runs/signoff_s2.rst`, sections 2.3 to 2.6). Every miss stands in `signoff/pending` with its
+-19.3 ps and was repairing hold, held for hundreds of iterations at -47 ps on the configuration read-back
+into `u_regs`, when this landed (`runs/signoff_s2.rst`, sections 2.3 to 2.6). Every miss stands in `signoff/pending` with its
 figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
@@ -107,8 +107,8 @@ Open:
   overshoot in `signoff_s2` (63.3 ps against 37 ps) is fixed (38.6 ps on the second attempt). The
   configuration registers in `u_regs` hang 783 ps below the clock input at SS, at the end of the register
   branch's own ten-level tree, against 490 ps at the partitions' `clk` pins: setup on `cfg_wdata` into
-  `u_part0` starts timing repair at -135 ps, and hold on the `cfg_rdata` read-back stays at -47 ps through
-  hold repair, though its setup has 699 ps to spare (`runs/signoff_s2.rst`, section 2.6). Not yet acted on.
+  `u_part0` starts timing repair at -135 ps, and hold on the `cfg_rdata` read-back holds hold repair at -47 ps for
+  hundreds of iterations, though its setup has 699 ps to spare (`runs/signoff_s2.rst`, section 2.6). Not yet acted on.
   The top ECO stage sets the branch and the lane runs from the run's own extraction
   (`flow/pce_top/eco_branches.tcl`); on run `signoff_s1`'s top it moved 7 delay buffers and took setup
   from -50.4 to -40.7 ps before repair. The ECO stage has not yet run in a whole run.
