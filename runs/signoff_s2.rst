@@ -195,10 +195,19 @@ Setup after timing repair      -19.3 ps, 43 endpoints      -19.4 ps, 128 endpoin
 Hold endpoints to repair       617                         618
 =============================  ==========================  ==========================
 
-Setup after timing repair is the same within 0.1 ps. The nets that the placement estimate puts inside the
-slew limit and the global route's outside it are left to the ECO stage, which repairs slew on extracted
-parasitics; how many reach it is read at the end of the stage, which had not come when this was written.
-The flow's default stays on global-route parasitics until it has.
+Setup after timing repair is the same within 0.1 ps. Run ``top_grt_p1``'s stage ended at 19:46 after
+2 h 33 min (9,175 s), of which timing repair took 8,587 s; its hold repair ended at +10.0 ps. Its stage
+summary::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow            -19.5         -784.2          9.8            0.0
+    fast            174.6            0.0          9.2            0.0
+
+So design repair on placement parasitics removes two hours from the stage, and timing repair, which
+reads the global route's parasitics and pays the same per change, is now most of it. The nets that the
+placement estimate puts inside the slew limit and the global route's outside it are left to the ECO stage,
+which repairs slew on extracted parasitics; the stage summary does not count them, and the ECO had not run
+when this was written. The flow's default stays on global-route parasitics until that count is read.
 
 2.6 The read-back hold
 ----------------------

@@ -49,7 +49,7 @@ views, so they are estimates.
 | Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top fails on `signoff_s1`: 4 trunk nets carry no wire (leaf buffers left without load, since removed by the flow) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s1`, e5ac35d |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
 | Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -19.3 ps after timing repair, hold -47.0 ps while its repair ran (stage not ended), overflow 0 | `signoff_s2` global route again, 0f9e83d (`runs/signoff_s2.rst`, section 2.4) |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -19.5 ps (TNS -784 ps), hold +9.8 ps SS, +9.2 ps FF, overflow 0 (`signoff_s2`'s own stage: setup -19.3 ps after timing repair, hold repair not ended) | `top_grt_p1` stage summary, 035f72d (`runs/signoff_s2.rst`, sections 2.4, 2.5) |
 | Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
 | Top static IR drop | 1.5% | 1.121% VDD, 1.123% VSS; grid check passes | `signoff run --only grid,ir` on `signoff_s1`'s top final stage, e5ac35d |
 | Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended | `signoff_s1` top final stage, e5ac35d |
@@ -115,8 +115,8 @@ Open:
 - The top's global route stage runs about four hours: repair on global-route parasitics reroutes each
   changed net and recounts the whole grid's overflow (58% of its time in a profile). Design repair on
   placement parasitics took 19 s against 7,898 s and gave the same setup after timing repair (run
-  `top_grt_p1`); the flow's default stays on global-route parasitics until the slew that this leaves to the
-  ECO stage is read.
+  `top_grt_p1`, whose stage then took 2 h 33 min, 8,587 s of it timing repair); the flow's default stays
+  on global-route parasitics until the slew that this leaves to the ECO stage is read.
 - The ECO stage now answers a router stop on a pin without access (DRT-1231) by taking the named pins'
   nets off their wires, giving them back their global-route guides and routing again, at most three times
   (`flow/scripts/eco_route.tcl`). Its reading of the log was run on a written log against the routed
