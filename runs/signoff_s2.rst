@@ -234,6 +234,37 @@ and -133.8 ps in the two runs on ``cfg_wdata`` into ``u_part0``, with the branch
 -158 ps of the first attempt owed only 23 ps to its overshoot. Shortening the ``clk_regs`` tree, or moving the read-back registers onto a shallower
 leaf, acts at the cause. Neither was done here.
 
+2.7 Detailed route of run top_grt_p1
+------------------------------------
+
+Run ``top_grt_p1`` went on from its global route to detailed routing at 12 threads at 19:46 (ORFS's
+targets, the same as ``make route-top``). It is the first routed top with the M6 straps stopped short of
+the partitions' side edges. The table below gives the violation count after each of the first router
+passes against run ``signoff_s1``'s, whose straps ended 0.104 um from the edges.
+
+==========================  ==============  ==============
+Detailed route pass         ``signoff_s1``  ``top_grt_p1``
+==========================  ==============  ==============
+First                       10,485          10,978
+Second                      1,560           1,146
+Third                       893             556
+Fourth                      441             25
+Fifth                       403             3
+Sixteenth                   351             2
+Fiftieth                    not read        1
+==========================  ==============  ==============
+
+On M6, where all 240 of run ``signoff_s1``'s final violations lay, the first pass already found 483
+against 682 (shorts 147 against 220, spacing 211 against 298), and from the fourth pass on the count fell
+to a handful. After the fiftieth pass one short on M6 remained::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M6
+    Short                1
+
+The router's remaining passes, the final stage, the ECO and the top's sign-off had not run when this was
+written, so the place of that short is not yet read.
+
 3 Release run of the partition
 ==============================
 
