@@ -262,8 +262,16 @@ to a handful. After the fiftieth pass one short on M6 remained::
     Viol/Layer          M6
     Short                1
 
-The router's remaining passes, the final stage, the ECO and the top's sign-off had not run when this was
-written, so the place of that short is not yet read.
+The router ended after 1,823 s with that one violation, a short on M6 between a top net and
+``u_part2``'s obstruction, 0.12 um inside the partition's east edge (x 175.662 um)::
+
+    violation type: Short
+        srcs: inst:u_part2 net:net130653
+        bbox = (175.5410, 537.4720) - (175.6620, 537.5040) on Layer M6
+
+The final stage (extracted parasitics) then read setup -45.4 ps at SS (TNS -1,141.9 ps) and hold +15.1 ps
+at SS and +0.9 ps at FF; setup is 26 ps worse than at global route, as in run ``signoff_s1`` (-50.4 ps).
+The ECO stage began at 20:33; it and the top's sign-off had not ended when this was written.
 
 3 Release run of the partition
 ==============================

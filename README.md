@@ -23,8 +23,8 @@ first attempt ended with its session. Run again with the branch step corrected, 
 -19.3 ps and was repairing hold, held for hundreds of iterations at -47 ps on the configuration read-back
 into `u_regs`, when this landed (`runs/signoff_s2.rst`, sections 2.3 to 2.6). Run `top_grt_p1`, the same top with design repair on
 placement parasitics, ended global route with setup -19.5 ps and hold met, and its detailed route, the
-first with the partitions' edges cleared, was down to one M6 short after 50 passes, where run `signoff_s1`
-kept 351 after 16 and 240 at the end (section 2.7); its final stage, ECO and sign-off had not run. Every miss stands in `signoff/pending` with its
+first with the partitions' edges cleared, ended with one M6 short, where run `signoff_s1` kept 240 (section 2.7); its final stage read
+setup -45.4 ps and hold +0.9 ps at FF, and its ECO and sign-off had not ended. Every miss stands in `signoff/pending` with its
 figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
@@ -55,7 +55,7 @@ views, so they are estimates.
 | Top setup and hold at global route, overflow | no negative slack, none | setup -19.5 ps (TNS -784 ps), hold +9.8 ps SS, +9.2 ps FF, overflow 0 (`signoff_s2`'s own stage: setup -19.3 ps after timing repair, hold repair not ended) | `top_grt_p1` stage summary, 035f72d (`runs/signoff_s2.rst`, sections 2.4, 2.5) |
 | Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
 | Top static IR drop | 1.5% | 1.121% VDD, 1.123% VSS; grid check passes | `signoff run --only grid,ir` on `signoff_s1`'s top final stage, e5ac35d |
-| Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended. With the edge fix: 1 router violation (M6 short) after 50 of 64 passes, deck and LVS not run | `signoff_s1` top final stage, e5ac35d; `top_grt_p1` detailed route, 035f72d |
+| Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended. With the edge fix: 1 router violation (M6 short at `u_part2`'s east edge), deck and LVS not run | `signoff_s1` top final stage, e5ac35d; `top_grt_p1` detailed route, 035f72d |
 | Top port registers about their mean clock arrival | 30 ps | -58.3 to +22.9 ps about 663.3 ps, skew 94.6 ps | `make clock-tree-top`, `signoff_s1`, e5ac35d |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
