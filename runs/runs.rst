@@ -39,7 +39,7 @@ top_clock_c3        pce_top   b090314     global route     -20.5      -504      
 top_clock_c4        pce_top   b090314     global route     -20.8      -353        +9.6      0         not run      see record
 signoff_s2          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 signoff_s2          pce_top   b090314     global route     -19.3      -15,413     -47.0*    0         not run      see record
-top_grt_p1          pce_top   b090314     global route     -19.5      -784        +9.2      0         not run      see record
+top_grt_p1          pce_top   b090314     final stage      -45.4      -1,142      +0.9      0         1 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -71,6 +71,6 @@ The runs that decided something have a record of their own:
 - ``signoff_s2.rst``, sections 2.3 to 2.6: the top's global route again with the branch step corrected,
   the cause of its slow repair, design repair on placement parasitics (top_grt_p1), and the read-back
   hold that holds repair for hundreds of iterations. The signoff_s2 top row gives setup after timing repair at global route and hold
-  while its repair ran (marked \*), since that stage had not ended when this was written; top_grt_p1 gives its stage summary.
+  while its repair ran (marked \*), since that stage had not ended when this was written; top_grt_p1 gives its final stage's summary.
 - ``part_views.rst``, section 7: the views' clock-to-output arcs on flat timing and their min companions,
   on signoff_s1's databases.
