@@ -151,13 +151,13 @@ TOP_ECO_BRANCHES = flow/pce_top/eco_branches.tcl flow/pce_top/branch_balance.tcl
 eco-top: final-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/eco $(TOP_WORK)/final.gds \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_LAYOUT) $(ROUTED_PART) flow/pce_top/eco.mk $(TOP_ECO_SCRIPT) $(TOP_ECO_BRANCHES) flow/pce_top/pre_final.tcl \
+	  $(TOP_REPORTS)/5_route_drc.rpt $(TOP_LAYOUT) $(ROUTED_PART) flow/pce_top/eco.mk $(TOP_ECO_SCRIPT) $(TOP_ECO_BRANCHES) flow/pce_top/pre_final.tcl \
 	  flow/pce_part/post_final.tcl $(TOP_SUMMARY) $(TOP_SDC) -- \
 	  sh -c '$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	      ECO_BRANCH_TCL=$(CURDIR)/flow/pce_top/eco_branches.tcl \
 	      ECO_INPUT=$(abspath $(TOP_RESULTS))/6_final.odb ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
 	      ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef ECO_OUTPUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
-	      ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	      ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/5_route_drc.rpt ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \

@@ -5,7 +5,8 @@
 # and its constraints, ECO_SPEF its extracted parasitics, ECO_OUTPUT the
 # database written. ECO_REPAIR lists the repairs (design, setup, hold), and
 # ECO_SLEW_MARGIN, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN their margins.
-# ECO_BRANCH_TCL, where set, is sourced ahead of the repairs.
+# ECO_BRANCH_TCL, where set, is sourced ahead of the repairs, and
+# ECO_DRC_REPORT names the router violations whose nets are routed again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -88,7 +89,8 @@ proc faster_cells {master} {
   return $cells
 }
 
-proc load_slew {net} {
+# Named apart from the clock scripts' load_slew, which the branch step sources
+proc data_load_slew {net} {
   set worst 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -147,7 +149,16 @@ if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
 if {"design" in $::env(ECO_REPAIR)} {
   set drivers {}
   dict for {name limit} [slew_violators] {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    # Names are matched literally, and a port is found by its net
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL" && [$bterm getNet] ne "NULL"} {
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+    } else {
+      utl::error FLW 1114 "eco_route.tcl: $name over the slew limit is neither a pin nor a port"
+    }
     if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       continue
     }
@@ -160,11 +171,11 @@ if {"design" in $::env(ECO_REPAIR)} {
     lassign $entry net limit target
     set cell [get_cells $inst]
     set master [get_property $cell ref_name]
-    set before [load_slew $net]
+    set before [data_load_slew $net]
     set chosen $master
     foreach faster [faster_cells $master] {
       replace_cell $cell $faster
-      set slew [load_slew $net]
+      set slew [data_load_slew $net]
       if {$slew <= $target} {
         set chosen $faster
         break
@@ -177,7 +188,7 @@ if {"design" in $::env(ECO_REPAIR)} {
       replace_cell $cell $chosen
     }
     utl::info FLW 1107 [format "eco_route.tcl: %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
-      $inst $master [get_property $cell ref_name] $before [load_slew $net] $target]
+      $inst $master [get_property $cell ref_name] $before [data_load_slew $net] $target]
   }
   # Where no cell reaches the target, the first that meets the limit itself
   # is kept, and what is still over the limit is buffered.
@@ -220,6 +231,26 @@ dict for {name terms} [net_pins $block] {
     lappend changed $name
   }
 }
+# Nets in the routed database's own router violations (ECO_DRC_REPORT, where
+# set) are routed again on their kept guides. Run top_grt_p1 ended with one
+# M6 short 0.12 um inside a partition's edge.
+set violating {}
+if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+  set channel [open $::env(ECO_DRC_REPORT) r]
+  set text [read $channel]
+  close $channel
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1112 "eco_route.tcl: no net $name of $::env(ECO_DRC_REPORT)"
+    }
+    if {$name ni $changed && $name ni $violating && ![$net isSpecial]} {
+      lappend violating $name
+    }
+  }
+  utl::info FLW 1113 "eco_route.tcl: [llength $violating] more nets from the router's violations"
+}
+set changed [concat $changed $violating]
 foreach name $changed {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
