@@ -88,12 +88,12 @@ proc partition_clock_pins {} {
 # ============================================================================
 # The lane runs as {first buffer, partition, register pins}, from the
 # buffers post_cts.tcl names clk_lane<p>_<kind>_1, kind data, valid,
-# stream or reset
+# stream, reset or boundary
 proc lane_runs {} {
   set block [ord::get_db_block]
   set runs {}
   foreach inst [$block getInsts] {
-    if {![regexp {^clk_lane([0-3])_(data|valid|stream|reset)_1$} [$inst getName] -> lane kind]} {
+    if {![regexp {^clk_lane([0-3])_(data|valid|stream|reset|boundary)_1$} [$inst getName] -> lane kind]} {
       continue
     }
     set nets [lmap {name value} [tree_nets [[$inst findITerm Y] getNet]] {lindex $value 0}]

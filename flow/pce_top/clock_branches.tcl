@@ -63,6 +63,77 @@ proc stream_reset_registers {clock_net} {
   return $registers
 }
 
+# Registers that a partition pin reaches through buffers and inverters only,
+# back from an input and forward from an output
+proc pin_registers {iterm} {
+  set found {}
+  set seen  {}
+  set queue [list [$iterm getNet]]
+  set back  [$iterm isInputSignal]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach other [$net getITerms] {
+      if {$back ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+        continue
+      }
+      set inst   [$other getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [expr {$back ? "A" : "Y"}]
+        lappend queue [[$inst findITerm $next] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL" && ($back || [[$other getMTerm] getName] eq "D")} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Top registers that exchange data with one partition only and lie beside
+# it, within 100 um of its south and north edges, as a dict of lane to names.
+# Registers shared by several partitions, the output lanes and the names in
+# taken stay out.
+proc partition_boundary_registers {clock_net taken} {
+  set block  [ord::get_db_block]
+  set margin [expr {100 * [$block getDbUnitsPerMicron]}]
+  set owners {}
+  set spans  {}
+  foreach lane {0 1 2 3} {
+    set partition [$block findInst u_part$lane]
+    set box [$partition getBBox]
+    dict set spans $lane [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+    foreach iterm [$partition getITerms] {
+      if {[regexp {^(clk|scan_|test_mode|smp_)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach name [pin_registers $iterm] {
+        dict set owners $name $lane 1
+      }
+    }
+  }
+
+  set lanes {}
+  dict for {name lanes_of} $owners {
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm CLK]
+    if {[dict size $lanes_of] != 1 || [$pin getNet] ne $clock_net
+        || [string match u_out_retime/* $name] || $name in $taken} {
+      continue
+    }
+    set lane [lindex [dict keys $lanes_of] 0]
+    lassign [dict get $spans $lane] south north
+    set y [lindex [$inst getLocation] 1]
+    if {$y >= $south && $y <= $north} {
+      dict lappend lanes $lane $name
+    }
+  }
+  return $lanes
+}
+
 # Each register's clock branch as post_cts.tcl builds them, for the scan
 # stitch. Registers left out stay on the builder's tree.
 proc scan_clock_branches {clock_net} {
@@ -77,8 +148,15 @@ proc scan_clock_branches {clock_net} {
       }
     }
   }
-  foreach name [dict get [stream_reset_registers $clock_net] stream] {
+  set found [stream_reset_registers $clock_net]
+  foreach name [dict get $found stream] {
     dict set branches $name stream
+  }
+  set taken [concat [dict get $found stream] [dict get $found reset]]
+  dict for {lane names} [partition_boundary_registers $clock_net $taken] {
+    foreach name $names {
+      dict set branches $name boundary$lane
+    }
   }
   return $branches
 }

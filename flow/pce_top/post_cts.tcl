@@ -340,6 +340,23 @@ foreach kind {stream reset} lane {3 2} {
 }
 
 # ============================================================================
+# Partition boundary registers
+# ============================================================================
+# Each partition's boundary registers hang from its lane tap on a run down
+# the H-tree's column to their middle, with leaves of at most 16 registers,
+# since they spread over up to 200 um along the partition's edge.
+dict for {lane names} $::boundary_registers {
+  lassign [dict get $tap_nets $lane] tap_net tap_y
+  set plan [band_plan [register_places $names] 16 1 $band_size]
+  lassign $plan leaves bands spine_x middle_y
+  set start [list [list $tree_x $tap_y] [list $tree_x $middle_y] [list $spine_x $middle_y]]
+  set run_net [lane_run $lane_master clk_lane${lane}_boundary $start $tap_net $lane_step]
+  lassign [build_bands $lane_master clk_boundary${lane} $plan $run_net] band_count leaf_count
+  utl::info FLW 745 [format "post_cts.tcl: %d boundary registers of u_part%d from its lane tap, %d leaves in %d bands at (%.1f, %.1f) um" \
+    [llength $names] $lane $leaf_count $band_count [expr {double($spine_x) / $micron}] [expr {double($middle_y) / $micron}]]
+}
+
+# ============================================================================
 # SRAM clock pins onto the register tree
 # ============================================================================
 set index 0

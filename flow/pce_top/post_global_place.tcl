@@ -85,13 +85,14 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # ============================================================================
 # Scan chains
 # ============================================================================
-# The clock tree stage gives each output lane, each lane's valid register and
-# the stream's port registers a clock branch of its own. Chains taken branch
+# The clock tree stage gives each output lane, each lane's valid register,
+# the stream's port registers and the registers beside each partition that
+# exchange data with it a clock branch of their own. Chains taken branch
 # by branch need a lockup latch only where a branch ends, where stripes over
 # the whole region needed 246.
 source [file join [file dirname [info script]] clock_branches.tcl]
 set ::scan_branches [scan_clock_branches [[$block findBTerm clk] getNet]]
-set ::scan_branch_order {"" stream lane3 lane2 valid2 lane1 valid1 lane0 valid0}
+set ::scan_branch_order {"" stream lane3 lane2 valid2 lane1 valid1 lane0 valid0 boundary3 boundary2 boundary1 boundary0}
 utl::info FLW 704 "post_global_place.tcl: [dict size $::scan_branches] scan flops on clock branches of their own"
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -85,3 +85,19 @@ foreach kind {stream reset} {
 }
 utl::info FLW 727 [format "pre_cts.tcl: %d stream and %d reset port registers taken off the tree, %d other port registers left on it" \
   [llength [dict get $::port_registers stream]] [llength [dict get $::port_registers reset]] $left]
+
+# ============================================================================
+# Partition boundary registers
+# ============================================================================
+# Registers beside a partition that exchange data with it alone hang from
+# that partition's leg too. On the builder's tree, u_part0's read-back
+# registers at its south end sat 270 ps after u_part0's own registers at SS,
+# and hold repair on cfg_rdata began at -115 ps and ran for hours.
+set taken [concat [dict get $::port_registers stream] [dict get $::port_registers reset]]
+set ::boundary_registers [partition_boundary_registers $clock_net $taken]
+dict for {lane names} $::boundary_registers {
+  foreach name $names {
+    [[$block findInst $name] findITerm CLK] disconnect
+  }
+}
+utl::info FLW 728 "pre_cts.tcl: partition boundary registers taken off the tree, [join [lmap lane {0 1 2 3} {expr {[dict exists $::boundary_registers $lane] ? [llength [dict get $::boundary_registers $lane]] : 0}}] { }] by lane"
