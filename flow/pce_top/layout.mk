@@ -53,6 +53,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # always reads the global route's.
 export TOP_GRT_DESIGN_PARASITICS ?= global_routing
 
+# Buffer removal in timing repair at global route (0 or 1). With 1, design
+# repair runs again after timing repair for the slews that removal leaves.
+export TOP_GRT_BUFFER_REMOVAL ?= 0
+
 # Lead of the partitions' registers over the register branch that extraction
 # added to the global route's estimate in top_route r1 (55 against 18 ps);
 # post_global_route.tcl sets the branch this far behind them. The output

@@ -184,12 +184,26 @@ reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Buffer removal in timing repair took 520 of the buffers that design repair
 # had just put on long nets in top_route r2, and left 39 of them over the
-# slew limit, so timing repair keeps them.
+# slew limit. Kept, they stood in stacks of up to four within 5 um on lane
+# 3's outputs in run top_grt_p1, 740 ps of top wire on its worst path. With
+# TOP_GRT_BUFFER_REMOVAL set, timing repair may take them off and design
+# repair on placement parasitics then mends the slews that it leaves.
 estimate_parasitics -global_routing
-repair_timing_helper -skip_buffer_removal
+if {$::env(TOP_GRT_BUFFER_REMOVAL)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -skip_buffer_removal
+}
 global_route -start_incremental
 detailed_placement
 reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+if {$::env(TOP_GRT_BUFFER_REMOVAL)} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_design_helper
+  detailed_placement
+  reroute_incremental $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+}
 estimate_parasitics -global_routing
 
 # ============================================================================
