@@ -116,17 +116,18 @@ utl::info FLW 752 [format "post_global_route.tcl: %d delay buffers taken off, %d
 # ============================================================================
 # Lane delay with the global route's clock wires
 # ============================================================================
-# The output lanes and the stream and reset runs hang below the H-tree's
-# legs, so the branch delay above moves them with their partitions. Each run
-# is set again to its own partition's register mean, with no lead: run and
-# partition leg are the same buffers on the same trunk layers, so extraction
-# moves both alike. As after the tree, the count taken leaves the worse of
+# The output lanes, the stream and reset runs and the boundary runs hang
+# below the H-tree's legs, so the branch delay above moves them with their
+# partitions. Each run is set again to its own partition's register mean,
+# with no lead: run and partition leg are the same buffers on the same trunk
+# layers, so extraction moves both alike. As after the tree, the count taken leaves the worse of
 # the SS and FF gaps smallest.
 set fast       [lindex $::env(CORNERS) 1]
 set tree_paths [view_tree_paths [list $slow $fast]]
 set runs [lane_runs]
-if {[llength $runs] != 9} {
-  utl::error FLW 755 "post_global_route.tcl: [llength $runs] lane runs, not 9"
+# Four data runs, three valid runs, the stream, the reset and four boundary runs
+if {[llength $runs] != 13} {
+  utl::error FLW 755 "post_global_route.tcl: [llength $runs] lane runs, not 13"
 }
 set moved {}
 for {set pass 0} {$pass < 4} {incr pass} {
