@@ -91,8 +91,8 @@ utl::info FLW 727 [format "pre_cts.tcl: %d stream and %d reset port registers ta
 # ============================================================================
 # Registers beside a partition that exchange data with it alone hang from
 # that partition's leg too. On the builder's tree, u_part0's read-back
-# registers at its south end sat 270 ps after u_part0's own registers at SS,
-# and hold repair on cfg_rdata began at -115 ps and ran for hours.
+# registers at its south end sat about 170 ps after the partitions' register
+# mean at SS, and hold repair on cfg_rdata began at -115 ps and ran for hours.
 set taken [concat [dict get $::port_registers stream] [dict get $::port_registers reset]]
 set ::boundary_registers [partition_boundary_registers $clock_net $taken]
 dict for {lane names} $::boundary_registers {

@@ -1,0 +1,144 @@
+==========================================================
+Top ECO and boundary registers on the partitions' legs
+==========================================================
+
+This record covers three runs of the top on the partition of run ``signoff_s2``. Run ``top_grt_p1``
+(``runs/signoff_s2.rst``, sections 2.5 and 2.7) went through the top's ECO stage for the first time.
+Runs ``top_boundary`` and ``top_boundary_rm`` were placed again from ``top_grt_p1``'s floorplan with the
+boundary registers of each partition clocked from that partition's leg of the H-tree, and differ only
+in buffer removal at global route. All three were driven by ORFS's targets with the commands of
+``flow/pce_top/rules.mk``, in clones of their own. Slack is in ps, at SS in ``func_aged`` unless named.
+
+1 ECO stage on run top_grt_p1
+=============================
+
+1.1 First attempts
+------------------
+
+The first attempt stopped in the slew step, before any repair::
+
+    [WARNING STA-0363] pin 'mtx_data[111]' not found.
+    Error: eco_route.tcl, 185 Invalid method. Must be one of: configure cget -acquire -disown ...
+
+The branch step sources the clock scripts, whose own ``load_slew`` works on database nets and replaced
+the stage's procedure of the same name, and the six ports over the slew limit were looked up as pins.
+The stage's procedure is now ``data_load_slew``, names are matched literally, and a port's driver is
+found through its net (commit 1cff353).
+
+The second attempt read 241 pins over the slew limit on the final stage's extraction. The slew step
+gave 180 drivers a faster cell, and 135 of them then read at most 80 ps on the kept wires. Design repair
+buffered the other 51 nets, timing repair took setup from -36.3 to +5.1 ps with 264 resized cells (107
+larger, 157 in a faster Vt), and hold repair added 4 buffers (+5.2 ps). The 733 changed nets then lost
+their wires. Routed between the kept wires of every other net, they did not converge. The table below
+gives the router's counts.
+
+==================================  =====================================================
+Router run                          Violations after each pass, and its end
+==================================  =====================================================
+Changed nets                        6,228, 142, then DRT-1231 on ``u_regs/pilot[3][21]/SI``
+Again, that pin's net cleared       6,389, 286, 209, 158, ..., 160 after 36 passes, then
+                                    DRT-1231 on ``u_regs/pilot[6][27]/SI``
+==================================  =====================================================
+
+The stage's retry on DRT-1231 (commit ed27c79) ran here for the first time and worked as written, but
+every retry starts the router's passes again, and the count stayed near 160 on M2, M3 and the V5 and V6
+cuts. The attempt was stopped by hand during the third router run.
+
+1.2 The whole top routed again
+------------------------------
+
+With ``ECO_ROUTE_ALL`` set (``flow/pce_top/eco.mk``), every net of the top gives up its wire and keeps its
+global-route guides, the changed nets take new guides from the incremental global route, and the router
+routes the whole top again, as the route stage did, where it ended with one violation. Nets named in the
+route stage's own violations are routed again in either mode (``ECO_DRC_REPORT``). The third attempt
+repeated the repairs of the second exactly and handed 118,337 nets to the router::
+
+    [INFO FLW-1113] eco_route.tcl: 1 more nets from the router's violations
+    [INFO FLW-1103] eco_route.tcl: 734 changed nets, 113409 cells held in place
+    [INFO FLW-1104] eco_route.tcl: 118337 nets without wires go to the detailed router
+
+2 Boundary registers on the partitions' legs
+============================================
+
+2.1 Cause
+---------
+
+In runs ``signoff_s2`` and ``top_grt_p1`` timing repair at global route began at -135 ps and hold repair
+held at -47 ps on the configuration read-back into ``u_regs`` for hundreds of iterations, and the stage
+took 2 h 33 min. A probe of ``top_grt_p1``'s clock tree stage (placement parasitics, SS, latest arrival
+with the aged derate) groups the registers of the builder's tree by unit. The table below gives the
+clock arrival of the groups that border the partitions.
+
+=================================  =========  ===================  ===================
+Group                              Registers  Arrival (ps)         Place, y (um)
+=================================  =========  ===================  ===================
+Partition ``clk`` pins             4          490.0 to 498.4       east edges
+``u_regs``, configuration ports    170        754.8 to 936.9       118 to 739
+``u_gather``                       337        754.1 to 932.3       144 to 781
+``u_interp``                       1,011      719.8 to 805.3       347 to 501
+=================================  =========  ===================  ===================
+
+The builder's tree for the top's registers starts at the ``clk`` pin on the notch and spans the whole
+column, so its leaves at the south end, beside ``u_part0``, are its deepest. There the read-back and
+estimate capture registers of ``u_part0`` sat about 170 ps after the partitions' register mean.
+
+2.2 Change
+----------
+
+A top register that exchanges data with one partition only, through buffers and inverters alone, and
+lies within 100 um of that partition's south and north edges now leaves the builder's tree for a run of
+its own from the partition's lane tap (``flow/pce_top/clock_branches.tcl``, ``pre_cts.tcl`` and
+``post_cts.tcl``). The run is balanced to the partition's register mean by delay buffers like the lane
+runs, at every stage that balances them, and the scan stitch takes its registers as a branch of their
+own. Registers shared by several partitions (the configuration write bus, the coefficient bus and the
+partition reset, 76 registers near the column's middle) stay on the builder's tree. The clock tree stage
+of run ``top_boundary`` reports::
+
+    [INFO FLW-0728] pre_cts.tcl: partition boundary registers taken off the tree, 61 83 83 81 by lane
+    [INFO FLW-0745] post_cts.tcl: 61 boundary registers of u_part0 from its lane tap, 4 leaves in 1 bands at (177.0, 202.9) um
+    [INFO FLW-0737] post_cts.tcl: clk_lane0_boundary_1, 61 registers, 10 delay buffers, 6.1 ps at SS and -6.5 ps at FF from u_part0's register mean
+    [INFO FLW-0737] post_cts.tcl: clk_lane2_boundary_1, 83 registers, 13 delay buffers, 10.8 ps at SS and -6.0 ps at FF from u_part2's register mean
+
+Without its far leaves, the builder's tree arrived 99.8 ps before the partitions' mean and took five
+delay buffers ahead of its root (15.3 ps at SS and -20.7 ps at FF after them).
+
+2.3 Global route
+----------------
+
+The global route stage first stopped on its own check of the lane runs (FLW-0755, 13 runs where it
+expected 9), which commit d710ea5 corrects. The table below compares the stages of the three runs.
+
+==============================  ====================  ====================  ====================
+Global route stage              ``top_grt_p1``        ``top_boundary``      ``top_boundary_rm``
+==============================  ====================  ====================  ====================
+Timing repair at the start      -133.8 ps             -127.7 ps             -127.7 ps
+Timing repair (setup and hold)  8,587 s               956 s                 1,286 s
+Whole stage                     9,175 s               1,450 s               1,832 s
+Setup after the stage           -19.5 ps (TNS -784)   -34.6 ps (TNS -391)   -119.5 ps (TNS -4,157)
+Hold after the stage, SS / FF   +9.8 / +9.2 ps        +11.3 / +5.2 ps       +10.8 / +4.6 ps
+==============================  ====================  ====================  ====================
+
+With the boundary registers on their partitions' legs the stage takes 24 minutes instead of 2 h 33 min,
+and hold repair no longer holds on the read-back. Setup at its end is 15 ps worse, on other paths: the
+worst endpoint is a scan input behind a lockup latch (``u_regs/cfg_rdata_entry[25]/SI``, -34.6 ps), a
+link from ``u_part1``'s boundary branch to ``u_part0``'s that the flow times at the functional period and
+sign-off times only in the shift modes, followed by the stream's port registers from ``mtx_ready``
+(-23.5 ps). Lane 3's outputs are no longer among the five worst.
+
+2.4 Buffer removal at global route
+----------------------------------
+
+Run ``top_boundary_rm`` sets ``TOP_GRT_BUFFER_REMOVAL``: timing repair may remove buffers, and design
+repair on placement parasitics then runs again for the slews left. Timing repair ended at -28.6 ps, but
+the second design repair found 291 slew violations and inserted 587 buffers, on the nets that timing
+repair had just shortened, and setup fell to -119.5 ps on ``cfg_wdata`` into ``u_part0``. The run was
+stopped in its detailed route, and the flow's default stays off.
+
+2.5 Slew left by design repair on placement parasitics
+-------------------------------------------------------
+
+Both global route stages end with nets far over the slew limit on the global route's parasitics
+(``wire160908/A`` 287.4 ps, ``place135031/A`` 231.7 ps in ``top_boundary``). Design repair read
+placement parasitics, whose wire is the pins' bounding box, and these nets are routed around the
+partitions, where the top has no signal layer below M7. The same nets lead the 241 slew pins of
+``top_grt_p1``'s final stage, and are left to the ECO stage.
