@@ -12,3 +12,11 @@ TOP_ECO_REPAIR       = design setup hold
 TOP_ECO_SLEW_MARGIN  = 10
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN  = 5
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Every net is routed again from its global-route guides: between the kept
+# wires of the unchanged nets, the changed nets alone did not converge on
+# the top (eco_route.tcl).
+TOP_ECO_ROUTE_ALL    = 1

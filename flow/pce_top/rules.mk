@@ -157,7 +157,8 @@ eco-top: final-top
 	      ECO_BRANCH_TCL=$(CURDIR)/flow/pce_top/eco_branches.tcl \
 	      ECO_INPUT=$(abspath $(TOP_RESULTS))/6_final.odb ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
 	      ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef ECO_OUTPUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
-	      ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/5_route_drc.rpt ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	      ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/5_route_drc.rpt ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) \
+	      ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \

@@ -6,7 +6,8 @@
 # database written. ECO_REPAIR lists the repairs (design, setup, hold), and
 # ECO_SLEW_MARGIN, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN their margins.
 # ECO_BRANCH_TCL, where set, is sourced ahead of the repairs, and
-# ECO_DRC_REPORT names the router violations whose nets are routed again.
+# ECO_DRC_REPORT names the router violations whose nets are routed again,
+# and ECO_ROUTE_ALL set to 1 routes every net again from its guides.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -269,11 +270,20 @@ global_route -end_incremental -allow_congestion \
 # changed nets alone. The router's first pass still visits the whole block,
 # and keeps every routed net as it is. Their guides are kept here, for the
 # retry below.
+# With ECO_ROUTE_ALL set to 1, every net gives up its wire instead and keeps
+# its guides, and the router routes the whole level again. On the top of run
+# top_grt_p1, routing the 763 changed nets alone between kept wires still
+# left 160 violations after 36 passes and stopped twice on DRT-1231, where
+# the whole top had routed to one violation from its guides.
+set route_all [expr {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)}]
 set unrouted 0
 set kept_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
+  }
+  if {$route_all && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   if {[$net getWire] eq "NULL"} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -381,7 +391,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 # the TAPER mark on their pin vias, which counts here as a change.
 set moved {}
 dict for {name wire} [net_wires $block] {
-  if {$name ni $changed && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $wire} {
+  if {!$route_all && $name ni $changed && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $wire} {
     lappend moved $name
   }
 }
