@@ -452,8 +452,12 @@ buffers feed a run of BUFx16f buffers at most 70 um apart, east to the output co
 middle of the lane's band, where four band buffers drive at most five leaf buffers each, of 32 registers
 a leaf. Every leg carries the same taps, so the four stay equal. The 138 matrix-stream port registers hang
 on a run of the same kind from lane 3's tap, and the two core reset synchronizer registers on one from lane
-2's tap. A boundary path from partition p into its output registers therefore shares the clock down to the
-pair buffer. The top's other registers hang on the tree builder's tree, a separate branch. The delay
+2's tap. The top registers that exchange data with one partition only and lie beside it (its read-back,
+estimate capture and valid registers, 61 to 83 a partition) hang on a run from that partition's tap with
+leaves of at most 16 registers, because on the builder's tree those beside ``u_part0`` arrived about
+170 ps after the partitions' register mean. A boundary path from partition p into its output or boundary
+registers therefore shares the clock down to the pair buffer. The top's other registers, the shared
+configuration and coefficient buses among them, hang on the tree builder's tree, a separate branch. The delay
 buffers of every branch and run are chosen for the smaller of the worse gaps at SS and FF to their
 partitions' register means, because the runs carry more wire delay than the builder's tree and the two
 drift apart with the corner. A register that lies across an SRAM from its leaf buffer gets a leaf buffer of
