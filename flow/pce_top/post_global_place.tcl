@@ -92,7 +92,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # the whole region needed 246.
 source [file join [file dirname [info script]] clock_branches.tcl]
 set ::scan_branches [scan_clock_branches [[$block findBTerm clk] getNet]]
-set ::scan_branch_order {"" stream lane3 lane2 valid2 lane1 valid1 lane0 valid0 boundary3 boundary2 boundary1 boundary0}
+# Each branch is walked from south to north, so the boundary branches follow
+# from south to north too. In the reverse order the links between them ran
+# about 300 um, and the worst, behind its lockup latch, missed setup at the
+# functional period by 34.6 ps at global route in run top_boundary.
+set ::scan_branch_order {"" stream lane3 lane2 valid2 lane1 valid1 lane0 valid0 boundary0 boundary1 boundary2 boundary3}
 utl::info FLW 704 "post_global_place.tcl: [dict size $::scan_branches] scan flops on clock branches of their own"
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
