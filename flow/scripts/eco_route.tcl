@@ -14,6 +14,13 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
+
+# The flow's stages bar these cells themselves, and this session is not one
+# of them. Without the list, design repair on run top_grt_p1 buffered long
+# nets with HB1xp67 delay cells and left 700 ps of slew after extraction.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
