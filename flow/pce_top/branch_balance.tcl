@@ -251,6 +251,19 @@ proc delay_buffer_ahead {pin pattern} {
   return ""
 }
 
+# Removes a delay buffer. On a routed database the joined net's wire would
+# not reach the buffer's loads, so the wires of both nets go first and the
+# joined net is routed again.
+proc take_off_delay_buffer {buffer} {
+  foreach pin {A Y} {
+    set net [[$buffer findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  remove_buffers [$buffer getName]
+}
+
 # Applies lane_changes; a run with no delay buffer left to take off stays
 # as it is. Returns the changes made.
 proc change_lane_delays {changes} {
@@ -271,7 +284,7 @@ proc change_lane_delays {changes} {
         if {$buffer eq ""} {
           break
         }
-        remove_buffers [$buffer getName]
+        take_off_delay_buffer $buffer
         incr done -1
       }
     }
@@ -344,7 +357,7 @@ proc extracted_branch_delays {corner} {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [delay_buffer_ahead [$late findITerm A] clk_branch_delay*]
     if {$buffer ne ""} {
-      remove_buffers [$buffer getName]
+      take_off_delay_buffer $buffer
     } else {
       lassign [box_centre [$early getBBox]] x y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$early getName]/A] \

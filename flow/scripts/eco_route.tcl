@@ -15,12 +15,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
 
-# The flow's stages bar these cells themselves, and this session is not one
-# of them. Without the list, design repair on run top_grt_p1 buffered long
-# nets with HB1xp67 delay cells and left 700 ps of slew after extraction.
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -139,13 +133,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock changes of the level go first, so that repair sees the clock that
+# the routed database will have. They go ahead of the incremental route: a
+# delay buffer taken off within it stopped the route on GRT-0703 in run
+# top_boundary's ECO.
+if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
+  source $::env(ECO_BRANCH_TCL)
+}
+
 remove_fillers
 global_route -start_incremental
 
-# Clock changes of the level go first, so that repair sees the clock that
-# the routed database will have.
-if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
-  source $::env(ECO_BRANCH_TCL)
+# The flow's stages bar these cells themselves, and this session is not one
+# of them. Without the list, design repair on run top_grt_p1 buffered long
+# nets with HB1xp67 delay cells and left 700 ps of slew after extraction.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # Each data net over the slew limit first gets the first faster driver that
