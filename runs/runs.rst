@@ -40,6 +40,9 @@ top_clock_c4        pce_top   b090314     global route     -20.8      -353      
 signoff_s2          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 signoff_s2          pce_top   b090314     global route     -19.3      -15,413     -47.0*    0         not run      see record
 top_grt_p1          pce_top   b090314     final stage      -45.4      -1,142      +0.9      0         1 router     see record
+top_grt_p1 ECO      pce_top   b090314     ECO to GDS       -165.1     -2,328      +3.7      0         1 router     see record
+top_boundary_rm     pce_top   b090314     global route     -119.5     -4,157      +4.6      0         not run      see record
+top_boundary        pce_top   b090314     final stage      -31.9      -2,187      +4.4      0         0 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -74,3 +77,6 @@ The runs that decided something have a record of their own:
   while its repair ran (marked \*), since that stage had not ended when this was written; top_grt_p1 gives its final stage's summary.
 - ``part_views.rst``, section 7: the views' clock-to-output arcs on flat timing and their min companions,
   on signoff_s1's databases.
+- ``top_boundary.rst``: the top's ECO stage on top_grt_p1 (dont-use list, the whole top routed again),
+  the boundary registers of each partition on its own H-tree leg (top_boundary), and buffer removal at
+  global route (top_boundary_rm). The top_grt_p1 ECO row is the ECO before the dont-use fix.

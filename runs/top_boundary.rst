@@ -57,6 +57,34 @@ repeated the repairs of the second exactly and handed 118,337 nets to the router
     [INFO FLW-1103] eco_route.tcl: 734 changed nets, 113409 cells held in place
     [INFO FLW-1104] eco_route.tcl: 118337 nets without wires go to the detailed router
 
+The router converged as the route stage had, to one violation after 57 passes: the same M6 short of
+net130653 against ``u_part2``'s obstruction, now at y 536.3 um. The whole ECO took 1 h 15 min at 8
+threads. Its extracted result was far worse than its input::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow           -165.1        -2328.0         13.0            0.0
+    fast            181.4            0.0          3.7            0.0
+
+    wire182425/A                           80.00  699.61 -619.61 (VIOLATED)
+
+The buffers that design repair had put on lane 3's long nets were HB1xp67 delay cells, 60 to 80 um from
+their loads. The ECO session reads the database itself, so none of the flow's stages had set the
+platform's dont-use list, which bars every ``*xp*`` cell. The stage now sets it (commit b4bae06). Setup
+repair's +5.1 ps had been read with the new nets on wire-load estimates.
+
+1.3 Branch step on the routed top
+---------------------------------
+
+Run ``top_boundary``'s ECO then stopped in the branch step::
+
+    [INFO RSZ-0026] Removed 1 buffers.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Here the register branch arrived late after extraction, so the step took a delay buffer off it, inside the
+incremental global route, which then found a net whose route no longer reached its pins. Run ahead of the
+incremental route, the step completed on the same database (a probe: 2 delay buffers off the register
+branch, 7 changed on the lane and boundary runs). The stage now runs it there (commit 5b0a331).
+
 2 Boundary registers on the partitions' legs
 ============================================
 
@@ -125,7 +153,22 @@ link from ``u_part1``'s boundary branch to ``u_part0``'s that the flow times at 
 sign-off times only in the shift modes, followed by the stream's port registers from ``mtx_ready``
 (-23.5 ps). Lane 3's outputs are no longer among the five worst.
 
-2.4 Buffer removal at global route
+2.4 Detailed route and final stage
+----------------------------------
+
+Run ``top_boundary``'s detailed route, at 5 threads beside other runs, took 1 h 14 min and ended with no
+violation, the first top to do so. Its passes read 11,054, 1,167, 499, 15, 3, 3 and then one or two until
+the twenty-sixth, which read none. Its final stage (extracted parasitics) reads::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow            -31.9        -2187.4          5.8            0.0
+    fast            144.4            0.0          4.4            0.0
+
+The five worst setup endpoints are lane 3's output registers again (-31.9 ps, against -45.4 ps in
+``top_grt_p1``), and 299 pins are over the slew limit, led by the nets of section 2.6. The layout picture
+is ``runs/pictures/pce_top_routed_boundary.png``.
+
+2.5 Buffer removal at global route
 ----------------------------------
 
 Run ``top_boundary_rm`` sets ``TOP_GRT_BUFFER_REMOVAL``: timing repair may remove buffers, and design
@@ -134,7 +177,7 @@ the second design repair found 291 slew violations and inserted 587 buffers, on 
 repair had just shortened, and setup fell to -119.5 ps on ``cfg_wdata`` into ``u_part0``. The run was
 stopped in its detailed route, and the flow's default stays off.
 
-2.5 Slew left by design repair on placement parasitics
+2.6 Slew left by design repair on placement parasitics
 -------------------------------------------------------
 
 Both global route stages end with nets far over the slew limit on the global route's parasitics
