@@ -160,18 +160,28 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {"design" in $::env(ECO_REPAIR)} {
   set drivers {}
   dict for {name limit} [slew_violators] {
-    # Names are matched literally, and a port is found by its net
-    set pattern [string map {[ \\[ ] \\]} $name]
-    set pin [get_pins -quiet $pattern]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-    } elseif {[set bterm [$block findBTerm $name]] ne "NULL" && [$bterm getNet] ne "NULL"} {
-      set net [get_nets -quiet [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+    # Names are found exactly in the database, not as patterns. The timer
+    # prints instance names without the database's escapes on brackets.
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set bterm [$block findBTerm $name]
+    if {$slash > 0 && $inst ne "NULL" && [$inst findITerm [string range $name [expr {$slash + 1}] end]] ne "NULL"} {
+      set db_net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    } elseif {$bterm ne "NULL"} {
+      set db_net [$bterm getNet]
     } else {
       utl::error FLW 1114 "eco_route.tcl: $name over the slew limit is neither a pin nor a port"
     }
-    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
       continue
+    }
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "" || $net eq "NULL"} {
+      utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName] for $name"
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set target [expr {$limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
