@@ -50,8 +50,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Parasitics of the design repair at global route (global_routing or
 # placement, whose layer RC is fitted to extraction); timing repair there
-# always reads the global route's.
-export TOP_GRT_DESIGN_PARASITICS ?= global_routing
+# always reads the global route's. On global-route parasitics design repair
+# took 7,898 s in run signoff_s2 and 19 s on placement parasitics in run
+# top_grt_p1; the nets that the placement estimate misses (routed round the
+# partitions) are left to the ECO stage's slew repair on extraction.
+export TOP_GRT_DESIGN_PARASITICS ?= placement
 
 # Buffer removal in timing repair at global route (0 or 1). With 1, design
 # repair runs again after timing repair for the slews that removal leaves.
