@@ -85,6 +85,24 @@ incremental global route, which then found a net whose route no longer reached i
 incremental route, the step completed on the same database (a probe: 2 delay buffers off the register
 branch, 7 changed on the lane and boundary runs). The stage now runs it there (commit 5b0a331).
 
+The slew step then stopped on ``u_part3/smp_out_data[70]``, a partition pin that the timer's pattern
+lookup did not find, and on registers whose database names escape their brackets. Pins and ports are now
+found exactly in the database (a probe: 189 drivers from 299 pins). The next attempt repaired and routed:
+slew drivers resized and 73 buffers on 82 nets, setup repair to -25.7 ps with two endpoints left (both
+scan inputs behind lockup latches, section 2.3), 1,265 hold buffers to +5.0 ps, and the router's passes
+ended with no violation. The stage then stopped on its own check::
+
+    [INFO FLW-1103] eco_route.tcl: 5331 changed nets, 108312 cells held in place
+    [ERROR FLW-1106] eco_route.tcl: the design has unrouted nets after the ECO
+
+The nets that the branch step changed ahead of the incremental route had no global route, so they
+reached the router without guides. The stage now connects one load of each of them again once the
+incremental route has started, which marks them for it::
+
+    [INFO FLW-1116] eco_route.tcl: 13 nets of the branch step handed to the incremental route
+
+That attempt had not ended when this was written.
+
 2 Boundary registers on the partitions' legs
 ============================================
 
@@ -185,3 +203,40 @@ Both global route stages end with nets far over the slew limit on the global rou
 placement parasitics, whose wire is the pins' bounding box, and these nets are routed around the
 partitions, where the top has no signal layer below M7. The same nets lead the 241 slew pins of
 ``top_grt_p1``'s final stage, and are left to the ECO stage.
+
+3 Sign-off on run top_boundary's final stage
+============================================
+
+``signoff run signoff/pce_top.toml -D build=...`` judged the final stage, before the ECO stage, with the
+partition of run ``signoff_s2``. The whole run was cut off after its mutants check; the routing, clock,
+constraint, LVS and level checks were then started again with ``--only``, and the DRC deck alone, and
+had not ended when this was written. The table below gives the checks that ended.
+
+================  ========  ============================================================================
+Check             Verdict   Figure or item
+================  ========  ============================================================================
+lock, size,       PASS      as before
+structure,
+design, equiv,
+rtl, crossings
+bench, gatesim    PASS      13 of 13 and 18 of 18 runs
+coverage,         PASS      mutants survivors 94, 106 and 108 (control), within the bars
+mutants
+placement, grid,  PASS
+macros, power,
+parasitics,
+corners
+ir                PASS      1.13% on VDD and on VSS, against 1.5%
+slack             OPEN      setup -31.9 ps, SS ``func_aged``, 177 of 14,964 endpoints, TNS -2,013 ps;
+                            every hold check met
+electrical        OPEN      299 data pins over 80 ps at SS (worst 302 ps), 100 at TT, 79 at FF
+================  ========  ============================================================================
+
+Sign-off's functional modes hold ``scan_en`` at 0 by case analysis, but the kit's scan flop has a setup
+check on SI without a condition, so sign-off times scan links at the functional period::
+
+    slack  max  setup  0  -0.026239  u_regs/cfg_rdata_entry[25]$_DFF_P_/SI  clk_scan_lockup_7/Q
+
+This is the link from ``u_part1``'s boundary branch to ``u_part0``'s, which the stitch order of commit
+a8faf7a shortens. The project's own trunk check reads 94.6% of 11,293.9 um on M6 and M7 against 95%
+(``make clock-layers-top``), with every trunk net routed.

@@ -144,6 +144,27 @@ if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
 remove_fillers
 global_route -start_incremental
 
+# The nets that the branch step changed have no global route, so one load
+# of each is connected again, which the incremental route follows. Left
+# out, they reached the detailed router without guides and stayed unrouted
+# (FLW-1106 in run top_boundary's ECO).
+set branch_nets 0
+dict for {name terms} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      incr branch_nets
+      break
+    }
+  }
+}
+utl::info FLW 1116 "eco_route.tcl: $branch_nets nets of the branch step handed to the incremental route"
+
 # The flow's stages bar these cells themselves, and this session is not one
 # of them. Without the list, design repair on run top_grt_p1 buffered long
 # nets with HB1xp67 delay cells and left 700 ps of slew after extraction.

@@ -7,31 +7,29 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions, run signoff_s1 at its final stage](runs/pictures/pce_top_routed.png)
+![Routed top with its four partitions, run top_boundary at its final stage](runs/pictures/pce_top_routed_boundary.png)
 
 The partition is **signed off**: in the whole run `signoff_s2`, `make signoff` from a fresh clone, its
 own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same partition pass
 (run `signoff_s1`, which the partition of `signoff_s2` repeats stage for stage). The top is **not signed
-off**. Its latest complete judgement is still that of run `signoff_s1`'s final stage: detailed route left
-240 violations on M6 at the partitions' east edges, flat setup misses by 47.2 ps, and the port registers
-spread beyond 30 ps, while its grid and static drop now pass (1.121% and 1.123% against 1.5%). The causes
-of the routing violations and of the trunk check's unrouted nets were found and fixed in the flow, and
-the top ECO stage now sets the clock branches from the run's own extraction; run `signoff_s2` carries
-these fixes. Its top has not yet reached detailed routing: global route runs about four hours at the top,
-since every change that repair makes reroutes the net and recounts the whole grid's overflow, and the
-first attempt ended with its session. Run again with the branch step corrected, it repaired setup to
--19.3 ps and was repairing hold, held for hundreds of iterations at -47 ps on the configuration read-back
-into `u_regs`, when this landed (`runs/signoff_s2.rst`, sections 2.3 to 2.6). Run `top_grt_p1`, the same top with design repair on
-placement parasitics, ended global route with setup -19.5 ps and hold met, and its detailed route, the
-first with the partitions' edges cleared, ended with one M6 short, where run `signoff_s1` kept 240 (section 2.7); its final stage read
-setup -45.4 ps and hold +0.9 ps at FF, and its ECO and sign-off had not ended. Every miss stands in `signoff/pending` with its
-figure. Release 1.0 (below) rests on these runs.
+off**. Its latest judgement is that of run `top_boundary`'s final stage, before its ECO stage: the first
+top whose detailed route ended with no violation, with each partition's boundary registers clocked from
+that partition's leg of the H-tree, which took the global route stage from 2 h 33 min to 24 minutes
+(`runs/top_boundary.rst`). On it sign-off's setup check misses by 31.9 ps on lane 3's output registers
+(177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
+and hold, the grid and the static drop pass. The top's ECO stage, which repairs slew and setup on the
+extracted top, was rebuilt in this work after its first use on run `top_grt_p1` made setup worse (it
+had used delay cells that the flow bars), and its run on `top_boundary` had not ended when this landed.
+Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of a whole run: `signoff_s2` at commit 6263cbc
-(`runs/signoff_s2.rst`) for the partition, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for
-the top's routed figures, unless another run is named. Figures that involve the SRAMs rest on their typical-only
+The table below compares each target with the figure of a run: `signoff_s2` at commit 6263cbc
+(`runs/signoff_s2.rst`) for the partition, `top_boundary` (the flow of commit d710ea5 with design repair
+on placement parasitics, on `signoff_s2`'s partition, `runs/top_boundary.rst`) for the top's routed
+figures where it has one, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as
+each row names. Run `top_boundary` is not a whole `make signoff`: its stages were driven by ORFS's
+targets with the commands of the Makefile, and sign-off ran on its final stage with `--only`. Figures that involve the SRAMs rest on their typical-only
 views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
@@ -49,13 +47,13 @@ views, so they are estimates.
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
 | SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s1`, e5ac35d |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top fails on `signoff_s1`: 4 trunk nets carry no wire (leaf buffers left without load, since removed by the flow) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s1`, e5ac35d |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.6% of 11,294 um (every trunk net routed; 612 um on M2 to M5) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `top_boundary`'s final stage, d710ea5 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
-| Top setup and hold, every mode and corner, routed | no negative slack | flow final report: setup -50.4 ps (SS), hold +4.2 ps (FF); sign-off slack check had not ended | `signoff_s1` top final stage, e5ac35d |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -19.5 ps (TNS -784 ps), hold +9.8 ps SS, +9.2 ps FF, overflow 0 (`signoff_s2`'s own stage: setup -19.3 ps after timing repair, hold repair not ended) | `top_grt_p1` stage summary, 035f72d (`runs/signoff_s2.rst`, sections 2.4, 2.5) |
-| Top data and clock transition | 80 ps, 40 ps | sign-off check had not ended; the top ECO stage, which repairs slew, did not run | `signoff_s1` top final stage, e5ac35d |
-| Top static IR drop | 1.5% | 1.121% VDD, 1.123% VSS; grid check passes | `signoff run --only grid,ir` on `signoff_s1`'s top final stage, e5ac35d |
-| Top DRC and LVS | clean | 240 router violations on M6; the sign-off deck and LVS had not ended. With the edge fix: 1 router violation (M6 short at `u_part2`'s east edge), deck and LVS not run | `signoff_s1` top final stage, e5ac35d; `top_grt_p1` detailed route, 035f72d |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
+| Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew | sign-off electrical on `top_boundary`'s final stage, d710ea5 |
+| Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
+| Top DRC and LVS | clean | detailed route ended with no violation; the sign-off deck and LVS had not ended when this landed | `top_boundary` detailed route, d710ea5 |
 | Top port registers about their mean clock arrival | 30 ps | -58.3 to +22.9 ps about 663.3 ps, skew 94.6 ps | `make clock-tree-top`, `signoff_s1`, e5ac35d |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
@@ -94,6 +92,10 @@ Closed:
   both levels (`runs/part_views.rst`, section 7): the partition's output hold, 24.9 ps optimistic on run
   `signoff_s1`, now agrees within 0.7 ps.
 - The top's grid and static drop pass on run `signoff_s1`'s final stage (1.121% and 1.123%).
+- The top's boundary registers (read-back, estimate capture and per-partition valids, 61 to 83 a
+  partition) hang on their partitions' H-tree legs (`runs/top_boundary.rst`, section 2): the read-back
+  hold that held hold repair for hours is gone, and the global route stage takes 24 minutes instead of
+  2 h 33 min. Run `top_boundary` is the first top whose detailed route ended with no violation.
 - Causes of two of the top's misses in run `signoff_s1`, fixed in the flow and carried by run
   `signoff_s2` (`runs/signoff_s2.rst`): the top's VSS straps ended 0.104 um from the partitions' east
   edges and left pins on their tracks no exit (the 240 routing violations), and leaf buffers left without
@@ -101,30 +103,32 @@ Closed:
 
 Open:
 
-- The top's sign-off (`signoff/pending`). Its last complete judgement is run `signoff_s1`'s final stage
-  (`runs/signoff_s1.rst`, section 3): flat setup -47.2 ps (`func_aged` slow) with hold met, port
-  registers -58.3 to +22.9 ps about their mean, 240 routing violations, and the sign-off deck, LVS and
-  slack checks not ended. Run `signoff_s2`, which carries the fixes above, was in the top's
-  global route when this landed, its timing repair at -46.6 ps after 2,120 iterations (`runs/signoff_s2.rst`, section 2); no release run of the top was made.
-- The top's clock. The global route step sets the register branch by a lead from an earlier run; its
-  overshoot in `signoff_s2` (63.3 ps against 37 ps) is fixed (38.6 ps on the second attempt). The
-  configuration registers in `u_regs` hang 783 ps below the clock input at SS, at the end of the register
-  branch's own ten-level tree, against 490 ps at the partitions' `clk` pins: setup on `cfg_wdata` into
-  `u_part0` starts timing repair at -135 ps, and hold on the `cfg_rdata` read-back holds hold repair at -47 ps for
-  hundreds of iterations, though its setup has 699 ps to spare (`runs/signoff_s2.rst`, section 2.6). Not yet acted on.
-  The top ECO stage sets the branch and the lane runs from the run's own extraction
-  (`flow/pce_top/eco_branches.tcl`); on run `signoff_s1`'s top it moved 7 delay buffers and took setup
-  from -50.4 to -40.7 ps before repair. The ECO stage has not yet run in a whole run.
-- The top's global route stage runs about four hours: repair on global-route parasitics reroutes each
-  changed net and recounts the whole grid's overflow (58% of its time in a profile). Design repair on
-  placement parasitics took 19 s against 7,898 s and gave the same setup after timing repair (run
-  `top_grt_p1`, whose stage then took 2 h 33 min, 8,587 s of it timing repair); the flow's default stays
-  on global-route parasitics until the slew that this leaves to the ECO stage is read.
-- The ECO stage now answers a router stop on a pin without access (DRT-1231) by taking the named pins'
-  nets off their wires, giving them back their global-route guides and routing again, at most three times
-  (`flow/scripts/eco_route.tcl`). Its reading of the log was run on a written log against the routed
-  partition (two nets found, and an unknown pin stops it with an error); the router has not yet stopped
-  this way in a run, so the retry itself is untried.
+- The top's sign-off (`signoff/pending`). Its latest judgement is run `top_boundary`'s final stage,
+  before its ECO stage (`runs/top_boundary.rst`, section 2.4): setup -31.9 ps on lane 3's output
+  registers (177 endpoints), 299 data pins over the slew limit, hold met. Lane 3's paths spend up to
+  740 ps in top wire, part of it in stacks of buffers that design repair left within a few microns of
+  each other. Its ECO stage had not ended when this landed, and no release run of the top was made.
+- The top's ECO stage. Its first use (run `top_grt_p1`) found four faults, each fixed: a procedure of the
+  clock scripts replaced its own, port and escaped names were not found, it ran without the flow's
+  dont-use list (design repair then used HB1xp67 delay cells, and extraction read setup -165.1 ps and
+  700 ps of slew), and a delay buffer taken off inside the incremental route stopped it (GRT-0703). The
+  changed nets alone, routed between the kept wires, did not converge (160 violations after 36 passes,
+  two DRT-1231 stops; the stage's retry on DRT-1231 ran as written), so the top's ECO now routes every
+  net again from its guides, which converged as the route stage does. Its repairs read new nets on
+  wire-load estimates until extraction.
+- Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
+  parasitics), so nets routed round the partitions reach the final stage up to 302 ps over the slew limit
+  and are left to the ECO stage. Buffer removal in timing repair with a second design repair made setup
+  worse (-119.5 ps, run `top_boundary_rm`) and stays off.
+- Scan links between the partitions' boundary branches ran about 300 um, and sign-off's functional setup
+  check times the scan input (-26.2 ps on `u_regs/cfg_rdata_entry[25]/SI` behind its lockup latch). The
+  stitch now takes those branches from south to north; this is untried in a run.
+- The router left one M6 short 0.12 um inside `u_part2`'s east edge in run `top_grt_p1`, in its route
+  stage and again when its ECO routed the whole top; run `top_boundary` routed with none. The cause in
+  the router was not found.
+- The configuration write and coefficient buses (76 registers shared by all four partitions) stay on the
+  builder's tree near the column's middle, 460 um of wire from `u_part0`'s pins: timing repair starts at
+  -128 ps on `cfg_wdata` into `u_part0` and closes it at global route.
 - The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
   minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
 - The top's hand-off views differ from flat timing on the APB inputs (8.3 ps pessimistic setup, 4.3 ps
@@ -169,8 +173,8 @@ Known weaknesses:
   kit's clock-gate view, in which a gate held open by `test_mode` passes no clock, so their shift-mode hold
   differs from sign-off's by up to 26 ps.
 - The tree builder is not deterministic at the top at 4 threads: a repeat run gave another split of leaves.
-- The ECO stage keeps guides only for the nets it routes again, so a second ECO round on its output is
-  untried. The top's ECO stage has not run.
+- The partition's ECO stage keeps guides only for the nets it routes again, so a second ECO round on its
+  output is untried. The top's ECO stage routes every net again and keeps every guide.
 - The partition bench counts as an extra bench. With the design's own bench alone the partition's mutant
   score is 93.3% and 85.0%, and the partition bench repeats some task code of the top bench.
 - The top's clock tree reaches sinks 760 um from the `clk` pin, so its registers and the partitions' sit
