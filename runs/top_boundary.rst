@@ -240,3 +240,7 @@ check on SI without a condition, so sign-off times scan links at the functional 
 This is the link from ``u_part1``'s boundary branch to ``u_part0``'s, which the stitch order of commit
 a8faf7a shortens. The project's own trunk check reads 94.6% of 11,293.9 um on M6 and M7 against 95%
 (``make clock-layers-top``), with every trunk net routed.
+The project's clock check on the same stage (``make clock-tree-top``, SS, ``func_aged``) reads the port
+registers -68.9 to +25.4 ps about their mean of 645.7 ps, against 30 ps, and the four partitions'
+register means 631.9, 641.9, 650.7 and 661.0 ps from ``u_part0`` to ``u_part3``: the H-tree's legs
+differ by 29 ps after extraction, where the clock tree stage balanced them on placement estimates.

@@ -54,7 +54,7 @@ views, so they are estimates.
 | Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew | sign-off electrical on `top_boundary`'s final stage, d710ea5 |
 | Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
 | Top DRC and LVS | clean | detailed route ended with no violation; the sign-off deck and LVS had not ended when this landed | `top_boundary` detailed route, d710ea5 |
-| Top port registers about their mean clock arrival | 30 ps | -58.3 to +22.9 ps about 663.3 ps, skew 94.6 ps | `make clock-tree-top`, `signoff_s1`, e5ac35d |
+| Top port registers about their mean clock arrival | 30 ps | -68.9 to +25.4 ps about 645.7 ps, skew 188.8 ps; partitions' register means 631.9 to 661.0 ps (`signoff_s1`: -58.3 to +22.9 ps) | `make clock-tree-top` on `top_boundary`'s final stage, d710ea5 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
