@@ -101,7 +101,8 @@ incremental route has started, which marks them for it::
 
     [INFO FLW-1116] eco_route.tcl: 13 nets of the branch step handed to the incremental route
 
-That attempt had not ended when this was written.
+That attempt was killed by the kernel for memory in its detailed route (18.5 GB, beside the sign-off
+runs of section 3), so whether those nets now route is not yet known.
 
 2 Boundary registers on the partitions' legs
 ============================================
@@ -208,7 +209,8 @@ partitions, where the top has no signal layer below M7. The same nets lead the 2
 ============================================
 
 ``signoff run signoff/pce_top.toml -D build=...`` judged the final stage, before the ECO stage, with the
-partition of run ``signoff_s2``. The whole run was cut off after its mutants check; the routing, clock,
+partition of run ``signoff_s2``. The kernel killed the whole run for memory (26 GB) after its mutants
+check; the routing, clock,
 constraint, LVS and level checks were then started again with ``--only``, and the DRC deck alone, and
 had not ended when this was written. The table below gives the checks that ended.
 

@@ -18,8 +18,9 @@ that partition's leg of the H-tree, which took the global route stage from 2 h 3
 (`runs/top_boundary.rst`). On it sign-off's setup check misses by 31.9 ps on lane 3's output registers
 (177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
 and hold, the grid and the static drop pass. The top's ECO stage, which repairs slew and setup on the
-extracted top, was rebuilt in this work after its first use on run `top_grt_p1` made setup worse (it
-had used delay cells that the flow bars), and its run on `top_boundary` had not ended when this landed.
+extracted top, had four faults fixed after its first use on run `top_grt_p1` made setup worse (it
+had used delay cells that the flow bars). Its run on `top_boundary` routed with no violation but stopped
+on nets without guides, and the run with that fixed was killed for memory beside the sign-off runs.
 Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
@@ -107,7 +108,8 @@ Open:
   before its ECO stage (`runs/top_boundary.rst`, section 2.4): setup -31.9 ps on lane 3's output
   registers (177 endpoints), 299 data pins over the slew limit, hold met. Lane 3's paths spend up to
   740 ps in top wire, part of it in stacks of buffers that design repair left within a few microns of
-  each other. Its ECO stage had not ended when this landed, and no release run of the top was made.
+  each other. Its ECO stage has not completed (`runs/top_boundary.rst`, section 1.3), and no release run of
+  the top was made.
 - The top's ECO stage. Its first use (run `top_grt_p1`) found four faults, each fixed: a procedure of the
   clock scripts replaced its own, port and escaped names were not found, it ran without the flow's
   dont-use list (design repair then used HB1xp67 delay cells, and extraction read setup -165.1 ps and
@@ -188,7 +190,8 @@ Known weaknesses:
 Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of commit
 6263cbc. Its partition is that of the whole run `signoff_s2` (`runs/signoff_s2.rst`), which repeats run
 `signoff_s1` stage for stage. Its top is the final stage of run `signoff_s1` (`runs/signoff_s1.rst`),
-the best routed top there is, since run `signoff_s2` had not routed the top when this landed.
+the top whose hand-off files were built. Run `top_boundary`'s final stage is the better routed top
+(no router violation, sign-off setup -31.9 ps against -47.2 ps), but its hand-off files were not built.
 
 - `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS, and the release run on
   the same build (`signoff run signoff/pce_part.toml --release`, from the project's
