@@ -211,8 +211,8 @@ partitions, where the top has no signal layer below M7. The same nets lead the 2
 ``signoff run signoff/pce_top.toml -D build=...`` judged the final stage, before the ECO stage, with the
 partition of run ``signoff_s2``. The kernel killed the whole run for memory (26 GB) after its mutants
 check; the routing, clock,
-constraint, LVS and level checks were then started again with ``--only``, and the DRC deck alone, and
-had not ended when this was written. The table below gives the checks that ended.
+constraint, LVS and level checks were then started again with ``--only``, and the DRC deck alone;
+of these only LVS had ended when this was written. The table below gives the checks that ended.
 
 ================  ========  ============================================================================
 Check             Verdict   Figure or item
@@ -229,6 +229,7 @@ macros, power,
 parasitics,
 corners
 ir                PASS      1.13% on VDD and on VSS, against 1.5%
+lvs               PASS      7 of 7 items, the first LVS of the top to end
 slack             OPEN      setup -31.9 ps, SS ``func_aged``, 177 of 14,964 endpoints, TNS -2,013 ps;
                             every hold check met
 electrical        OPEN      299 data pins over 80 ps at SS (worst 302 ps), 100 at TT, 79 at FF

@@ -17,7 +17,7 @@ top whose detailed route ended with no violation, with each partition's boundary
 that partition's leg of the H-tree, which took the global route stage from 2 h 33 min to 24 minutes
 (`runs/top_boundary.rst`). On it sign-off's setup check misses by 31.9 ps on lane 3's output registers
 (177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
-and hold, the grid and the static drop pass. The top's ECO stage, which repairs slew and setup on the
+and hold, the grid, the static drop and LVS pass. The top's ECO stage, which repairs slew and setup on the
 extracted top, had four faults fixed after its first use on run `top_grt_p1` made setup worse (it
 had used delay cells that the flow bars). Its run on `top_boundary` routed with no violation but stopped
 on nets without guides, and the run with that fixed was killed for memory beside the sign-off runs.
@@ -54,7 +54,7 @@ views, so they are estimates.
 | Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
 | Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew | sign-off electrical on `top_boundary`'s final stage, d710ea5 |
 | Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
-| Top DRC and LVS | clean | detailed route ended with no violation; the sign-off deck and LVS had not ended when this landed | `top_boundary` detailed route, d710ea5 |
+| Top DRC and LVS | clean | detailed route ended with no violation; LVS passes (7 of 7); the sign-off DRC deck had not ended when this landed | `top_boundary` detailed route, d710ea5 |
 | Top port registers about their mean clock arrival | 30 ps | -68.9 to +25.4 ps about 645.7 ps, skew 188.8 ps; partitions' register means 631.9 to 661.0 ps (`signoff_s1`: -58.3 to +22.9 ps) | `make clock-tree-top` on `top_boundary`'s final stage, d710ea5 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
