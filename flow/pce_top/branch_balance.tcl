@@ -3,26 +3,23 @@
 # ----------------------------------------------------------------------------
 # Sourced by post_cts.tcl, which sets the branch delays with placement
 # estimates, and by post_global_route.tcl, which sets them again with the
-# global route's clock wires. A partition's registers lie a clock tree path
-# (min and max in its view) behind its clk pin; the top's registers on
-# the register branch are brought to the mean of that window over the four
+# global route's clock wires. A partition's registers lie, on average, the
+# mean clock arrival in its view's heading behind its clk pin; the top's
+# registers on the register branch are brought to that mean over the four
 # partitions, and each lane run to its own partition's. With parasitics
 # "" the procedures measure with the parasitics already read, so that a
 # post-route step can set the delays from the run's own extraction.
 
-# The min and max clock tree path of a partition view, in ps
-proc view_tree_path {file} {
+# The registers' mean clock arrival behind the clk pin that block_views.tcl
+# writes into a partition view's heading, in seconds
+proc view_register_mean {file} {
   set channel [open $file r]
-  set text [read $channel]
+  set heading [gets $channel]
   close $channel
-  set paths {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 733 "branch_balance.tcl: $file has no ${kind}_clock_tree_path"
-    }
-    lappend paths $value
+  if {![regexp {registers' mean clock arrival ([0-9.]+) ps} $heading -> value]} {
+    utl::error FLW 733 "branch_balance.tcl: $file gives no registers' mean clock arrival in its heading"
   }
-  return $paths
+  return [expr {$value * 1e-12}]
 }
 
 # Mean clock arrival at the partitions' clk pins, in seconds
@@ -36,7 +33,7 @@ proc partition_pin_arrival {partitions corner} {
   return [expr {$total / [llength $partitions]}]
 }
 
-# The mean clock tree path of the partition's view at each corner, in seconds
+# The partition's registers' mean clock arrival at each corner, in seconds
 proc view_tree_paths {corners} {
   set fast ""
   foreach file $::env(FAST_LIB_FILES) {
@@ -49,8 +46,7 @@ proc view_tree_paths {corners} {
   }
   set paths {}
   foreach corner $corners file [list $::env(PCE_PART_SLOW) $fast] {
-    lassign [view_tree_path $file] tree_min tree_max
-    dict set paths $corner [expr {($tree_min + $tree_max) / 2 * 1e-12}]
+    dict set paths $corner [view_register_mean $file]
   }
   return $paths
 }
@@ -308,8 +304,7 @@ proc change_lane_delays {changes} {
 proc extracted_branch_delays {corner} {
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  lassign [view_tree_path $::env(PCE_PART_SLOW)] tree_min tree_max
-  set tree_path [expr {($tree_min + $tree_max) / 2 * 1e-12}]
+  set tree_path [view_register_mean $::env(PCE_PART_SLOW)]
 
   # Extracted delay of one delay buffer with its wire
   sta::worst_slack_cmd max

@@ -480,10 +480,10 @@ balance_gated_branches $register_net core_clk $slow
 # ============================================================================
 # Branch delay
 # ============================================================================
-# A partition's registers lie a clock tree path (min and max in its view)
-# behind its clk pin. BUFx12 delay buffers ahead of the H-tree's or the
-# register branch's first buffer bring the top's registers to the mean of
-# that window behind the partitions' pins. The builder's tree is mostly cell
+# A partition's registers lie, on average, the mean clock arrival in its
+# view's heading behind its clk pin. BUFx12 delay buffers ahead of the
+# H-tree's or the register branch's first buffer bring the top's registers
+# to that mean behind the partitions' pins. The builder's tree is mostly cell
 # delay and the H-tree and the partitions' trees carry more wire, so the gap
 # differs between SS and FF, and the count taken is the one that leaves the
 # worse of the two gaps smallest.
@@ -533,7 +533,7 @@ utl::info FLW 735 [format "post_cts.tcl: %d delay buffers ahead of the register 
 # Lane delay
 # ============================================================================
 # Each lane run is brought to its partition's register mean, the pin's
-# arrival and the view's clock tree path, by BUFx12 delay buffers after the
+# arrival and the view's mean clock arrival, by BUFx12 delay buffers after the
 # tap, with the same rule between SS and FF.
 set runs [lane_runs]
 lassign [balance_lane_runs $runs $tree_paths -placement $defaults 5] gaps added

@@ -54,8 +54,7 @@ if {$register_root eq "" || $htree_root eq "NULL"} {
 set register_net  [[$register_root findITerm Y] getNet]
 set register_pins [register_pins [lmap {name value} [tree_nets $register_net] {lindex $value 0}]]
 set partitions    [partition_clock_pins]
-lassign [view_tree_path $::env(PCE_PART_SLOW)] tree_min tree_max
-set tree_path [expr {($tree_min + $tree_max) / 2 * 1e-12}]
+set tree_path [view_register_mean $::env(PCE_PART_SLOW)]
 
 # The delay buffer that drives the H-tree root, or "" when none does
 proc htree_delay_buffer {htree_root} {

@@ -77,6 +77,16 @@ if {![file exists $spef]} {
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
 
+# The registers' mean clock arrival behind the clock port, midway between
+# early and late with the SDC's derates as the port budgets count it, goes
+# into the heading. The view's clock tree path is underated and its window's
+# middle is no mean (281.0 ps against 289.9 ps at SS in run signoff_s2), and
+# the top balances its own branches to this figure.
+set register_mean ""
+if {$view_clock eq "propagated"} {
+  set register_mean [format "registers' mean clock arrival %.1f ps; " [mean_clock_arrival core_clk]]
+}
+
 # ============================================================================
 # Views
 # ============================================================================
@@ -203,7 +213,7 @@ proc head_file {file line} {
 }
 set derates [format "SDC derates not carried: mode %s, early cell %.4f net %.4f, late cell %.4f net %.4f" \
   $::timing_mode {*}[lmap key {"min cell_delay" "min net_delay" "max cell_delay" "max net_delay"} {dict get $view_derates $key}]]
-set note "$design $view_corner view from $::env(VIEW_SOURCE), $::env(VIEW_NOTE), $view_clock clock; written by flow/scripts/block_views.tcl; $derates"
+set note "$design $view_corner view from $::env(VIEW_SOURCE), $::env(VIEW_NOTE), $view_clock clock; written by flow/scripts/block_views.tcl; $register_mean$derates"
 head_file $lib_file "/* $note */"
 head_file $lef_file "# $design view from $::env(VIEW_SOURCE), $::env(VIEW_NOTE); written by flow/scripts/block_views.tcl"
 utl::info FLW 902 "block_views.tcl: $lib_file and $lef_file"
