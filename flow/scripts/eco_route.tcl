@@ -318,6 +318,7 @@ global_route -end_incremental -allow_congestion \
 # the whole top had routed to one violation from its guides.
 set route_all [expr {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)}]
 set unrouted 0
+set guideless {}
 set kept_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -329,6 +330,9 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
+      if {[llength [$net getGuides]] == 0} {
+        lappend guideless [$net getName]
+      }
     }
   } else {
     set guides {}
@@ -340,6 +344,17 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1104 "eco_route.tcl: $unrouted nets without wires go to the detailed router"
+
+# The router leaves a net without guides unrouted, which the check after it
+# found only an hour later in run top_boundary's ECO. The database is kept
+# for a look at those nets.
+if {[llength $guideless] > 0} {
+  foreach name [lrange $guideless 0 19] {
+    puts "  $name"
+  }
+  write_db [file rootname $::env(ECO_OUTPUT)]_guideless.odb
+  utl::error FLW 1117 "eco_route.tcl: [llength $guideless] nets without wires have no global route either"
+}
 
 # ============================================================================
 # Detailed route
@@ -448,7 +463,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  write_db [file rootname $::env(ECO_OUTPUT)]_unrouted.odb
   utl::error FLW 1106 "eco_route.tcl: the design has unrouted nets after the ECO"
 }
 
