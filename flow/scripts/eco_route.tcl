@@ -133,6 +133,58 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock nets over their slew limit after extraction (45 clock pins at SS on
+# the top of run top_boundary, worst 55.9 ps) get the first stronger driver
+# of the same Vt that brings them ECO_SLEW_MARGIN percent inside it, which
+# design repair does not do for a clock. This goes ahead of the branch step,
+# which measures the tree as it will be.
+if {"design" in $::env(ECO_REPAIR)} {
+  # The timer's slew report leaves out the SDC's clock path limit, so each
+  # clock net's loads are read against the tightest one here.
+  set channel [open $::env(ECO_SDC) r]
+  set limits [regexp -all -inline -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} [read $channel]]
+  close $channel
+  if {![llength $limits]} {
+    utl::error FLW 1119 "eco_route.tcl: $::env(ECO_SDC) sets no clock path transition limit"
+  }
+  set clock_transition [tcl::mathfunc::min {*}[lmap {line value} $limits {set value}]]
+  set clock_drivers {}
+  foreach db_net [$block getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "" || $net eq "NULL"} {
+      utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName]"
+    }
+    if {[data_load_slew $net] <= $clock_transition} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $pin]
+      dict set clock_drivers [get_full_name $cell] [list $cell $net $clock_transition]
+    }
+  }
+  dict for {inst entry} $clock_drivers {
+    lassign $entry cell net limit
+    set master [get_property $cell ref_name]
+    set flavor [lindex [split $master _] end]
+    set target [expr {$limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    set before [data_load_slew $net]
+    foreach stronger [faster_cells $master] {
+      if {[lindex [split $stronger _] end] ne $flavor} {
+        continue
+      }
+      replace_cell $cell $stronger
+      if {[data_load_slew $net] <= $target} {
+        break
+      }
+    }
+    utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
+      $inst $master [get_property $cell ref_name] $before [data_load_slew $net] $target]
+  }
+}
+
 # Clock changes of the level go first, so that repair sees the clock that
 # the routed database will have. They go ahead of the incremental route: a
 # delay buffer taken off within it stopped the route on GRT-0703 in run
@@ -345,15 +397,41 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1104 "eco_route.tcl: $unrouted nets without wires go to the detailed router"
 
-# The router leaves a net without guides unrouted, which the check after it
-# found only an hour later in run top_boundary's ECO. The database is kept
-# for a look at those nets.
+# The incremental route left a few new nets of the branch step without a
+# route and without a message (the delay buffers' nets on two partitions'
+# legs in run top_boundary's ECO), and the router leaves a net without
+# guides unrouted. Each such net gets guides over its pins' bounding box,
+# 1 um wider, on every layer up to the top routing layer.
 if {[llength $guideless] > 0} {
-  foreach name [lrange $guideless 0 19] {
-    puts "  $name"
+  set tech   [ord::get_db_tech]
+  set margin [$block getDbUnitsPerMicron]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+      lappend layers $layer
+    }
   }
-  write_db [file rootname $::env(ECO_OUTPUT)]_guideless.odb
-  utl::error FLW 1117 "eco_route.tcl: [llength $guideless] nets without wires have no global route either"
+  foreach name $guideless {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                           [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    foreach layer $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
+      odb::dbGuide_create $net $layer $above $box 0
+    }
+  }
+  utl::warn FLW 1117 "eco_route.tcl: [llength $guideless] nets without a global route take guides over their pins: [lrange $guideless 0 9]"
 }
 
 # ============================================================================
