@@ -48,7 +48,11 @@ set register_net  [[$register_root findITerm Y] getNet]
 # the column's midpoint, north and south to the midpoints of the partition
 # pairs, then to each partition's clk pin. Every path from the midpoint has
 # the same buffers and the same wire, and no run is longer than 72 um, which
-# keeps its transition under 40 ps.
+# keeps its transition under 40 ps. The last buffer of each leg stands level
+# with the clk pin: a net that ends on the pin is a leaf to the global
+# router, which routed the 54 um runs to the pins on M2 and M3 in run
+# top_boundary, at 53 ps of transition and 250 um of trunk wire off the
+# clock layers.
 set tree_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set tree_x      [expr {round(($::fp(column_east) + 3.0) * $micron)}]
 
@@ -88,8 +92,8 @@ foreach side {south north} side_y $pair_y pair {{0 1} {2 3}} {
   }
   foreach lane $pair {
     lassign [lindex $partition_pins $lane] inst_name y_pin
-    set leaf [new_buffer $tree_master clk_htree_lane${lane}_1 $tree_x $side_y $net]
-    set leaf [new_buffer $tree_master clk_htree_lane${lane}_2 $tree_x [expr {($side_y + $y_pin) / 2}] $leaf]
+    set leaf [new_buffer $tree_master clk_htree_lane${lane}_1 $tree_x [expr {($side_y + $y_pin) / 2}] $net]
+    set leaf [new_buffer $tree_master clk_htree_lane${lane}_2 $tree_x $y_pin $leaf]
     [[$block findInst $inst_name] findITerm clk] connect $leaf
   }
 }
