@@ -27,32 +27,10 @@ proc extracted_branch_delays {corner} {
   set tree_path [view_register_mean $::env(PCE_PART_SLOW)]
 
   # Extracted delay of one delay buffer with its wire
-  sta::worst_slack_cmd max
-  set delays {}
-  foreach inst [$block getInsts] {
-    if {![string match clk_*_delay* [$inst getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set arrivals {}
-    foreach pin [list [$inst findITerm A] [lindex $loads 0]] {
-      set vertex [lindex [[get_pins [$pin getName /]] vertices] 0]
-      lappend arrivals [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
-    }
-    lappend delays [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+  set buffer_delay [lindex [delay_buffer_delays [list $corner] [list ""]] 0]
+  if {$buffer_delay eq ""} {
+    utl::error FLW 757 "eco_branches.tcl: no delay buffer to measure"
   }
-  if {![llength $delays]} {
-    utl::error FLW 757 "branch_balance.tcl: no delay buffer to measure"
-  }
-  set buffer_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 
   # Partition legs
   # The H-tree's legs are of equal length, but after extraction the clk pins
@@ -76,7 +54,7 @@ proc extracted_branch_delays {corner} {
       }
     }
     if {$leg_driver eq ""} {
-      utl::error FLW 762 "branch_balance.tcl: no buffer drives $partition/clk"
+      utl::error FLW 762 "eco_branches.tcl: no buffer drives $partition/clk"
     }
     lassign [box_centre [$leg_driver getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -84,7 +62,7 @@ proc extracted_branch_delays {corner} {
         -buffer_name clk_leg_delay -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron - 2.0}]]
     }
     incr changed $count
-    utl::info FLW 761 [format "branch_balance.tcl: extracted %s clk pin %.1f ps before the latest, %d delay buffers" \
+    utl::info FLW 761 [format "eco_branches.tcl: extracted %s clk pin %.1f ps before the latest, %d delay buffers" \
       $partition [expr {($latest - $arrival) * 1e12}] $count]
   }
 
@@ -113,7 +91,7 @@ proc extracted_branch_delays {corner} {
     }
     incr changed
   }
-  utl::info FLW 758 [format "branch_balance.tcl: extracted register branch %.1f ps from the partitions' mean, %d delay buffers of %.1f ps moved" \
+  utl::info FLW 758 [format "eco_branches.tcl: extracted register branch %.1f ps from the partitions' mean, %d delay buffers of %.1f ps moved" \
     [expr {$gap * 1e12}] $count [expr {$buffer_delay * 1e12}]]
 
   # Output lanes
@@ -124,7 +102,7 @@ proc extracted_branch_delays {corner} {
     lassign $run first partition pins
     set moved [expr {[dict exists $made $first] ? [dict get $made $first] : 0}]
     incr changed [expr {abs($moved)}]
-    utl::info FLW 759 [format "branch_balance.tcl: extracted %s %.1f ps from %s's register mean, %+d delay buffers" \
+    utl::info FLW 759 [format "eco_branches.tcl: extracted %s %.1f ps from %s's register mean, %+d delay buffers" \
       $first [expr {[dict get $gaps $first] * 1e12}] $partition $moved]
   }
   return $changed
