@@ -254,8 +254,11 @@ proc register_places {names} {
 # leg read 60.6 ps late at global route in run s1 with no delay buffer left
 # to take off. Its tap therefore sits two buffers higher on the north trunk,
 # at the input of clk_htree_north_3, and the lane takes delay buffers like
-# the others.
-set tap_levels {2 2}
+# the others. With each leg's last buffer beside the pin, lane 3 took no
+# delay buffer at the clock tree stage and read 40.2 ps late at global route
+# (exp6), so its tap sits one buffer higher, at the input of
+# clk_htree_north_4.
+set tap_levels {2 2 3 1}
 
 set tap_nets {}
 foreach entry $partition_pins {
