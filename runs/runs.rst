@@ -43,6 +43,9 @@ top_grt_p1          pce_top   b090314     final stage      -45.4      -1,142    
 top_grt_p1 ECO      pce_top   b090314     ECO to GDS       -165.1     -2,328      +3.7      0         1 router     see record
 top_boundary_rm     pce_top   b090314     global route     -119.5     -4,157      +4.6      0         not run      see record
 top_boundary        pce_top   b090314     final stage      -31.9      -2,187      +4.4      0         0 router     see record
+top_boundary_eco3   pce_top   b090314     ECO to GDS       -76.2      -710        -13.6     0         0 router     see record
+exp6                pce_top   b090314     global route     -40.0      -684        +9.2      0         not run      see record
+exp6b               pce_top   b090314     global route     -66.4      -5,604      +10.0     0         not run      see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -79,4 +82,7 @@ The runs that decided something have a record of their own:
   on signoff_s1's databases.
 - ``top_boundary.rst``: the top's ECO stage on top_grt_p1 (dont-use list, the whole top routed again),
   the boundary registers of each partition on its own H-tree leg (top_boundary), and buffer removal at
-  global route (top_boundary_rm). The top_grt_p1 ECO row is the ECO before the dont-use fix.
+  global route (top_boundary_rm). The top_grt_p1 ECO row is the ECO before the dont-use fix. Section 4:
+  the clock on extraction, the ECO that first wrote its database (top_boundary_eco3, on top_boundary's
+  final stage, figures of its own final stage), and the H-tree legs ending beside the partitions' pins
+  (exp6, and exp6b with lane 3 tapped higher), both on top_boundary's placement.

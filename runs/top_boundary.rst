@@ -210,9 +210,9 @@ partitions, where the top has no signal layer below M7. The same nets lead the 2
 
 ``signoff run signoff/pce_top.toml -D build=...`` judged the final stage, before the ECO stage, with the
 partition of run ``signoff_s2``. The kernel killed the whole run for memory (26 GB) after its mutants
-check; the routing, clock,
-constraint, LVS and level checks were then started again with ``--only``, and the DRC deck alone;
-of these only LVS had ended when this was written. The table below gives the checks that ended.
+check. The routing, clock, constraint, LVS and level checks were then run again with ``--only``, and the
+DRC deck alone; the DRC deck was stopped with its session and has not been run to its end on this top.
+The table below gives the checks that ended.
 
 ================  ========  ============================================================================
 Check             Verdict   Figure or item
@@ -233,6 +233,14 @@ lvs               PASS      7 of 7 items, the first LVS of the top to end
 slack             OPEN      setup -31.9 ps, SS ``func_aged``, 177 of 14,964 endpoints, TNS -2,013 ps;
                             every hold check met
 electrical        OPEN      299 data pins over 80 ps at SS (worst 302 ps), 100 at TT, 79 at FF
+routing           PASS      every item; the check fails only on the pending row written for run
+                            ``signoff_s1``, under which nothing fails now
+sdc, exceptions,  PASS
+constrained
+clocks            OPEN      port skew 58.4 ps against 47.1 ps (5% of the period) at SS, 513 of 2,190
+                            port registers over, ``u_out_retime/smp_out_valid[1]`` at 527.9 ps against
+                            the mean of 586.3 ps; clock pin slew 50.6 ps against 40 ps at TT on
+                            ``u_part3/clk`` and the APB reset synchronizer, 15 pins
 ================  ========  ============================================================================
 
 Sign-off's functional modes hold ``scan_en`` at 0 by case analysis, but the kit's scan flop has a setup
@@ -247,3 +255,134 @@ The project's clock check on the same stage (``make clock-tree-top``, SS, ``func
 registers -68.9 to +25.4 ps about their mean of 645.7 ps, against 30 ps, and the four partitions'
 register means 631.9, 641.9, 650.7 and 661.0 ps from ``u_part0`` to ``u_part3``: the H-tree's legs
 differ by 29 ps after extraction, where the clock tree stage balanced them on placement estimates.
+
+4 Clock balance and clock slew after extraction
+===============================================
+
+4.1 Cause
+---------
+
+Sign-off's clock check on run ``top_boundary``'s final stage (section 3) reads the port registers up to
+58.4 ps from the mean against 47.1 ps, and 15 clock pins over 40 ps at TT (45 at SS in its slew report).
+Three causes were read on that stage.
+
+- The top set its register branch and lane runs to a partition pin's arrival plus the middle of the
+  view's clock tree path window, 281.0 ps at SS. That window is underated, and the partition's registers'
+  mean clock arrival, midway between early and late with the SDC's derates as the port budgets count it,
+  is 289.9 ps (probe on the partition of run ``signoff_s2``; 180.3 against 178.3 ps at FF).
+- The H-tree's legs are of equal length, but after extraction the clk pins of ``u_part0`` to ``u_part2``
+  reached 21.0, 16.1 and 6.9 ps before ``u_part3``'s. The clock tree stage had balanced them on placement
+  estimates.
+- The last net of each leg ran 54 um along the partition's east edge to its clk pin. A net that ends on
+  the block's clock pin is a leaf to the global router, which gave it no clock layer, and it was routed
+  on M2 and M3::
+
+      clk_htree_lane3_2_net  M3 51.3 um  M2 13.4 um  M6 16.7 um  M5 3.1 um  M4 0.9 um
+      SLEW u_part3/clk 52.862457 (SS)
+
+  The flow's own slew report did not show these pins: ``report_check_types`` leaves out the SDC's
+  ``set_max_transition -clock_path`` limit, and design repair does not touch clock nets.
+
+4.2 Changes
+-----------
+
+- Each propagated partition view now carries the registers' mean clock arrival in its heading
+  (``flow/scripts/block_views.tcl``), and the top's branch steps balance to it (commit aab6cc8). The
+  view's arcs are unchanged.
+- The ECO's branch step puts delay buffers ahead of the H-tree buffer that drives each earlier
+  partition pin, before the register branch and lane runs are set (commit 7639133).
+- The ECO reads each clock net against the SDC's clock path limit and gives an over-limit net the first
+  stronger driver of the same Vt (commit 14ee718).
+- The H-tree's last buffer of each leg stands level with the partition's clk pin, so the 54 um run is a
+  trunk between two buffers and the pin's own net is 3.6 um long (commit c669e21).
+
+4.3 ECO stage on run top_boundary
+---------------------------------
+
+The ECO was run three more times on ``top_boundary``'s final stage, at 7 threads beside other runs. The
+table below gives each attempt.
+
+=====================  ==================================================================================
+Attempt                Outcome
+=====================  ==================================================================================
+``eco``, commit        Branch step 9 delay buffers, 1,265 hold buffers, detailed route to 0
+fecab30                violations in 56 minutes, then FLW-1106 (unrouted nets, not named); no database
+                       was written
+``eco2``, legs on the  Leg delay buffers on the partitions' pins: 2 new nets without global route;
+partition pins         the stage now stops on them before the detailed route (FLW-1117, ten minutes in)
+``eco2``, legs ahead   1 leg net without global route (``net176926``, ``u_part1``'s leg), again with no
+of the H-tree buffer   message from the incremental route; such nets now take guides over their pins
+``eco3``               See below
+=====================  ==================================================================================
+
+The clock step of ``eco3`` found 11 clock drivers over the limit and took them to BUFx24; the slews moved
+by 1 to 6 ps (``clk_htree_lane3_2``: 52.9 to 51.8 ps; ``clkbuf_3_1_0_pclk``: 55.9 to 49.9 ps), since these
+nets are set by their wire. The branch step then read::
+
+    [INFO FLW-0761] branch_balance.tcl: extracted u_part0 clk pin 29.5 ps before the latest, 1 delay buffers
+    [INFO FLW-0761] branch_balance.tcl: extracted u_part1 clk pin 20.2 ps before the latest, 1 delay buffers
+    [INFO FLW-0758] branch_balance.tcl: extracted register branch 16.9 ps from the partitions' mean, 1 delay buffers of 24.1 ps moved
+    [INFO FLW-0759] branch_balance.tcl: extracted clk_lane0_data_1 -49.1 ps from u_part0's register mean, +2 delay buffers
+
+With the lanes at their partitions' means, setup repair left only the two scan links behind lockup
+latches (-34.3 ps with the 5 ps margin, ``u_regs/cfg_rdata_entry[25]/SI``), and hold repair needed 120
+buffers against 1,265 in the first attempt.
+
+4.4 Legs ending level with the pins (exp6)
+------------------------------------------
+
+Run ``exp6`` took ``top_boundary``'s placement through the clock tree and global route stages with each
+leg's last buffer beside its partition's clk pin and the views' registers' mean, at 4 threads. The table
+below compares the global route stages.
+
+==============================  ====================  ====================
+Global route stage              ``top_boundary``      ``exp6``
+==============================  ====================  ====================
+Setup, SS                       -34.6 ps (TNS -391)   -40.0 ps (TNS -684)
+Hold, SS / FF                   +11.3 / +5.2 ps       +12.6 / +9.2 ps
+Overflow                        0                     0
+Leg nets to the clk pins        54 um, on M2 to M6    3.6 um; the 54 um run on M7
+==============================  ====================  ====================
+
+The worst setup endpoint of both is the scan link behind a lockup latch that the stitch order of commit
+a8faf7a shortens (``exp6`` used ``top_boundary``'s placement, stitched before that commit). The trunk
+nets that ``top_boundary`` had routed on M4 and M5 (``clk_lane1_tap_net``, 72 um, and
+``clk_lane2_boundary_1_net``, 23 um) have M6 and M7 guides in ``exp6``. Lane 3's data run took no delay
+buffer at the clock tree stage and read 40.2 ps late at global route with none to take off, because the
+partition's own path behind the tap is now shorter; its tap was moved one buffer higher (``exp6b``).
+
+Run ``exp6b`` repeated ``exp6`` with lane 3 tapped one buffer higher, at the input of
+``clk_htree_north_4`` (commit 6805dd9). Lane 3's data run took 3 delay buffers at the clock tree stage,
+and the global route stage took 2 off and left it 8.1 ps early at SS::
+
+    [INFO FLW-0756] post_global_route.tcl: clk_lane3_data_1, -2 delay buffers, -8.1 ps at SS and 9.2 ps at FF from u_part3's register mean
+
+Its global route stage ended at setup -66.4 ps (TNS -5,604 ps) on the stream's ``mtx_data`` registers,
+which hang on lane 3's tap, against -40.0 ps in ``exp6``; hold +10.5 and +10.0 ps, no overflow. The
+register branch, which clocks the table SRAMs that feed those registers, ended 45.6 ps after the
+partitions' mean against a target lead of 37.0 ps, so the stream's paths from the SRAMs start later
+against a capture clock that the lane balance now holds at ``u_part3``'s mean. This is not yet
+repaired.
+
+4.5 ECO stage result
+--------------------
+
+Attempt ``eco3`` (commits 7639133 and 14ee718, with the registers' mean in the views) ran at 10 threads
+and is the first ECO of the top to write its database: 883 changed nets, 120 hold buffers, one net
+given guides over its pins (FLW-1117, ``u_part1``'s leg), the detailed route of every net ended with no
+violation, and no net was left unrouted. Its extracted final stage is worse than its input, as the table
+below shows.
+
+==============================  ======================  ======================
+Final stage                     ``top_boundary``        ``eco3``
+==============================  ======================  ======================
+Setup, SS                       -31.9 ps (TNS -2,187)   -76.2 ps (TNS -710)
+Hold, SS                        +5.8 ps                 +23.2 ps
+Hold, FF                        +4.4 ps                 -13.6 ps (TNS -2,500)
+==============================  ======================  ======================
+
+The worst setup endpoints are lane 3's output registers (``u_out_retime/smp_out_data[1997]``,
+-76.2 ps), which the ECO's setup repair had left met: with every net routed again, the repair's view
+of the lane 3 nets on the final stage's extraction no longer holds. Which paths miss hold at FF had not
+been read when this was written; the branch step counts its delay buffers at SS only. The ECO stage therefore
+completes on the top but does not yet close it; ``runs/runs.rst`` lists the run as ``top_boundary_eco3``.

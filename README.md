@@ -17,11 +17,13 @@ top whose detailed route ended with no violation, with each partition's boundary
 that partition's leg of the H-tree, which took the global route stage from 2 h 33 min to 24 minutes
 (`runs/top_boundary.rst`). On it sign-off's setup check misses by 31.9 ps on lane 3's output registers
 (177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
-and hold, the grid, the static drop and LVS pass. The top's ECO stage, which repairs slew and setup on the
-extracted top, had four faults fixed after its first use on run `top_grt_p1` made setup worse (it
-had used delay cells that the flow bars). Its run on `top_boundary` routed with no violation but stopped
-on nets without guides, and the run with that fixed was killed for memory beside the sign-off runs.
-Every miss stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
+the port registers spread 58.4 ps against 47.1 ps, 15 clock pins are over 40 ps, and hold, routing, the
+grid, the static drop and LVS pass. The top's ECO stage now completes on that stage (`top_boundary_eco3`,
+no router violation), but its extracted result is worse (setup -76.2 ps on lane 3's outputs, hold -13.6 ps
+at FF), so it does not yet close the top. The clock now balances to the partition's registers' mean and,
+in the ECO, the partitions' legs on extraction, and each leg's last buffer stands beside its partition's
+clk pin, whose 54 um net had been routed on M2 and M3 (`runs/top_boundary.rst`, section 4). Every miss
+stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
@@ -48,14 +50,14 @@ views, so they are estimates.
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
 | SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s1`, e5ac35d |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.6% of 11,294 um (every trunk net routed; 612 um on M2 to M5) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `top_boundary`'s final stage, d710ea5 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.6% of 11,294 um (every trunk net routed; 612 um on M2 to M5, 173 um of it on three nets that global routing gave M4 and M5, for a cause not found) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `top_boundary`'s final stage, d710ea5 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
 | Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
-| Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew | sign-off electrical on `top_boundary`'s final stage, d710ea5 |
+| Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew; clock pins 50.6 ps at TT on `u_part3/clk` and the APB reset synchronizer (15 pins) | sign-off electrical and clocks on `top_boundary`'s final stage, d710ea5 |
 | Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
-| Top DRC and LVS | clean | detailed route ended with no violation; LVS passes (7 of 7); the sign-off DRC deck had not ended when this landed | `top_boundary` detailed route, d710ea5 |
-| Top port registers about their mean clock arrival | 30 ps | -68.9 to +25.4 ps about 645.7 ps, skew 188.8 ps; partitions' register means 631.9 to 661.0 ps (`signoff_s1`: -58.3 to +22.9 ps) | `make clock-tree-top` on `top_boundary`'s final stage, d710ea5 |
+| Top DRC and LVS | clean | detailed route ended with no violation; sign-off routing and LVS (7 of 7) pass; the sign-off DRC deck has not been run to its end on this top | sign-off on `top_boundary`'s final stage, d710ea5 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -68.9 to +25.4 ps about 645.7 ps, skew 188.8 ps; partitions' register means 631.9 to 661.0 ps (`signoff_s1`: -58.3 to +22.9 ps); sign-off port skew 58.4 ps | `make clock-tree-top` and sign-off clocks on `top_boundary`'s final stage, d710ea5 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
@@ -105,26 +107,40 @@ Closed:
 Open:
 
 - The top's sign-off (`signoff/pending`). Its latest judgement is run `top_boundary`'s final stage,
-  before its ECO stage (`runs/top_boundary.rst`, section 2.4): setup -31.9 ps on lane 3's output
-  registers (177 endpoints), 299 data pins over the slew limit, hold met. Lane 3's paths spend up to
-  740 ps in top wire, part of it in stacks of buffers that design repair left within a few microns of
-  each other. Its ECO stage has not completed (`runs/top_boundary.rst`, section 1.3), and no release run of
-  the top was made.
+  before its ECO stage (`runs/top_boundary.rst`, sections 2.4 and 3): setup -31.9 ps on lane 3's output
+  registers (177 endpoints), 299 data pins over the slew limit, port skew 58.4 ps against 47.1 ps, 15
+  clock pins over 40 ps, hold met. Lane 3's paths spend up to 740 ps in top wire, part of it in stacks
+  of buffers that design repair left within a few microns of each other. No release run of the top has
+  ended: the clone `rel1` (started at commit 3056669 with an empty build) signed the partition off again
+  and was moved to commit 6805dd9 before its top's clock tree stage, which it reruns from there.
 - The top's ECO stage. Its first use (run `top_grt_p1`) found four faults, each fixed: a procedure of the
   clock scripts replaced its own, port and escaped names were not found, it ran without the flow's
   dont-use list (design repair then used HB1xp67 delay cells, and extraction read setup -165.1 ps and
   700 ps of slew), and a delay buffer taken off inside the incremental route stopped it (GRT-0703). The
   changed nets alone, routed between the kept wires, did not converge (160 violations after 36 passes,
-  two DRT-1231 stops; the stage's retry on DRT-1231 ran as written), so the top's ECO now routes every
-  net again from its guides, which converged as the route stage does. Its repairs read new nets on
-  wire-load estimates until extraction.
+  two DRT-1231 stops), so the top's ECO routes every net again from its guides. On `top_boundary` the
+  incremental route left new nets of the branch step without guides and without a message; those nets
+  now take guides over their pins, and the stage stops before the detailed route if any is left. Its
+  first complete run (`top_boundary_eco3`) ended with no router violation but worse than its input:
+  setup -76.2 ps on lane 3's outputs, which its repair had left met before every net was routed again,
+  and hold -13.6 ps at FF (TNS -2,500 ps), whose paths were not yet read (`runs/top_boundary.rst`,
+  section 4.5).
+- Clock pin slew on the top. The ECO gives a clock net over the SDC's clock path limit a stronger driver,
+  which the flow's slew report and design repair leave out; on `top_boundary` that moved the slews by 1
+  to 6 ps only, since they are set by wire: the partitions' clk pins (now 3.6 um nets, not yet routed in a
+  run) and the APB clock's leaves in the corridor beside `u_part3`, routed along the partition's edge
+  (55.9 ps at SS), which nothing yet repairs.
+- With the legs ending beside the partitions' pins and lane 3 tapped one buffer higher (run `exp6b`,
+  global route only), setup at global route is -66.4 ps on the stream's `mtx_data` registers, whose
+  table SRAMs sit on the register branch 45.6 ps after the partitions' mean.
 - Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
   parasitics), so nets routed round the partitions reach the final stage up to 302 ps over the slew limit
   and are left to the ECO stage. Buffer removal in timing repair with a second design repair made setup
   worse (-119.5 ps, run `top_boundary_rm`) and stays off.
 - Scan links between the partitions' boundary branches ran about 300 um, and sign-off's functional setup
   check times the scan input (-26.2 ps on `u_regs/cfg_rdata_entry[25]/SI` behind its lockup latch). The
-  stitch now takes those branches from south to north; this is untried in a run.
+  stitch now takes those branches from south to north: in the clone `rel1`'s first top, setup at the
+  clock tree stage read -2.7 ps, where `top_boundary` and `exp6` read -79 ps on that link.
 - The router left one M6 short 0.12 um inside `u_part2`'s east edge in run `top_grt_p1`, in its route
   stage and again when its ECO routed the whole top; run `top_boundary` routed with none. The cause in
   the router was not found.
