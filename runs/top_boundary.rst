@@ -383,6 +383,21 @@ Hold, FF                        +4.4 ps                 -13.6 ps (TNS -2,500)
 
 The worst setup endpoints are lane 3's output registers (``u_out_retime/smp_out_data[1997]``,
 -76.2 ps), which the ECO's setup repair had left met: with every net routed again, the repair's view
-of the lane 3 nets on the final stage's extraction no longer holds. Which paths miss hold at FF had not
-been read when this was written; the branch step counts its delay buffers at SS only. The ECO stage therefore
+of the lane 3 nets on the final stage's extraction no longer holds. Sign-off on that stage (``--only
+slack,electrical,clocks``) reads::
+
+    fail setup/func_aged/SS: -0.076239 ns (at least 0), u_part3/smp_out_data[461] to u_out_retime/smp_out_data[1997]$_DFF_P_/D; 60 of 14964 endpoints miss, by 0.7055 ns in all
+    fail hold/func_aged/FF: -0.013552 ns (at least 0), u_stream/slot[182]$_DFFE_PP_/QN to u_stream/mtx_data[52]$_DFFE_PP_/D; 249 of 15001 endpoints miss, by 0.9648 ns in all
+    fail slew/func_aged/SS: 148 pins over; worst wire177012/A 0.2849 ns (at most 0.08)
+
+The hold misses are the stream's paths from its slot registers, on the register branch, which the branch
+step made one delay buffer earlier, into its port registers on lane 3's tap, which it made one delay
+buffer later. Hold repair had ended at +5.0 ps over every endpoint, on the session's estimates of the
+new clock nets. The slew misses fell from 299 to 148 pins. The ECO stage therefore
 completes on the top but does not yet close it; ``runs/runs.rst`` lists the run as ``top_boundary_eco3``.
+
+Its clock did improve. The project's clock check reads the port registers -34.3 to +20.2 ps about their
+mean of 660.3 ps against 30 ps (input: -68.9 to +25.4 ps), and the partitions' register means 657.2,
+670.3, 656.5 and 668.3 ps (input: 631.9 to 661.0 ps), so the legs now lie within 13.8 ps; the delay
+buffer of 24.1 ps is the step that is left. The trunk share is 94.4% of 11,309.6 um (``make
+clock-layers-top``).

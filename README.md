@@ -52,12 +52,12 @@ views, so they are estimates.
 | SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s1`, e5ac35d |
 | Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.6% of 11,294 um (every trunk net routed; 612 um on M2 to M5, 173 um of it on three nets that global routing gave M4 and M5, for a cause not found) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `top_boundary`'s final stage, d710ea5 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage. After it (`top_boundary_eco3`, 14ee718): setup -76.2 ps on lane 3, hold -13.6 ps at FF | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
-| Top data and clock transition | 80 ps, 40 ps | 299 data pins over at SS, worst 302 ps, before the ECO stage that repairs slew; clock pins 50.6 ps at TT on `u_part3/clk` and the APB reset synchronizer (15 pins) | sign-off electrical and clocks on `top_boundary`'s final stage, d710ea5 |
+| Top data and clock transition | 80 ps, 40 ps | 148 data pins over at SS, worst 285 ps, after the ECO (299, worst 302 ps, before it); clock pins 50.6 ps at TT on `u_part3/clk` and the APB reset synchronizer (15 pins) before the ECO | sign-off electrical on `top_boundary_eco3`, 14ee718; clocks on `top_boundary`'s final stage, d710ea5 |
 | Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
 | Top DRC and LVS | clean | detailed route ended with no violation; sign-off routing and LVS (7 of 7) pass; the sign-off DRC deck has not been run to its end on this top | sign-off on `top_boundary`'s final stage, d710ea5 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -68.9 to +25.4 ps about 645.7 ps, skew 188.8 ps; partitions' register means 631.9 to 661.0 ps (`signoff_s1`: -58.3 to +22.9 ps); sign-off port skew 58.4 ps | `make clock-tree-top` and sign-off clocks on `top_boundary`'s final stage, d710ea5 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -34.3 to +20.2 ps about 660.3 ps, partitions' register means 656.5 to 670.3 ps, after the ECO (before it: -68.9 to +25.4 ps, means 631.9 to 661.0 ps, sign-off port skew 58.4 ps) | `make clock-tree-top` on `top_boundary_eco3`, 14ee718; before it, on `top_boundary`'s final stage, d710ea5 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
