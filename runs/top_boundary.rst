@@ -292,7 +292,10 @@ Three causes were read on that stage.
 - The ECO's branch step puts delay buffers ahead of the H-tree buffer that drives each earlier
   partition pin, before the register branch and lane runs are set (commit 7639133).
 - The ECO reads each clock net against the SDC's clock path limit and gives an over-limit net the first
-  stronger driver of the same Vt (commit 14ee718).
+  stronger driver of the same Vt (commit 14ee718). Read at every load, this changed the signed-off
+  partition in the clone ``rel1``: buffer inputs inside its tree read up to 56.3 ps where every sink met
+  the limit, and one BUFx16f became a BUFx24. The step now reads the register and block clock pins only,
+  as sign-off's clock pin check does, and finds nothing to change on the partition of run ``signoff_s2``.
 - The H-tree's last buffer of each leg stands level with the partition's clk pin, so the 54 um run is a
   trunk between two buffers and the pin's own net is 3.6 um long (commit c669e21).
 

@@ -91,6 +91,19 @@ proc faster_cells {master} {
   return $cells
 }
 
+# Clock sinks only: register and block clock pins, as sign-off reads them.
+# Inside the partition's tree the buffer inputs read up to 56 ps where every
+# sink met the limit.
+proc clock_sink_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {[get_property $pin is_register_clock]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Named apart from the clock scripts' load_slew, which the branch step sources
 proc data_load_slew {net} {
   set worst 0
@@ -133,14 +146,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock nets over their slew limit after extraction (45 clock pins at SS on
-# the top of run top_boundary, worst 55.9 ps) get the first stronger driver
-# of the same Vt that brings them ECO_SLEW_MARGIN percent inside it, which
-# design repair does not do for a clock. This goes ahead of the branch step,
-# which measures the tree as it will be.
+# Clock nets whose sinks are over their slew limit after extraction (45
+# clock pins at SS on the top of run top_boundary, worst 55.9 ps) get the
+# first stronger driver of the same Vt that brings them ECO_SLEW_MARGIN
+# percent inside it, which design repair does not do for a clock. This goes
+# ahead of the branch step, which measures the tree as it will be.
 if {"design" in $::env(ECO_REPAIR)} {
   # The timer's slew report leaves out the SDC's clock path limit, so each
-  # clock net's loads are read against the tightest one here.
+  # clock net's sinks are read against the tightest one here.
   set channel [open $::env(ECO_SDC) r]
   set limits [regexp -all -inline -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} [read $channel]]
   close $channel
@@ -157,7 +170,7 @@ if {"design" in $::env(ECO_REPAIR)} {
     if {$net eq "" || $net eq "NULL"} {
       utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName]"
     }
-    if {[data_load_slew $net] <= $clock_transition} {
+    if {[clock_sink_slew $net] <= $clock_transition} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -170,18 +183,18 @@ if {"design" in $::env(ECO_REPAIR)} {
     set master [get_property $cell ref_name]
     set flavor [lindex [split $master _] end]
     set target [expr {$limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-    set before [data_load_slew $net]
+    set before [clock_sink_slew $net]
     foreach stronger [faster_cells $master] {
       if {[lindex [split $stronger _] end] ne $flavor} {
         continue
       }
       replace_cell $cell $stronger
-      if {[data_load_slew $net] <= $target} {
+      if {[clock_sink_slew $net] <= $target} {
         break
       }
     }
-    utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
-      $inst $master [get_property $cell ref_name] $before [data_load_slew $net] $target]
+    utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, sink slew %.1f to %.1f (target %.1f)" \
+      $inst $master [get_property $cell ref_name] $before [clock_sink_slew $net] $target]
   }
 }
 
