@@ -396,7 +396,8 @@ slack,electrical,clocks``) reads::
 The hold misses are the stream's paths from its slot registers, on the register branch, which the branch
 step made one delay buffer earlier, into its port registers on lane 3's tap, which it made one delay
 buffer later. Hold repair had ended at +5.0 ps over every endpoint, on the session's estimates of the
-new clock nets. The slew misses fell from 299 to 148 pins. The ECO stage therefore
+new clock nets. The slew misses fell from 299 to 148 pins. Sign-off's clock check passes the port skew, and 14 clock pins
+remain over 40 ps at TT, worst 47.3 ps on the APB reset synchronizer. The ECO stage therefore
 completes on the top but does not yet close it; ``runs/runs.rst`` lists the run as ``top_boundary_eco3``.
 
 Its clock did improve. The project's clock check reads the port registers -34.3 to +20.2 ps about their

@@ -19,8 +19,8 @@ that partition's leg of the H-tree, which took the global route stage from 2 h 3
 (177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
 the port registers spread 58.4 ps against 47.1 ps, 15 clock pins are over 40 ps, and hold, routing, the
 grid, the static drop and LVS pass. The top's ECO stage now completes on that stage (`top_boundary_eco3`,
-no router violation), but its extracted result is worse (setup -76.2 ps on lane 3's outputs, hold -13.6 ps
-at FF), so it does not yet close the top. The clock now balances to the partition's registers' mean and,
+no router violation) and meets the port skew, with 148 slew pins and 14 clock pins left, but its timing is
+worse (setup -76.2 ps on lane 3's outputs, hold -13.6 ps at FF), so it does not yet close the top. The clock now balances to the partition's registers' mean and,
 in the ECO, the partitions' legs on extraction, and each leg's last buffer stands beside its partition's
 clk pin, whose 54 um net had been routed on M2 and M3 (`runs/top_boundary.rst`, section 4). Every miss
 stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
@@ -54,10 +54,10 @@ views, so they are estimates.
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
 | Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage. After it (`top_boundary_eco3`, 14ee718): setup -76.2 ps on lane 3, hold -13.6 ps at FF | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
-| Top data and clock transition | 80 ps, 40 ps | 148 data pins over at SS, worst 285 ps, after the ECO (299, worst 302 ps, before it); clock pins 50.6 ps at TT on `u_part3/clk` and the APB reset synchronizer (15 pins) before the ECO | sign-off electrical on `top_boundary_eco3`, 14ee718; clocks on `top_boundary`'s final stage, d710ea5 |
+| Top data and clock transition | 80 ps, 40 ps | 148 data pins over at SS, worst 285 ps, after the ECO (299, worst 302 ps, before it); clock pins 47.3 ps at TT on the APB reset synchronizer (14 pins) after the ECO (50.6 ps, 15 pins, before it) | sign-off electrical and clocks on `top_boundary_eco3`, 14ee718 |
 | Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
 | Top DRC and LVS | clean | detailed route ended with no violation; sign-off routing and LVS (7 of 7) pass; the sign-off DRC deck has not been run to its end on this top | sign-off on `top_boundary`'s final stage, d710ea5 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -34.3 to +20.2 ps about 660.3 ps, partitions' register means 656.5 to 670.3 ps, after the ECO (before it: -68.9 to +25.4 ps, means 631.9 to 661.0 ps, sign-off port skew 58.4 ps) | `make clock-tree-top` on `top_boundary_eco3`, 14ee718; before it, on `top_boundary`'s final stage, d710ea5 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -34.3 to +20.2 ps about 660.3 ps, partitions' register means 656.5 to 670.3 ps, after the ECO, sign-off port skew met (before it: -68.9 to +25.4 ps, means 631.9 to 661.0 ps, sign-off port skew 58.4 ps) | `make clock-tree-top` on `top_boundary_eco3`, 14ee718; before it, on `top_boundary`'s final stage, d710ea5 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
@@ -112,7 +112,8 @@ Open:
   clock pins over 40 ps, hold met. Lane 3's paths spend up to 740 ps in top wire, part of it in stacks
   of buffers that design repair left within a few microns of each other. No release run of the top has
   ended: the clone `rel1` (started at commit 3056669 with an empty build) signed the partition off again
-  and was moved to commit 6805dd9 before its top's clock tree stage, which it reruns from there.
+  (SIGNOFF PASS) and was moved to later commits twice, last to 629ea31; each stage reruns when its inputs'
+  content changed, so it rebuilds the partition's ECO stage and the top from its floorplan.
 - The top's ECO stage. Its first use (run `top_grt_p1`) found four faults, each fixed: a procedure of the
   clock scripts replaced its own, port and escaped names were not found, it ran without the flow's
   dont-use list (design repair then used HB1xp67 delay cells, and extraction read setup -165.1 ps and
