@@ -61,12 +61,16 @@ export TOP_GRT_DESIGN_PARASITICS ?= placement
 export TOP_GRT_BUFFER_REMOVAL ?= 0
 
 # Lead of the partitions' registers over the register branch that extraction
-# added to the global route's estimate in top_route r1 (55 against 18 ps);
-# post_global_route.tcl sets the branch this far behind them. The output
+# added to the global route's estimate; post_global_route.tcl sets the
+# branch this far behind them. Run top_boundary set the branch 33.2 ps
+# behind at global route and its ECO read 16.9 ps on extraction, both
+# counted from the partition's registers' mean clock arrival, so 16 ps. The 37 ps of top_route r1 came
+# with an older tree and put the table SRAMs 45.6 ps behind in run exp6b,
+# where the stream's port registers missed setup by 66.4 ps. The output
 # lanes take no lead. The lead serves the global route and detailed route
 # only: the top's ECO (eco_branches.tcl) sets the branch and every lane run
 # from the run's own extraction.
-export TOP_BRANCH_ROUTE_LEAD_PS = 37
+export TOP_BRANCH_ROUTE_LEAD_PS = 16
 
 # ============================================================================
 # Final

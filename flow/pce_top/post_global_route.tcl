@@ -33,9 +33,10 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # of the partitions' registers with placement estimates, 18.3 ps with the
 # global route's wires and 55 ps with extracted parasitics (76 ps in flat
 # timing). So the branch is set here to TOP_BRANCH_ROUTE_LEAD_PS behind the
-# partitions' mean by the global route's estimate, the 37 ps that extraction
-# moved it in that run. A BUFx12 ahead of the H-tree is about 25 ps: delay
-# buffers from the clock tree stage are taken off while the registers lead,
+# partitions' mean by the global route's estimate, the shift that extraction
+# gave in run top_boundary (flow/pce_top/layout.mk). A BUFx12 ahead of the
+# H-tree is about 25 ps: delay buffers from the clock tree stage are taken
+# off while the registers lead,
 # or added while they lag, within half a buffer. The delay buffers differ in
 # size, so one change can carry the gap past zero by more than half its own
 # step (run signoff_s2: 6.5 ps to 63.3 ps against 37 ps, in two removals);

@@ -129,6 +129,14 @@ proc report_state {label} {
 # not run in this session: it rewrites every net's wire in its own order,
 # and the detailed router then reads zero-length segments and violations on
 # nets that were never touched, and routes the whole block again.
+#
+# The placement estimate goes first. It sets the resizer's source of
+# parasitics, so that a net that a repair or the branch step changes is
+# estimated again from its new pins, while every other net keeps its
+# extracted parasitics. With the extraction alone a changed net had no wire
+# (EST-0027, wire load models): in run top_boundary_eco3 setup repair left
+# lane 3 met and extraction then read -76.2 ps on it.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -241,8 +249,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # brings its loads ECO_SLEW_MARGIN percent inside the limit. The net
 # keeps its wires, so its extracted parasitics still hold and the slew read
 # here is the one extraction will give. A buffer that repair_design inserts
-# makes a new net without parasitics: on the partition it was sized for no
-# wire and its net came out at 166 ps after extraction.
+# makes a new net with a placement estimate only, which misses the detours
+# round the partitions.
 if {"design" in $::env(ECO_REPAIR)} {
   set drivers {}
   dict for {name limit} [slew_violators] {
