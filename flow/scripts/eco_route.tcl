@@ -204,6 +204,72 @@ if {"design" in $::env(ECO_REPAIR)} {
     utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, sink slew %.1f to %.1f (target %.1f)" \
       $inst $master [get_property $cell ref_name] $before [clock_sink_slew $net] $target]
   }
+
+  # A leaf still over the limit at the strongest drive is set by its wire
+  # (the APB clock's leaves along u_part3's edge in run top_boundary_eco3:
+  # 55.9 ps, 49.9 ps with a BUFx24). A second driver of the same cell on the
+  # same input net takes the half of the sinks farther from the first, so
+  # both halves keep one stage and their arrivals stay close. Nets edited in
+  # the database get no estimate from the resizer, so each is estimated here.
+  set split_nets {}
+  dict for {inst entry} $clock_drivers {
+    lassign $entry cell net limit
+    set before [clock_sink_slew $net]
+    if {$before <= $limit} {
+      continue
+    }
+    set driver [sta::sta_to_db_inst $cell]
+    set db_net [sta::sta_to_db_net $net]
+    set input  [[$driver findITerm A] getNet]
+    set sinks {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 2 || $input eq "NULL"} {
+      utl::warn FLW 1120 [format "eco_route.tcl: clock net %s at %.1f ps has %d sinks and is not split" \
+        [$db_net getName] $before [llength $sinks]]
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set sinks [lsort -command [list apply {{axis origin a b} {
+      expr {abs([lindex $a $axis] - $origin) < abs([lindex $b $axis] - $origin) ? -1 : 1}
+    }} $axis $origin] $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
+    set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
+    set name [$driver getName]_split
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    $clone setLocation $centre_x $centre_y
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input
+    set far_net [odb::dbNet_create $block [$db_net getName]_split]
+    $far_net setSigType CLOCK
+    [$clone findITerm Y] connect $far_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    foreach edited [list $input $db_net $far_net] {
+      est::estimate_parasitic_net [sta::find_net [$edited getName]]
+    }
+    lappend split_nets [$db_net getName] [$far_net getName]
+  }
+  if {[llength $split_nets]} {
+    sta::delays_invalid
+    foreach {near far} $split_nets {
+      utl::info FLW 1121 [format "eco_route.tcl: clock net %s split, sink slew %.1f and %.1f ps" $near \
+        [clock_sink_slew [sta::find_net $near]] [clock_sink_slew [sta::find_net $far]]]
+    }
+  }
 }
 
 # Clock changes of the level go first, so that repair sees the clock that
