@@ -129,18 +129,44 @@ proc report_state {label} {
 # not run in this session: it rewrites every net's wire in its own order,
 # and the detailed router then reads zero-length segments and violations on
 # nets that were never touched, and routes the whole block again.
-#
-# The placement estimate goes first. It sets the resizer's source of
-# parasitics, so that a net that a repair or the branch step changes is
-# estimated again from its new pins, while every other net keeps its
-# extracted parasitics. With the extraction alone a changed net had no wire
-# (EST-0027, wire load models): in run top_boundary_eco3 setup repair left
-# lane 3 met and extraction then read -76.2 ps on it.
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_state "before the ECO"
+
+# Nets by the instance and pin names that they join
+proc net_topology {block} {
+  set topology {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set topology [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
+    }
+  }
+  return $topology
+}
+
+# With the extraction alone, a net that a repair or the branch step makes
+# or changes has no wire (EST-0027, wire load models): in run
+# top_boundary_eco3 setup repair left lane 3 met and extraction then read
+# -76.2 ps on it. The placement estimate sets the resizer's source, the
+# extraction is read over it, and each net whose pins changed takes its
+# estimate again. The estimate also clears the resizer's record of nets
+# edited in the database, on which its next command would stop (EST-0104).
+proc parasitics_on_extraction {block topology_before} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set estimated 0
+  dict for {name pins} [net_topology $block] {
+    if {![dict exists $topology_before $name] || [dict get $topology_before $name] ne $pins} {
+      est::estimate_parasitic_net [sta::find_net $name]
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  utl::info FLW 1122 "eco_route.tcl: extracted parasitics read again, $estimated changed nets estimated"
+}
 
 # ============================================================================
 # Repair
@@ -148,6 +174,7 @@ report_state "before the ECO"
 # The incremental global router starts on the routed database, whose guides
 # it reads back. Fillers go first, so that new and resized cells find room.
 set pins_before [net_pins $block]
+set topology_before [net_topology $block]
 set wires_before [net_wires $block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -209,8 +236,7 @@ if {"design" in $::env(ECO_REPAIR)} {
   # (the APB clock's leaves along u_part3's edge in run top_boundary_eco3:
   # 55.9 ps, 49.9 ps with a BUFx24). A second driver of the same cell on the
   # same input net takes the half of the sinks farther from the first, so
-  # both halves keep one stage and their arrivals stay close. Nets edited in
-  # the database get no estimate from the resizer, so each is estimated here.
+  # both halves keep one stage and their arrivals stay close.
   set split_nets {}
   dict for {inst entry} $clock_drivers {
     lassign $entry cell net limit
@@ -258,51 +284,9 @@ if {"design" in $::env(ECO_REPAIR)} {
       $iterm disconnect
       $iterm connect $far_net
     }
-    foreach edited [list $input $db_net $far_net] {
-      est::estimate_parasitic_net [sta::find_net [$edited getName]]
-    }
     lappend split_nets [$db_net getName] [$far_net getName]
   }
-  if {[llength $split_nets]} {
-    sta::delays_invalid
-    foreach {near far} $split_nets {
-      utl::info FLW 1121 [format "eco_route.tcl: clock net %s split, sink slew %.1f and %.1f ps" $near \
-        [clock_sink_slew [sta::find_net $near]] [clock_sink_slew [sta::find_net $far]]]
-    }
-  }
 }
-
-# Clock changes of the level go first, so that repair sees the clock that
-# the routed database will have. They go ahead of the incremental route: a
-# delay buffer taken off within it stopped the route on GRT-0703 in run
-# top_boundary's ECO.
-if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
-  source $::env(ECO_BRANCH_TCL)
-}
-
-remove_fillers
-global_route -start_incremental
-
-# The nets that the branch step changed have no global route, so one load
-# of each is connected again, which the incremental route follows. Left
-# out, they reached the detailed router without guides and stayed unrouted
-# (FLW-1106 in run top_boundary's ECO).
-set branch_nets 0
-dict for {name terms} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
-  }
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      incr branch_nets
-      break
-    }
-  }
-}
-utl::info FLW 1116 "eco_route.tcl: $branch_nets nets of the branch step handed to the incremental route"
 
 # The flow's stages bar these cells themselves, and this session is not one
 # of them. Without the list, design repair on run top_grt_p1 buffered long
@@ -371,12 +355,58 @@ if {"design" in $::env(ECO_REPAIR)} {
     utl::info FLW 1107 [format "eco_route.tcl: %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
       $inst $master [get_property $cell ref_name] $before [data_load_slew $net] $target]
   }
+}
+
+parasitics_on_extraction $block $topology_before
+if {[info exists split_nets]} {
+  foreach {near far} $split_nets {
+    utl::info FLW 1121 [format "eco_route.tcl: clock net %s split, sink slew %.1f and %.1f ps" $near \
+      [clock_sink_slew [sta::find_net $near]] [clock_sink_slew [sta::find_net $far]]]
+  }
+}
+
+# Clock changes of the level go first, so that repair sees the clock that
+# the routed database will have. They go ahead of the incremental route: a
+# delay buffer taken off within it stopped the route on GRT-0703 in run
+# top_boundary's ECO.
+if {[env_var_exists_and_non_empty ECO_BRANCH_TCL]} {
+  source $::env(ECO_BRANCH_TCL)
+}
+
+remove_fillers
+global_route -start_incremental
+
+# The nets that the branch step changed have no global route, so one load
+# of each is connected again, which the incremental route follows. Left
+# out, they reached the detailed router without guides and stayed unrouted
+# (FLW-1106 in run top_boundary's ECO).
+set branch_nets 0
+dict for {name terms} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      incr branch_nets
+      break
+    }
+  }
+}
+utl::info FLW 1116 "eco_route.tcl: $branch_nets nets of the branch step handed to the incremental route"
+parasitics_on_extraction $block $topology_before
+
+if {"design" in $::env(ECO_REPAIR)} {
   # Where no cell reaches the target, the first that meets the limit itself
   # is kept, and what is still over the limit is buffered.
   repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN) -verbose
 }
+# Buffer removal is left out: a buffer taken off within the incremental
+# route stopped it on GRT-0703 (run top_boundary_eco4).
 if {"setup" in $::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 if {"hold" in $::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
