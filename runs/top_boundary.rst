@@ -405,3 +405,61 @@ mean of 660.3 ps against 30 ps (input: -68.9 to +25.4 ps), and the partitions' r
 670.3, 656.5 and 668.3 ps (input: 631.9 to 661.0 ps), so the legs now lie within 13.8 ps; the delay
 buffer of 24.1 ps is the step that is left. The trunk share is 94.4% of 11,309.6 um (``make
 clock-layers-top``).
+
+4.6 New nets without parasitics in the ECO
+------------------------------------------
+
+The ECO session read the final stage's extraction and nothing else, so the resizer had no source of
+parasitics of its own. Every net that a repair or the branch step made or changed was timed with no wire
+(the session printed ``EST-0027 no estimated parasitics. Using wire load models`` three times in
+``top_boundary_eco3``). Design repair sized its new buffers for no wire, which is why the ECO's own
+buffers (``wire175607`` to ``wire177012``) head sign-off's slew list of that run, setup repair left lane 3
+met where extraction read -76.2 ps, and hold repair read the delay buffers' new clock nets with no wire. A
+probe on the routed partition showed the two states: with the extraction alone a buffer's new net read
+0.0000 fF of wire, and with a placement estimate under the extraction it read 0.23 fF while an
+untouched net kept its extracted 0.068 fF.
+
+The ECO now works in two parts (commits 3b154aa and 7f3636f). On the extraction alone it sizes the clock
+and data drivers that are over the slew limit, whose wires it keeps. Then ``estimate_parasitics
+-placement`` sets the resizer's source, the extraction is read over it, and each net whose pins changed
+takes its estimate again (FLW-1122). This is repeated once the branch step's nets are handed to the
+incremental route. The estimate also clears the resizer's record of nets edited in the database, on
+which its next command stopped with ``EST-0104 inconsistent parasitics state`` in the first attempt. Setup
+repair now skips buffer removal, which stopped the incremental route with ``GRT-0703`` in the second.
+
+A clock leaf that the strongest driver leaves over the limit is now split (commit 6097ef8): a second
+driver of the same cell on the same input net takes the half of the sinks farther from the first. On
+``top_boundary``'s final stage the step read::
+
+    [WARNING FLW-1120] eco_route.tcl: clock net clk_htree_lane3_2_net at 51.8 ps has 1 sinks and is not split
+    [INFO FLW-1121] eco_route.tcl: clock net clk_stream_leaf_4_net split, sink slew 22.2 and 29.6 ps
+    [INFO FLW-1121] eco_route.tcl: clock net clknet_3_1_0_pclk split, sink slew 26.5 and 14.7 ps
+
+The leg nets to the partitions' clk pins, with one sink each, are those that the H-tree of commit c669e21
+shortens.
+
+Run ``top_boundary_eco4`` is this ECO on ``top_boundary``'s final stage, at 6 threads beside other runs
+(1 h 21 min). Setup repair started from -64.5 ps on its own estimates, where ``eco3`` had read its lanes
+met, and left only the two scan links; hold repair added 856 buffers to +5 ps, most of them on
+``u_part1``'s sample inputs, whose leg the branch step made one delay buffer later. The detailed route
+of every net ended with no violation. The flow's final reports on the extraction (``6_final_summary.rpt``)
+compare as below.
+
+==============================  ======================  ======================  ======================
+Final stage                     ``top_boundary``        ``eco3``                ``eco4``
+==============================  ======================  ======================  ======================
+Setup, SS                       -31.9 ps (TNS -2,187)   -76.2 ps (TNS -710)     -62.7 ps (TNS -769)
+Worst lane 3 output register    -31.9 ps                -76.2 ps                -39.9 ps
+Hold, SS                        +5.8 ps                 +23.2 ps                +13.0 ps
+Hold, FF                        +4.4 ps                 -13.6 ps (TNS -2,500)   -0.2 ps (one endpoint)
+Worst data slew, SS             302 ps                  285 ps                  199 ps
+==============================  ======================  ======================  ======================
+
+The worst setup endpoint of ``eco4`` is the scan link behind a lockup latch
+(``u_regs/cfg_rdata_entry[25]/SI``) that the stitch of commit a8faf7a shortens in later builds. Hold
+now holds within a fraction of a ps at FF. Lane 3's outputs and the slew of the ECO's own buffers remain:
+a placement estimate misses the detours round the partitions. Two attempts to give the repairs a global
+route instead failed on ``top_boundary``'s final stage: ``estimate_parasitics -global_routing`` after the
+incremental route had been ended and started again found no routes (``EST-0005``), and a global route of
+the whole top in the ECO session left routes missing to 1,000 pins and stopped design repair
+(``RSZ-0074``). The ECO therefore keeps the placement estimate.

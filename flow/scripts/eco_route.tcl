@@ -412,6 +412,33 @@ if {"hold" in $::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
+# A resized cell's nets take the placement estimate in the resizer, so the
+# first repairs read them short of their extracted wires. On run
+# signoff_s3's final stage setup repair ended at +5.4 ps on the session's
+# estimates and at -9.3 ps once the extraction was read again, and two more
+# rounds brought it to +5.1 ps. So the extraction is read again and the
+# repairs repeated, up to three rounds, until setup, hold and slew hold on it.
+for {set round 1} {$round <= 3} {incr round} {
+  parasitics_on_extraction $block $topology_before
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set slews [dict size [slew_violators]]
+  utl::info FLW 1124 [format "eco_route.tcl: round %d on the extraction, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+    $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    break
+  }
+  if {"design" in $::env(ECO_REPAIR)} {
+    repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+  }
+  if {"setup" in $::env(ECO_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  }
+  if {"hold" in $::env(ECO_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+}
+
 # ============================================================================
 # Legalization of new and resized cells
 # ============================================================================
