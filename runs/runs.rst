@@ -46,6 +46,10 @@ top_boundary        pce_top   b090314     final stage      -31.9      -2,187    
 top_boundary_eco3   pce_top   b090314     ECO to GDS       -76.2      -710        -13.6     0         0 router     see record
 exp6                pce_top   b090314     global route     -40.0      -684        +9.2      0         not run      see record
 exp6b               pce_top   b090314     global route     -66.4      -5,604      +10.0     0         not run      see record
+top_boundary_eco4   pce_top   b090314     ECO to GDS       -62.7      -769        -0.2      0         0 router     see record
+signoff_s3          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s3 final    pce_top   b090314     final stage      -38.5      -4,071      -7.2 SS   0         1 router     see record
+signoff_s3          pce_top   b090314     ECO to GDS       -84.6      -300        +4.4      0         1 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -85,4 +89,8 @@ The runs that decided something have a record of their own:
   global route (top_boundary_rm). The top_grt_p1 ECO row is the ECO before the dont-use fix. Section 4:
   the clock on extraction, the ECO that first wrote its database (top_boundary_eco3, on top_boundary's
   final stage, figures of its own final stage), and the H-tree legs ending beside the partitions' pins
-  (exp6, and exp6b with lane 3 tapped higher), both on top_boundary's placement.
+  (exp6, and exp6b with lane 3 tapped higher), both on top_boundary's placement. Section 4.6: new nets
+  without parasitics in the ECO, and the ECO with them estimated (top_boundary_eco4).
+- ``signoff_s3.rst``: the third whole ``make signoff`` from a fresh clone, resumed at later commits; the
+  partition signed off again, the top through its ECO stage and sign-off (signoff_s3). The top rows give
+  the flow's own final reports on the extraction; the record gives sign-off's.

@@ -111,3 +111,73 @@ wire154932        BUFx3 (SLVT)         368.3, 452.2            27.3
 ================  ===================  ======================  ==========
 
 The register stands at 395.4, 452.0 um.
+
+3 Top ECO stage
+===============
+
+The ECO (commit 7f3636f, 8 threads, 1 h 2 min to its GDS) balanced the clock on the final stage's
+extraction. The legs now reached their partitions' pins within 8.7 ps, so none took a delay buffer
+(``top_boundary``: up to 29.5 ps), and the register branch and the lane runs moved by one or two::
+
+    [INFO FLW-0761] eco_branches.tcl: extracted u_part0 clk pin 6.7 ps before the latest, 0 delay buffers
+    [INFO FLW-0761] eco_branches.tcl: extracted u_part1 clk pin 8.7 ps before the latest, 0 delay buffers
+    [INFO FLW-0758] eco_branches.tcl: extracted register branch 21.1 ps from the partitions' mean, 1 delay buffers of 24.2 ps moved
+    [INFO FLW-0759] eco_branches.tcl: extracted clk_lane3_data_1 -38.9 ps from u_part3's register mean, +2 delay buffers
+    [INFO FLW-0760] eco_branches.tcl: 10 delay buffers changed on the legs, the register branch and the lane runs
+
+The clock step split the APB clock's leaf and a stream leaf. Design repair added 47 buffers, setup repair
+ended at +5.4 ps on the session's estimates, hold repair added 11 buffers, and the detailed route of
+every net ended with one violation, the M2 spacing against the notch's obstruction that the route stage
+had left a few um north of it. The flow's final report on the extraction reads setup -84.6 ps (TNS
+-300 ps), hold +25.9 ps at SS and +4.4 ps at FF.
+
+The worst endpoint's path crosses the ECO's new buffer ``wire176767`` at (197.0, 608.9) um, whose net to
+``wire176433`` at (238.9, 577.3) um passes the notch's corner and carries 31.6 fF, about 180 um of wire
+for a 74 um span; the buffer was sized on the placement estimate of that span, and the next buffer's
+input slews at 198 ps. A probe on the same final stage repeated the ECO's repairs and read the extraction
+again between them: setup +5.4 ps on the session's estimates, -9.3 ps once the extraction was read
+again, -2.8 ps and +5.1 ps after the next two rounds. The ECO now does so (commit e394495). A run of that
+ECO on this final stage beside the sign-off was stopped by the out-of-memory killer in its detailed
+route.
+
+4 Sign-off of the top
+=====================
+
+The make's own sign-off of the top, on the ECO's database::
+
+    OPEN  electrical   13 of 25 items passed, 2093 s
+            fail slew/func_aged/SS: 110 pins over; worst wire160793/A 0.2103 ns (at most 0.08), wire176250/A 0.207 ns (at most 0.08)
+    OPEN  slack        82 of 84 items passed, 2094 s
+            fail setup/func_aged/SS: -0.084556 ns (at least 0), u_part3/smp_out_data[429] to u_out_retime/smp_out_data[1965]$_DFF_P_/D; 18 of 14963 endpoints miss, by 0.2941 ns in all
+            fail setup/func_fresh/SS: -0.016692 ns (at least 0), u_part3/smp_out_data[429] to u_out_retime/smp_out_data[1965]$_DFF_P_/D; 1 of 14963 endpoints miss, by 0.01669 ns in all
+    PASS  ir           2 of 2 items passed, 3018 s
+    OPEN  clocks       28 of 32 items passed, 4622 s
+            fail slew/func_aged/TT: 45.797 ps (at most 40), u_coef_dist/coef_valid[2]$_SDFF_PP0_/CLK; 1 of 6149 pins over
+
+Every other check that had ended passed: size, structure, design, bench, placement, coverage, equiv,
+gatesim, rtl, crossings, mutants, LVS, power, grid, parasitics, corners, macros, constrained and sdc. The
+static drop is 1.31% on VDD and 1.13% on VSS against 1.5%. Port skew is met in every mode and corner.
+Against run ``top_boundary_eco3`` the clock pins over 40 ps fell from 14 to one, and the slew pins from
+148 to 110.
+
+5 Own checks of the top
+=======================
+
+The make's own checks come after both levels' sign-off, which the session's end reached before them, so
+they were run on the same databases by the same make targets, in a folder of their own::
+
+    clock_layers pce_top: FAIL 94.9% of 11365.2 um trunk wire on M6/M7, limit 95.0%
+    clock_tree pce_top func_aged slow: PASS port registers -23.6 to +17.2 ps about the register mean 635.9 ps,
+      limit 30.0 ps; skew 129.4 ps over 48223 registers
+    slvt_share pce_top: PASS 14.5% SLVT (15781 of 108504 cells), limit 32.0%
+    utilization pce_top: PASS widest plain channel 7.56 um (u_part0-u_part1), limit 12.0 um
+    scan_shift pce_top: PASS 40 chains hold 48308 of 48308 scan flops, 87 to 1318 flops a chain
+    flat_timing pce_top: FAIL worst setup -82.8 ps (func_aged slow), hold -3.1 ps (func_aged fast)
+
+The clock check passes on the top for the first time: the partitions' register means lie within 12 ps
+(630.9 to 642.9 ps). Of the 580 um of trunk wire on M2 to M5, 152 um are on two nets: ``clk_lane1_tap_net``
+runs 65.8 um on M5 beside ``u_part1``'s east edge, where the grid's via stacks take the M7 tracks, to a
+lane delay buffer, and ``clknet_3_0_0_u_interp/datapath_clk`` hops between 14 leaf buffers in a 35 um
+cluster on M4 and M5. Flat timing's hold misses are the top's capture registers of the partitions'
+``est_data`` and ``cfg_rdata`` outputs, which sign-off reads at +4.4 ps on the partition's views, so the
+views are about 7.5 ps optimistic there at FF.

@@ -7,39 +7,40 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions, run top_boundary at its final stage](runs/pictures/pce_top_routed_boundary.png)
+![Routed top with its four partitions after its ECO stage, run signoff_s3](runs/pictures/pce_top_routed_s3.png)
 
-The partition is **signed off**: in the whole run `signoff_s2`, `make signoff` from a fresh clone, its
-own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same partition pass
-(run `signoff_s1`, which the partition of `signoff_s2` repeats stage for stage). The top is **not signed
-off**. Its latest judgement is that of run `top_boundary`'s final stage, before its ECO stage: the first
-top whose detailed route ended with no violation, with each partition's boundary registers clocked from
-that partition's leg of the H-tree, which took the global route stage from 2 h 33 min to 24 minutes
-(`runs/top_boundary.rst`). On it sign-off's setup check misses by 31.9 ps on lane 3's output registers
-(177 endpoints, one of them a scan link behind a lockup latch), 299 data pins are over the slew limit,
-the port registers spread 58.4 ps against 47.1 ps, 15 clock pins are over 40 ps, and hold, routing, the
-grid, the static drop and LVS pass. The top's ECO stage now completes on that stage (`top_boundary_eco3`,
-no router violation) and meets the port skew, with 148 slew pins and 14 clock pins left, but its timing is
-worse (setup -76.2 ps on lane 3's outputs, hold -13.6 ps at FF), so it does not yet close the top. The clock now balances to the partition's registers' mean and,
-in the ECO, the partitions' legs on extraction, and each leg's last buffer stands beside its partition's
-clk pin, whose 54 um net had been routed on M2 and M3 (`runs/top_boundary.rst`, section 4). Every miss
-stands in `signoff/pending` with its figure. Release 1.0 (below) rests on these runs.
+The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff`
+from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the
+same partition pass (run `signoff_s1`, which the later partitions repeat stage for stage). The top is
+**not signed off**. Its latest judgement is run `signoff_s3` (`runs/signoff_s3.rst`), the third whole run,
+whose top was built through its ECO stage with the H-tree legs ending beside the partitions' pins, the
+register branch set from the lead that extraction gave, and an ECO that now estimates the nets it changes.
+On that top, sign-off's hold, LVS, grid, power and every check of the design and its bench pass, and so
+do the project's own clock check (port registers -23.6 to +17.2 ps about their mean, limit 30 ps, for the
+first time), scan shift, SLVT share and channel widths. Setup misses by 84.6 ps on 18 endpoints, worst
+on lane 3's output registers (TNS -294 ps), where the top's wire from `u_part3` runs about 490 um through
+20 buffers past the notch's corner; 110 data pins are over the slew limit at SS; the trunk share is 94.9%
+against 95%; the rest is given below and in `signoff/pending`. The ECO's repair rounds on the extraction
+(commit e394495) came after that run and have not been routed in a whole run. Release 1.0 (below) rests
+on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of a run: `signoff_s2` at commit 6263cbc
-(`runs/signoff_s2.rst`) for the partition, `top_boundary` (the flow of commit d710ea5 with design repair
-on placement parasitics, on `signoff_s2`'s partition, `runs/top_boundary.rst`) for the top's routed
-figures where it has one, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as
-each row names. Run `top_boundary` is not a whole `make signoff`: its stages were driven by ORFS's
-targets with the commands of the Makefile, and sign-off ran on its final stage with `--only`. Figures that involve the SRAMs rest on their typical-only
-views, so they are estimates.
+The table below compares each target with the figure of a run: `signoff_s3` (`runs/signoff_s3.rst`), the
+third whole `make signoff` from a fresh clone, for the top's routed figures and the partition's sign-off,
+`signoff_s2` at commit 6263cbc (`runs/signoff_s2.rst`) for the partition's own checks, which `signoff_s3`
+repeats stage for stage, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each
+row names. Run `signoff_s3` was resumed at later commits as its stages came up: its top's ECO stage ran at
+commit 7f3636f, its earlier stages at 629ea31 to 3b154aa. Its own make had not reached the project's own
+checks when this was written, so the top's own checks were run on its databases by the same make targets
+in a folder of their own. Figures that involve the SRAMs rest on their typical-only views, so they are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s2`, 6263cbc |
 | Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s2`, 6263cbc |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s2`, 6263cbc |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc |
 | Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s2`, 6263cbc |
 | Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s2`, 6263cbc |
 | Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s2`, 6263cbc |
@@ -49,16 +50,16 @@ views, so they are estimates.
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s1`, e5ac35d |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.6% of 11,294 um (every trunk net routed; 612 um on M2 to M5, 173 um of it on three nets that global routing gave M4 and M5, for a cause not found) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `top_boundary`'s final stage, d710ea5 |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top`, `signoff_s1`, e5ac35d |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -31.9 ps (SS, `func_aged`, 177 endpoints on lane 3's outputs and one scan input), every hold check met; before the ECO stage. After it (`top_boundary_eco3`, 14ee718): setup -76.2 ps on lane 3, hold -13.6 ps at FF | `signoff run --only` on `top_boundary`'s final stage, d710ea5 (`runs/top_boundary.rst`) |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -34.6 ps (TNS -391 ps), hold +11.3 ps SS, +5.2 ps FF, overflow 0, stage 24 min (`top_grt_p1`: -19.5 ps, 2 h 33 min) | `top_boundary` stage summary, d710ea5 |
-| Top data and clock transition | 80 ps, 40 ps | 148 data pins over at SS, worst 285 ps, after the ECO (299, worst 302 ps, before it); clock pins 47.3 ps at TT on the APB reset synchronizer (14 pins) after the ECO (50.6 ps, 15 pins, before it) | sign-off electrical and clocks on `top_boundary_eco3`, 14ee718 |
-| Top static IR drop | 1.5% | 1.13% VDD, 1.13% VSS; grid check passes | sign-off on `top_boundary`'s final stage, d710ea5 (`signoff_s1`: 1.121%, 1.123%) |
-| Top DRC and LVS | clean | detailed route ended with no violation; sign-off routing and LVS (7 of 7) pass; the sign-off DRC deck has not been run to its end on this top | sign-off on `top_boundary`'s final stage, d710ea5 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -34.3 to +20.2 ps about 660.3 ps, partitions' register means 656.5 to 670.3 ps, after the ECO, sign-off port skew met (before it: -68.9 to +25.4 ps, means 631.9 to 661.0 ps, sign-off port skew 58.4 ps) | `make clock-tree-top` on `top_boundary_eco3`, 14ee718; before it, on `top_boundary`'s final stage, d710ea5 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -47.2 ps (`func_aged` slow, TNS -1,185.6 ps), every other mode met; hold +4.2 ps | `make flat-timing`, `signoff_s1`, e5ac35d |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3`, 7f3636f |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.9% of 11,365 um (580 um on M2 to M5, 152 um of it on two nets) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3`, 7f3636f |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3`, 7f3636f |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -84.6 ps (SS, `func_aged`, 18 endpoints, TNS -294 ps, lane 3's output registers first), -16.7 ps in `func_fresh`; every hold check met | sign-off on `signoff_s3`, 7f3636f |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
+| Top data and clock transition | 80 ps, 40 ps | 110 data pins over at SS, worst 210 ps; clock pins: one over, 45.8 ps at TT on `u_coef_dist/coef_valid[2]` (14 pins, worst 47.3 ps, on `top_boundary_eco3`) | sign-off electrical and clocks on `signoff_s3`, 7f3636f |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3`, 7f3636f |
+| Top DRC and LVS | clean | DRC_S3; LVS (7 of 7) passes | sign-off on `signoff_s3`, 7f3636f |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -23.6 to +17.2 ps about 635.9 ps, partitions' register means 630.9 to 642.9 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3`, 7f3636f |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -82.8 ps (`func_aged` slow, TNS -298.5 ps) and -16.7 ps (`func_fresh` slow); hold -3.1 ps (`func_aged` fast, TNS -30.5 ps) and -2.9 ps (`shift_aged` fast); the rest met | `make flat-timing` on `signoff_s3`, 7f3636f |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
 | Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
@@ -103,48 +104,48 @@ Closed:
   `signoff_s2` (`runs/signoff_s2.rst`): the top's VSS straps ended 0.104 um from the partitions' east
   edges and left pins on their tracks no exit (the 240 routing violations), and leaf buffers left without
   load by the split of leaves across the table SRAMs (the 4 unrouted trunk nets).
+- The top's clock after extraction (`runs/top_boundary.rst`, section 4, and `runs/signoff_s3.rst`): the
+  views carry the partition's registers' mean clock arrival, each H-tree leg's last buffer stands beside
+  its partition's clk pin, and the ECO balances the legs, the register branch and the lane runs on the
+  extraction. In run `signoff_s3` the legs reached their pins within 8.7 ps, and the project's clock
+  check passes on the top (-23.6 to +17.2 ps about the port registers' mean, limit 30 ps).
+- Scan links between the partitions' boundary branches, which ran about 300 um and failed sign-off's
+  functional setup check behind their lockup latches (-26.2 ps), are stitched from south to north. Run
+  `signoff_s3`'s clock tree stage read -2.7 ps where earlier tops read -79 ps on that link, and the worst
+  endpoints of its sign-off are data inputs.
+- The register branch is set 16 ps behind the partitions' mean at global route, the shift that
+  extraction gave in run `top_boundary`; the 37 ps of an older tree had put the stream's `mtx_data`
+  paths at -66.4 ps (run `exp6b`). Run `signoff_s3` ended its global route stage at -7.8 ps with no
+  overflow, the best of any top.
+- The top's ECO stage repairs on the extraction with the nets that it changes estimated; before, those
+  nets had no wire at all in the session (`runs/top_boundary.rst`, section 4.6). Hold at FF went from
+  -13.6 ps to -0.2 ps on `top_boundary` and is met in run `signoff_s3`. A clock leaf over the limit at
+  the strongest drive is split between two drivers.
 
 Open:
 
-- The top's sign-off (`signoff/pending`). Its latest judgement is run `top_boundary`'s final stage,
-  before its ECO stage (`runs/top_boundary.rst`, sections 2.4 and 3): setup -31.9 ps on lane 3's output
-  registers (177 endpoints), 299 data pins over the slew limit, port skew 58.4 ps against 47.1 ps, 15
-  clock pins over 40 ps, hold met. Lane 3's paths spend up to 740 ps in top wire, part of it in stacks
-  of buffers that design repair left within a few microns of each other. No release run of the top has
-  ended: the clone `rel1` (started at commit 3056669 with an empty build) signed the partition off again
-  (SIGNOFF PASS) and was moved to later commits twice, last to 629ea31; each stage reruns when its inputs'
-  content changed, so it rebuilds the partition's ECO stage and the top from its floorplan.
-- The top's ECO stage. Its first use (run `top_grt_p1`) found four faults, each fixed: a procedure of the
-  clock scripts replaced its own, port and escaped names were not found, it ran without the flow's
-  dont-use list (design repair then used HB1xp67 delay cells, and extraction read setup -165.1 ps and
-  700 ps of slew), and a delay buffer taken off inside the incremental route stopped it (GRT-0703). The
-  changed nets alone, routed between the kept wires, did not converge (160 violations after 36 passes,
-  two DRT-1231 stops), so the top's ECO routes every net again from its guides. On `top_boundary` the
-  incremental route left new nets of the branch step without guides and without a message; those nets
-  now take guides over their pins, and the stage stops before the detailed route if any is left. Its
-  first complete run (`top_boundary_eco3`) ended with no router violation but worse than its input:
-  setup -76.2 ps on lane 3's outputs, which its repair had left met before every net was routed again,
-  and hold -13.6 ps at FF (TNS -2,500 ps), whose paths were not yet read (`runs/top_boundary.rst`,
-  section 4.5).
-- Clock pin slew on the top. The ECO gives a clock net over the SDC's clock path limit a stronger driver,
-  which the flow's slew report and design repair leave out; on `top_boundary` that moved the slews by 1
-  to 6 ps only, since they are set by wire: the partitions' clk pins (now 3.6 um nets, not yet routed in a
-  run) and the APB clock's leaves in the corridor beside `u_part3`, routed along the partition's edge
-  (55.9 ps at SS), which nothing yet repairs.
-- With the legs ending beside the partitions' pins and lane 3 tapped one buffer higher (run `exp6b`,
-  global route only), setup at global route is -66.4 ps on the stream's `mtx_data` registers, whose
-  table SRAMs sit on the register branch 45.6 ps after the partitions' mean.
+- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3` after its ECO stage
+  (`runs/signoff_s3.rst`): setup -84.6 ps on 18 endpoints, lane 3's output registers first and `u_part0`'s
+  configuration inputs next (TNS -294 ps), 110 data
+  pins over the slew limit at SS (worst 210 ps), hold met, and the clocks, DRC and flat timing as given in
+  the table. Lane 3's top wire from `u_part3` runs about 490 um through 20 buffers, mostly BUFx3 at a
+  25 um pitch with three stacked pairs 2 to 3 um apart, and costs 690 ps; the worst endpoint's net
+  passes the notch's corner, where the ECO's new buffer drove 31.6 fF through a detour that its placement
+  estimate missed. A planned chain of stronger repeaters in the corridor is the next step.
+- The ECO's repairs read a resized cell's nets on the placement estimate. On `signoff_s3`'s final stage
+  setup repair ended at +5.4 ps in the session and at -9.3 ps once the extraction was read again; the ECO
+  now repeats its repairs on the extraction (commit e394495, +5.1 ps in the session after two more
+  rounds), which a whole run has not yet routed. New nets keep the placement estimate: a global-route
+  estimate in the ECO session found no routes (EST-0005) or stopped design repair (RSZ-0074).
+- The top's trunk share, 94.9% against 95% on run `signoff_s3`: 152 um of the 580 um on M2 to M5 are on
+  two nets, the lane 1 tap's run to its delay buffers beside `u_part1`'s edge on M5 (the grid's via
+  stacks take M7 there) and a cluster net of the interpolator's gated clock on M4 and M5.
+- The top's route stage and ECO in run `signoff_s3` ended with one M2 spacing violation against the
+  notch's obstruction at (199.68, 603.32) um.
 - Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
-  parasitics), so nets routed round the partitions reach the final stage up to 302 ps over the slew limit
-  and are left to the ECO stage. Buffer removal in timing repair with a second design repair made setup
-  worse (-119.5 ps, run `top_boundary_rm`) and stays off.
-- Scan links between the partitions' boundary branches ran about 300 um, and sign-off's functional setup
-  check times the scan input (-26.2 ps on `u_regs/cfg_rdata_entry[25]/SI` behind its lockup latch). The
-  stitch now takes those branches from south to north: in the clone `rel1`'s first top, setup at the
-  clock tree stage read -2.7 ps, where `top_boundary` and `exp6` read -79 ps on that link.
-- The router left one M6 short 0.12 um inside `u_part2`'s east edge in run `top_grt_p1`, in its route
-  stage and again when its ECO routed the whole top; run `top_boundary` routed with none. The cause in
-  the router was not found.
+  parasitics), so nets routed round the partitions reach the final stage over the slew limit and are
+  left to the ECO stage. Buffer removal in timing repair with a second design repair made setup worse
+  (-119.5 ps, run `top_boundary_rm`) and stays off.
 - The configuration write and coefficient buses (76 registers shared by all four partitions) stay on the
   builder's tree near the column's middle, 460 um of wire from `u_part0`'s pins: timing repair starts at
   -128 ps on `cfg_wdata` into `u_part0` and closes it at global route.
@@ -192,6 +193,13 @@ Known weaknesses:
   kit's clock-gate view, in which a gate held open by `test_mode` passes no clock, so their shift-mode hold
   differs from sign-off's by up to 26 ps.
 - The tree builder is not deterministic at the top at 4 threads: a repeat run gave another split of leaves.
+- On run `signoff_s3` flat timing reads hold 7.5 ps worse than sign-off on the partition's views at the
+  top's capture registers of the partitions' `est_data` and `cfg_rdata` outputs (-3.1 ps against +4.4 ps
+  at FF), beyond the views' +2/-5 ps bound measured on run `signoff_s1`.
+- The ECO's new buffers are sized on the placement estimate of their nets, which misses detours round the
+  partitions and the notch (a 74 um span routed as about 180 um on run `signoff_s3`).
+- The ECO's repair rounds end after three; the repairs of a third round that does not hold are not read
+  on the extraction again.
 - The partition's ECO stage keeps guides only for the nets it routes again, so a second ECO round on its
   output is untried. The top's ECO stage routes every net again and keeps every guide.
 - The partition bench counts as an extra bench. With the design's own bench alone the partition's mutant
@@ -204,22 +212,23 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of commit
-6263cbc. Its partition is that of the whole run `signoff_s2` (`runs/signoff_s2.rst`), which repeats run
-`signoff_s1` stage for stage. Its top is the final stage of run `signoff_s1` (`runs/signoff_s1.rst`),
-the top whose hand-off files were built. Run `top_boundary`'s final stage is the better routed top
-(no router violation, sign-off setup -31.9 ps against -47.2 ps), but its hand-off files were not built.
+Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of this
+commit. It is not signed off at the top. Its partition is that of the whole runs `signoff_s2` and
+`signoff_s3`, which repeat run `signoff_s1` stage for stage. Its best routed top is the ECO stage of run
+`signoff_s3` (`runs/signoff_s3.rst`); the top whose hand-off files were built is the final stage of run
+`signoff_s1` (`runs/signoff_s1.rst`), and those of `signoff_s3` have not been built.
 
-- `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS, and the release run on
-  the same build (`signoff run signoff/pce_part.toml --release`, from the project's
-  checkout) gives SIGNOFF PASS with 29 checks passing and 5 not applicable. Its hand-off files were built by `make handoff-part` from that build:
-  GDS, LEF, Liberty at slow, fast and typical with a min companion each, the netlist with scan and the
-  power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
-  the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
-  +2/-5 ps at every port.
-- `pce_top` is not signed off. Its hand-off files of run `signoff_s1` (GDS with the partitions merged,
-  LEF, Liberty, netlists, SPEF, SDC) were built from that run's final stage, with the view scripts of
-  that time; no release run of the top was made.
+- `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS in runs `signoff_s2` and
+  `signoff_s3`, and the release run on `signoff_s2`'s build (`signoff run signoff/pce_part.toml
+  --release`, from the project's checkout) gives SIGNOFF PASS with 29 checks passing and 5 not
+  applicable. Its hand-off files were built by `make handoff-part` from that build: GDS, LEF, Liberty at
+  slow, fast and typical with a min companion each, the netlist with scan and the power-connected netlist,
+  SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times the same as the project's
+  SDC in all twelve sessions, and the views agree with flat timing within +2/-5 ps at every port.
+- `pce_top` is not signed off. Run `signoff_s3`'s sign-off of its ECO stage is OPEN on slack, electrical,
+  clocks and the items of the table above; its hand-off files of run `signoff_s1` (GDS with the
+  partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built from that run's final stage, with the
+  view scripts of that time; no release run of the top was made.
 - Open items of the release are those of the Status section above and of `signoff/pending`.
 
 ## Building
