@@ -181,3 +181,23 @@ lane delay buffer, and ``clknet_3_0_0_u_interp/datapath_clk`` hops between 14 le
 cluster on M4 and M5. Flat timing's hold misses are the top's capture registers of the partitions'
 ``est_data`` and ``cfg_rdata`` outputs, which sign-off reads at +4.4 ps on the partition's views, so the
 views are about 7.5 ps optimistic there at FF.
+
+The DRC deck and the routing check ended later. The verdict of the whole top::
+
+    FAIL  routing      5 of 6 items passed, 5876 s
+            fail rules/Metal_Spacing/M2: 1 in build/signoff/pce_top/routing/violations.txt
+    FAIL  drc          3 of 4 items passed, 6431 s
+            fail pending/*: nothing fails under the pending row pce_top:drc: remove the row
+            note: the deck ran on 696 of the die's 3480 windows; --seed draws others
+            note: 294437 markers lie in 15 rules that stock blocks break too, and are not judged
+    FAIL  record       15 of 18 items passed, 0 s
+            fail cell_area_um2: 12449, recorded as 11780 (within 236)
+            fail power_mw: 386.07, recorded as 400.96 (within 8.02)
+            fail setup_slack_ns: -0.084556, recorded as -0.027706 (within 0.0188)
+    SIGNOFF FAIL pce_top (not signed off): 23 passed; failed: routing, drc, record; open: slack, clocks, electrical
+
+This is the first top on which the DRC deck ran to its end: it found no rule beyond those that stock
+blocks break, and the ``pce_top:drc`` pending row is removed. The routing check fails on the router's one
+M2 spacing violation against the notch's obstruction. The record check compares the figures with those of
+run ``top_route`` r2 in ``runs/signoff.csv``, which were not renewed for this run (``signoff/pending``).
+The top's sign-off took 1 h 47 min at 8 threads.

@@ -15,8 +15,10 @@ same partition pass (run `signoff_s1`, which the later partitions repeat stage f
 **not signed off**. Its latest judgement is run `signoff_s3` (`runs/signoff_s3.rst`), the third whole run,
 whose top was built through its ECO stage with the H-tree legs ending beside the partitions' pins, the
 register branch set from the lead that extraction gave, and an ECO that now estimates the nets it changes.
-On that top, sign-off's hold, LVS, grid, power and every check of the design and its bench pass, and so
-do the project's own clock check (port registers -23.6 to +17.2 ps about their mean, limit 30 ps, for the
+Its sign-off reads `SIGNOFF FAIL pce_top (not signed off): 23 passed; failed: routing, drc, record; open:
+slack, clocks, electrical`, where drc failed only on its pending row, the first DRC of a top run to its
+end finding no rule beyond those that stock blocks break. On that top, sign-off's hold, LVS, grid, power
+and every check of the design and its bench pass, and so do the project's own clock check (port registers -23.6 to +17.2 ps about their mean, limit 30 ps, for the
 first time), scan shift, SLVT share and channel widths. Setup misses by 84.6 ps on 18 endpoints, worst
 on lane 3's output registers (TNS -294 ps), where the top's wire from `u_part3` runs about 490 um through
 20 buffers past the notch's corner; 110 data pins are over the slew limit at SS; the trunk share is 94.9%
@@ -57,7 +59,7 @@ estimates.
 | Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
 | Top data and clock transition | 80 ps, 40 ps | 110 data pins over at SS, worst 210 ps; clock pins: one over, 45.8 ps at TT on `u_coef_dist/coef_valid[2]` (14 pins, worst 47.3 ps, on `top_boundary_eco3`) | sign-off electrical and clocks on `signoff_s3`, 7f3636f |
 | Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3`, 7f3636f |
-| Top DRC and LVS | clean | DRC_S3; LVS (7 of 7) passes | sign-off on `signoff_s3`, 7f3636f |
+| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; the router left one M2 spacing violation against the notch's obstruction, which sign-off's routing check fails | sign-off on `signoff_s3`, 7f3636f |
 | Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -23.6 to +17.2 ps about 635.9 ps, partitions' register means 630.9 to 642.9 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3`, 7f3636f |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -82.8 ps (`func_aged` slow, TNS -298.5 ps) and -16.7 ps (`func_fresh` slow); hold -3.1 ps (`func_aged` fast, TNS -30.5 ps) and -2.9 ps (`shift_aged` fast); the rest met | `make flat-timing` on `signoff_s3`, 7f3636f |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
@@ -141,7 +143,9 @@ Open:
   two nets, the lane 1 tap's run to its delay buffers beside `u_part1`'s edge on M5 (the grid's via
   stacks take M7 there) and a cluster net of the interpolator's gated clock on M4 and M5.
 - The top's route stage and ECO in run `signoff_s3` ended with one M2 spacing violation against the
-  notch's obstruction at (199.68, 603.32) um.
+  notch's obstruction at (199.68, 603.32) um, which sign-off's routing check fails.
+- Sign-off's record of the top's figures (`runs/signoff.csv`) is that of run `top_route` r2; it was not
+  renewed for run `signoff_s3`, whose cell area, power and setup differ beyond its bounds.
 - Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
   parasitics), so nets routed round the partitions reach the final stage over the slew limit and are
   left to the ECO stage. Buffer removal in timing repair with a second design repair made setup worse
