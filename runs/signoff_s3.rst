@@ -163,8 +163,15 @@ Against run ``top_boundary_eco3`` the clock pins over 40 ps fell from 14 to one,
 5 Own checks of the top
 =======================
 
-The make's own checks come after both levels' sign-off, which the session's end reached before them, so
-they were run on the same databases by the same make targets, in a folder of their own::
+The make's own checks come after both levels' sign-off. The make had passed the first of them when the
+run was stopped with its session::
+
+    check_resets pce_top: PASS (check_resets: 3 passed, 0 failed)
+    xcheck: PASS 0 of 21 control outputs unknown, 1984 clk edges from edge 16, 184 pclk edges from edge 4
+    scan_shift pce_part: PASS 8 chains hold 10543 of 10543 scan flops, 1317 to 1318 flops a chain
+
+The top's own checks were run on the same databases by the same make targets, in a folder of their own,
+while the top's sign-off ran::
 
     clock_layers pce_top: FAIL 94.9% of 11365.2 um trunk wire on M6/M7, limit 95.0%
     clock_tree pce_top func_aged slow: PASS port registers -23.6 to +17.2 ps about the register mean 635.9 ps,
