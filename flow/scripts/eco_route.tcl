@@ -113,6 +113,190 @@ proc data_load_slew {net} {
   return $worst
 }
 
+# Points where a net's routed path from its one driver to its one load is
+# cut into PIECES parts of equal length, each moved along the path to the
+# nearest place with rows and no macro within 2 um, and dropped when that
+# place is more than 30% of the path from its aim. The wire's segments
+# form a graph of their end points (a via joins two layers at one point),
+# and the path is the shortest one through it. The router writes each
+# segment as a path of its own, so no junction needs to be followed.
+proc route_cuts {block db_net pieces} {
+  set wire [$db_net getWire]
+  set driver ""
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$wire eq "NULL" || $driver eq "" || [llength $loads] != 1 || [llength [$db_net getBTerms]] > 0} {
+    utl::warn FLW 1127 "eco_route.tcl: [$db_net getName] is not a routed net of one driver and one load, and is not split"
+    return {}
+  }
+
+  # Segment ends and their neighbours
+  set neighbours [dict create]
+  if {![info exists ::route_decoder]} {
+    set ::route_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::route_decoder
+  $decoder begin $wire
+  set previous ""
+  set breaks [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                   $odb::dbWireDecoder_VWIRE]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set node [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $previous ne $node} {
+        dict lappend neighbours $previous $node
+        dict lappend neighbours $node $previous
+      }
+      set previous $node
+    } elseif {$op in $breaks} {
+      set previous ""
+    }
+  }
+
+  # Path ends nearest the two pins
+  set ends {}
+  foreach iterm [list $driver [lindex $loads 0]] {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    dict for {node -} $neighbours {
+      set gap [expr {abs([lindex $node 0] - $pin_x) + abs([lindex $node 1] - $pin_y)}]
+      if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $node
+        set nearest_gap $gap
+      }
+    }
+    lappend ends $nearest
+  }
+  lassign $ends start end
+  if {$start eq "" || $start eq $end} {
+    utl::warn FLW 1128 "eco_route.tcl: no routed path found on [$db_net getName], which is not split"
+    return {}
+  }
+
+  # Shortest path by distance along the wire
+  set distance [dict create $start 0]
+  set from [dict create]
+  set open [list $start]
+  set closed [dict create]
+  while {[llength $open]} {
+    set best [lindex $open 0]
+    foreach node $open {
+      if {[dict get $distance $node] < [dict get $distance $best]} {
+        set best $node
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    dict set closed $best 1
+    if {$best eq $end} {
+      break
+    }
+    foreach next [dict get $neighbours $best] {
+      if {[dict exists $closed $next]} {
+        continue
+      }
+      set step [expr {abs([lindex $next 0] - [lindex $best 0]) + abs([lindex $next 1] - [lindex $best 1])}]
+      set reach [expr {[dict get $distance $best] + $step}]
+      if {![dict exists $distance $next]} {
+        lappend open $next
+      } elseif {$reach >= [dict get $distance $next]} {
+        continue
+      }
+      dict set distance $next $reach
+      dict set from $next $best
+    }
+  }
+  if {![dict exists $closed $end]} {
+    utl::warn FLW 1128 "eco_route.tcl: no routed path found on [$db_net getName], which is not split"
+    return {}
+  }
+  set path [list $end]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $from [lindex $path 0]]]
+  }
+  set length [dict get $distance $end]
+
+  # Places along the path, one micron apart, with rows and no macro
+  set step [$block getDbUnitsPerMicron]
+  set samples {}
+  set walked 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+    for {set offset 0} {$offset < $span} {incr offset $step} {
+      set x [expr {$ax + ($bx - $ax) * $offset / $span}]
+      set y [expr {$ay + ($by - $ay) * $offset / $span}]
+      if {[placeable $block $x $y]} {
+        lappend samples [list [expr {$walked + $offset}] $x $y]
+      }
+    }
+    incr walked $span
+  }
+  set cuts {}
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set aim [expr {$length * $piece / double($pieces)}]
+    set chosen ""
+    foreach sample $samples {
+      set miss [expr {abs([lindex $sample 0] - $aim)}]
+      if {$chosen eq "" || $miss < $chosen_miss} {
+        set chosen $sample
+        set chosen_miss $miss
+      }
+    }
+    # A cut far from its aim leaves most of the wire on one side
+    if {$chosen ne "" && $chosen_miss <= 0.3 * $length && [lsearch -exact $cuts $chosen] < 0} {
+      lappend cuts $chosen
+    }
+  }
+  return [list [expr {$length / double($step)}] $cuts]
+}
+
+# Rows by their lower edge, and macro boxes with 2 um round them, read once
+proc placeable {block x y} {
+  if {![info exists ::placeable_rows]} {
+    set ::placeable_rows [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend ::placeable_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+    set ::placeable_row_lows [lsort -integer [dict keys $::placeable_rows]]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set ::placeable_macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::placeable_macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  foreach macro $::placeable_macros {
+    lassign $macro x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  set index [lsearch -integer -sorted -bisect $::placeable_row_lows $y]
+  if {$index < 0} {
+    return 0
+  }
+  foreach row [dict get $::placeable_rows [lindex $::placeable_row_lows $index]] {
+    lassign $row x0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc report_state {label} {
   set pins [slew_violators]
   utl::info FLW 1101 "eco_route.tcl: $label, [dict size $pins] pins over the slew limit"
@@ -332,6 +516,7 @@ if {"design" in $::env(ECO_REPAIR)} {
       dict set drivers [get_full_name [get_cells -of_objects $pin]] [list $net $limit $target]
     }
   }
+  set wire_bound {}
   dict for {inst entry} $drivers {
     lassign $entry net limit target
     set cell [get_cells $inst]
@@ -354,7 +539,65 @@ if {"design" in $::env(ECO_REPAIR)} {
     }
     utl::info FLW 1107 [format "eco_route.tcl: %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
       $inst $master [get_property $cell ref_name] $before [data_load_slew $net] $target]
+    if {[data_load_slew $net] > $limit} {
+      lappend wire_bound [list $inst $net [data_load_slew $net] $target]
+    }
   }
+
+  # A net still over the limit at the strongest driver is set by its wire.
+  # In run signoff_s3 such nets had routed round the partitions and the
+  # notch's corner (a 74 um span routed as about 180 um), where a buffer
+  # placed on the straight estimate leaves the detour on one side. Each
+  # two-pin net of them is cut along its routed path into as many equal
+  # parts as the square root of its slew over the target, a wire's slew
+  # rising with the square of its length, with a buffer of the driver's
+  # cell at each cut.
+  set split_count 0
+  foreach entry $wire_bound {
+    lassign $entry inst net slew target
+    set db_net [sta::sta_to_db_net $net]
+    set pieces [expr {max(2, int(ceil(sqrt($slew / $target))))}]
+    set route [route_cuts $block $db_net $pieces]
+    if {![llength $route]} {
+      continue
+    }
+    if {![llength [lindex $route 1]]} {
+      utl::warn FLW 1130 [format "eco_route.tcl: %s, %.1f um routed, has no place with rows near its cuts and is not split" \
+        [$db_net getName] [lindex $route 0]]
+      continue
+    }
+    lassign $route length cuts
+    set driver [sta::sta_to_db_inst [get_cells $inst]]
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    $load disconnect
+    set near_net $db_net
+    set places {}
+    foreach cut $cuts {
+      lassign $cut walked x y
+      incr split_count
+      set buffer [odb::dbInst_create $block $master eco_route_split_$split_count]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set far_net [odb::dbNet_create $block eco_route_split_net_$split_count]
+      [$buffer findITerm A] connect $near_net
+      [$buffer findITerm Y] connect $far_net
+      set near_net $far_net
+      lappend places [format "(%.1f, %.1f) at %.0f%%" [expr {$x / double([$block getDbUnitsPerMicron])}] \
+        [expr {$y / double([$block getDbUnitsPerMicron])}] [expr {100.0 * $walked / [$block getDbUnitsPerMicron] / $length}]]
+    }
+    $load connect $near_net
+    utl::info FLW 1125 [format "eco_route.tcl: %s, %.1f um routed, %.1f ps, cut by %d %s at %s" \
+      [$db_net getName] $length $slew [llength $cuts] [$master getName] [join $places ", "]]
+  }
+  utl::info FLW 1126 "eco_route.tcl: $split_count buffers on the routes of [llength $wire_bound] nets over the limit at their best driver"
 }
 
 parasitics_on_extraction $block $topology_before
@@ -648,6 +891,27 @@ proc eco_detailed_route {block kept_guides} {
   }
 }
 
+# In run signoff_s3 the router ran a net down the notch's west edge on the
+# M3 track next to it and left its M2 via 13 nm from the notch (18 nm rule),
+# through every pass of the route stage and of the ECO. For the detailed
+# route each obstruction on a routing layer above M2 gets a ring one pitch
+# wide inside the die, which is taken away again after it. M1 and M2 keep
+# their tracks, so that the cells along the notch keep their pin access.
+set die [$block getDieArea]
+set rings {}
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 3} {
+    continue
+  }
+  set pitch [expr {max([$layer getPitchX], [$layer getPitchY])}]
+  lappend rings [odb::dbObstruction_create $block $layer \
+    [expr {max([$die xMin], [$box xMin] - $pitch)}] [expr {max([$die yMin], [$box yMin] - $pitch)}] \
+    [expr {min([$die xMax], [$box xMax] + $pitch)}] [expr {min([$die yMax], [$box yMax] + $pitch)}]]
+}
+utl::info FLW 1129 "eco_route.tcl: [llength $rings] obstructions ringed for the detailed route"
+
 if {$unrouted > 0} {
   eco_detailed_route $block $kept_guides
 } else {
@@ -663,6 +927,9 @@ if {$unrouted > 0 && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+foreach ring $rings {
+  odb::dbObstruction_destroy $ring
+}
 
 # The router may move a neighbour's wires to clear a violation: those nets
 # are listed. It also writes back the clock nets of the trunk rule without
