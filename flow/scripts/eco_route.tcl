@@ -365,10 +365,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock nets whose sinks are over their slew limit after extraction (45
-# clock pins at SS on the top of run top_boundary, worst 55.9 ps) get the
-# first stronger driver of the same Vt that brings them ECO_SLEW_MARGIN
-# percent inside it, which design repair does not do for a clock. This goes
+# Clock nets whose sinks are within ECO_SLEW_MARGIN percent of their slew
+# limit after extraction, or over it (45 clock pins at SS on the top of run
+# top_boundary, worst 55.9 ps), get the first stronger driver of the same
+# Vt that brings them that margin inside it, which design repair does not
+# do for a clock. The margin is kept because every net is routed again: in
+# run signoff_s3 a leaf read 38.9 ps on the route stage's extraction and
+# 49.8 ps after the ECO. This goes
 # ahead of the branch step, which measures the tree as it will be.
 if {"design" in $::env(ECO_REPAIR)} {
   # The timer's slew report leaves out the SDC's clock path limit, so each
@@ -389,7 +392,7 @@ if {"design" in $::env(ECO_REPAIR)} {
     if {$net eq "" || $net eq "NULL"} {
       utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName]"
     }
-    if {[clock_sink_slew $net] <= $clock_transition} {
+    if {[clock_sink_slew $net] <= $clock_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
