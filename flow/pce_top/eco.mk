@@ -13,6 +13,10 @@ TOP_ECO_SLEW_MARGIN  = 10
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN  = 5
 
+# Registers behind the partitions' outputs read hold up to 7.5 ps later on
+# the views than in flat timing (run signoff_s3), so they take 8 ps more.
+TOP_ECO_BLOCK_HOLD_MARGIN = 8
+
 # ============================================================================
 # Routing
 # ============================================================================

@@ -159,7 +159,8 @@ eco-top: final-top
 	      ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef ECO_OUTPUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
 	      ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/5_route_drc.rpt ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) \
 	      ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) && \
+	      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	      ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
 	    $(TOP_ECO_ORFS) do-6_report do-gds && \

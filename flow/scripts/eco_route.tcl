@@ -4,7 +4,8 @@
 # Run by ORFS's 'run' target. ECO_INPUT and ECO_SDC name the routed database
 # and its constraints, ECO_SPEF its extracted parasitics, ECO_OUTPUT the
 # database written. ECO_REPAIR lists the repairs (design, setup, hold), and
-# ECO_SLEW_MARGIN, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN their margins.
+# ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_BLOCK_HOLD_MARGIN
+# their margins.
 # ECO_BRANCH_TCL, where set, is sourced ahead of the repairs, and
 # ECO_DRC_REPORT names the router violations whose nets are routed again,
 # and ECO_ROUTE_ALL set to 1 routes every net again from its guides.
@@ -317,6 +318,87 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_state "before the ECO"
+
+# The partition's views read hold at the top's registers behind its outputs
+# up to 7.5 ps later than flat timing at FF (run signoff_s3: +4.4 ps on the
+# views, -3.1 ps flat at u_gather/est_data_entry[49]). In this session only,
+# the clock pins of the registers that a block's outputs reach through
+# buffers and inverters take ECO_BLOCK_HOLD_MARGIN more hold uncertainty
+# than the SDC gives, so that hold repair leaves that much more there.
+proc block_output_registers {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      set inputs  0
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          incr inputs
+        } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend outputs [$other getNet]
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1} {
+        lappend nets [lindex $outputs 0]
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+if {[env_var_exists_and_non_empty ECO_BLOCK_HOLD_MARGIN]} {
+  set channel [open $::env(ECO_SDC) r]
+  set hold_uncertainties [regexp -all -inline -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $channel]]
+  close $channel
+  if {![llength $hold_uncertainties]} {
+    utl::error FLW 1131 "eco_route.tcl: $::env(ECO_SDC) sets no hold uncertainty"
+  }
+  set hold_uncertainty [tcl::mathfunc::max {*}[lmap {line value} $hold_uncertainties {set value}]]
+  set registers [block_output_registers $block]
+  set clock_pins {}
+  foreach name $registers {
+    foreach pin [get_pins -quiet $name/*] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  if {[llength $clock_pins] != [llength $registers]} {
+    utl::error FLW 1132 "eco_route.tcl: [llength $clock_pins] clock pins found for [llength $registers] registers behind the blocks' outputs"
+  }
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_BLOCK_HOLD_MARGIN)}] $clock_pins
+  utl::info FLW 1133 [format "eco_route.tcl: %d registers behind the blocks' outputs take %.1f ps of hold uncertainty" \
+    [llength $clock_pins] [expr {$hold_uncertainty + $::env(ECO_BLOCK_HOLD_MARGIN)}]]
+  report_worst_slack -min -digits 1
+}
 
 # Nets by the instance and pin names that they join
 proc net_topology {block} {
