@@ -12,41 +12,42 @@ line's clock-recovery block fills the notch in the northeast corner and hands ``
 of the notch, near its inner corner. APB, the resets and the test ports enter on the north edge above the
 top's corridor.
 
-Release 1.0 rests on two whole runs of ``make signoff``. The partition's figures in this document are those
-of run ``signoff_s2``, whose partition repeats that of run ``signoff_s1`` stage for stage, and the top's are
-those of its final stage in run ``signoff_s1`` where named, otherwise of ``top_route`` r2, the routed top of
-the earlier test build, as each section states. Every figure that involves the SRAMs rests on their
-typical-only views and is an estimate (section 11).
+Release 1.0 rests on whole runs of ``make signoff``. The partition's figures in this document are those
+of run ``signoff_s2``, whose partition the later runs repeat stage for stage, and the top's are those of run
+``signoff_s3_eco2``, the top's ECO stage of the third whole run ``signoff_s3`` run again on the same routed
+database, with its sign-off, own checks and hand-off, where not named otherwise. The top is not signed off
+(section 5). Every figure that involves the SRAMs rests on their typical-only views and is an estimate
+(section 11).
 
 2 Hand-off files
 ================
 
 ``make handoff`` writes the files below under ``build/handoff`` (``HANDOFF`` names another folder), one
 folder per level, from the final stages' files, where LEVEL is ``pce_part`` or ``pce_top``. None of it is
-committed. The sizes are those of the test build on the release run's databases.
+committed. The sizes are those of the hand-off built on run ``signoff_s3_eco2``'s databases.
 
 ===================================  ==========  ==========  ===================================================
 File                                 pce_part    pce_top     Contents
 ===================================  ==========  ==========  ===================================================
-``LEVEL.gds``                        155.3 MB    310.6 MB    Final layout; the top's with the partitions merged
-``LEVEL.lef``                        202 kB      723 kB      Abstract with signal and supply pins as laid out,
+``LEVEL.gds``                        153.9 MB    319.7 MB    Final layout; the top's with the partitions merged
+``LEVEL.lef``                        202 kB      726 kB      Abstract with signal and supply pins as laid out,
                                                              and obstructions on every occupied layer
 ``LEVEL_CORNER.lib``                 1.0 MB      3.7 MB      Liberty view at slow, fast and typical, each view
                                                              written in a session of its own
 ``LEVEL_CORNER_min.lib``             1.0 MB      3.7 MB      Min companion of each view, for
                                                              ``read_liberty -min``
-``LEVEL.v``                          23.0 MB     13.1 MB     Final netlist with the scan chains
-``LEVEL_pwr.v``                      37.2 MB     51.6 MB     Netlist with supply connections for LVS, physical
+``LEVEL.v``                          22.7 MB     13.8 MB     Final netlist with the scan chains
+``LEVEL_pwr.v``                      37.0 MB     52.8 MB     Netlist with supply connections for LVS, physical
                                                              cells included
-``LEVEL_CORNER.spef``                174.3 MB    125.1 MB    Parasitics at each extraction corner
-``sdc/LEVEL_MODE_CORNER.sdc``        4.3 kB      10.3 kB     Stand-alone constraints, 12 files a level
+``LEVEL_CORNER.spef``                172.8 MB    134.5 MB    Parasitics at each extraction corner
+``sdc/LEVEL_MODE_CORNER.sdc``        4.3 kB      10.4 kB     Stand-alone constraints, 12 files a level
 ===================================  ==========  ==========  ===================================================
 
 The partition's GDS is its final GDS. The top's is the flow's final GDS, which already merges the partitions,
 less a second copy of every library cell's shapes: the merge adds the partition GDS's copies of the standard
 cells and vias to the ones already read, so each of their shapes is in the flow's file twice. The hand-off
-step removes the second copy (17,295 shapes in 152 cells) and then checks that the merged ``pce_part`` is
-placed four times with the same 32,335,900 shapes on 35 layers as the partition's own GDS
+step removes the second copy (17,415 shapes in 152 cells) and then checks that the merged ``pce_part`` is
+placed four times with the same 32,213,741 shapes on 35 layers as the partition's own GDS
 (``flow/scripts/handoff_gds.py``).
 
 The partition's LEF and Liberty are the views that the top was built and signed off with. Both levels'
@@ -148,12 +149,10 @@ Port budgets                           380/380/420/5   ``smp_in``, ``smp_out``, 
 ============================
 
 The partition's results below are those of ``signoff_s2``, which are the same figures as those of
-``signoff_s1`` and its release run, and the top's are still those of ``top_route`` r2, since no top sign-off
-run of a whole run has ended (the flat timing of ``signoff_s1``'s top final stage
-reads setup -47.2 ps in ``func_aged`` at SS, and every other mode met). All are from whole sign-off runs at
-SS, TT and FF. The worst corner is named with each figure. Aging shows as the difference between the aged
-and the fresh modes. Transitions and the trunk layers do not depend on the mode, since derates change
-delays but not slews, and are the same in all four.
+``signoff_s1`` and ``signoff_s3``, and the top's are those of the sign-off of run ``signoff_s3_eco2``. All
+are from whole sign-off runs at SS, TT and FF. The worst corner is named with each figure. Aging shows as
+the difference between the aged and the fresh modes. Transitions and the trunk layers do not depend on the
+mode, since derates change delays but not slews, and are the same in all four.
 
 ==========  ============  ========================  ========================  ========================
 Level       Mode          Setup WNS (ps)            Hold WNS (ps)             Aging cost, setup (ps)
@@ -162,10 +161,10 @@ pce_part    func_aged     +28.7 (SS)                +8.5 (FF)                 16
 pce_part    func_fresh    +45.6 (SS)                +11.9 (FF)
 pce_part    shift_aged    +3,652.3 (SS)             +8.5 (FF)                 16.9 at SS
 pce_part    shift_fresh   +3,669.2 (SS)             +11.9 (FF)
-pce_top     func_aged     -27.7 (SS, 68 endpoints)  -6.2 (FF, 11 endpoints)   67.3 at SS
-pce_top     func_fresh    +39.6 (SS)                -2.8 (FF, 3 endpoints)
-pce_top     shift_aged    +198.9 (SS)               -6.2 (FF, 11 endpoints)   37.9 at SS
-pce_top     shift_fresh   +236.8 (SS)               -2.8 (FF, 3 endpoints)
+pce_top     func_aged     -54.3 (SS, 13 endpoints)  +4.2 (FF)                 65.5 at SS
+pce_top     func_fresh    +11.2 (SS)                +8.9 (FF)
+pce_top     shift_aged    +41.7 (SS)                +4.2 (FF)                 48.1 at SS
+pce_top     shift_fresh   +89.8 (SS)                +8.9 (FF)
 ==========  ============  ========================  ========================  ========================
 
 The transitions and the trunk layers of the same runs are given below, for every mode.
@@ -175,13 +174,15 @@ Level       Data transition, limit 80 ps         Clock transition, limit 40 ps  
 ==========  ===================================  ==================================  ==============================
 pce_part    78.6 ps at SS, none over             27.9 ps at TT, none over            95.7% of 4,355 um on M5-M6
                                                                                      (limit 95%)
-pce_top     1,352 ps at SS, 450 pins over (252   140.4 ps at TT, 7 pins over         95.8% of 9,192 um on M6-M7
-            at TT, 231 at FF), on long nets                                          (limit 95%)
+pce_top     246.3 ps at SS, 102 pins over (66    37.1 ps at TT, none over            94.9% of 11,374 um on M6-M7
+            at TT, 60 at FF), on long nets                                           (limit 95%)
 ==========  ===================================  ==================================  ==============================
 
 The trunk figures come from ``make clock-layers-part`` and ``make clock-layers-top``. The top's setup miss
-lies on the paths from lane 3's sample outputs to the output retiming, and its worst data transitions on the
-partitions' configuration inputs.
+lies on the paths from lane 3's sample outputs to the output retiming, where the ECO's rerouted nets came
+back longer than its session read them, and so do its worst data transitions (``runs/signoff_s3_eco2.rst``).
+Flat timing of the top (``make flat-timing``) reads setup -52.7 ps in ``func_aged`` at slow and meets every
+other mode, and hold in every mode (+4.2 ps at fast).
 
 6 Pin order
 ===========
@@ -219,19 +220,19 @@ early and late, over the top's own registers).
 ========  ================  ================  ==============  ============  =======================
 Corner    Budget mean (ps)  Late mean (ps)    Range (ps)      Spread (ps)   Port registers (ps)
 ========  ================  ================  ==============  ============  =======================
-SS        688.6             756.0             703.2 to 846.6  143.4         -52.8 to +87.6
-TT        516.5             578.1             524.3 to 637.9  113.6         -53.8 to +59.2
-FF        419.4             476.4             423.3 to 521.5  98.2          -53.1 to +44.5
+SS        574.8             635.7             607.9 to 730.0  122.0         -23.1 to +16.3
+TT        435.1             487.9             453.8 to 545.9  92.1          -12.8 to +20.6
+FF        355.9             404.0             363.6 to 441.9  78.3          -10.4 to +24.2
 ========  ================  ================  ==============  ============  =======================
 
-The port registers lie up to 88 ps from the mean at SS, against the 30 ps of the Champagne-PCE
-specification, section 8, so the neighbours' budgets see that much skew on the ports; this is an open item
-of ``top_route`` r2. The partitions' register means lie -2.8 to +12.0 ps from the top's own at SS (752.8 ps
-for the top's, 750.0 to 764.8 ps for the partitions'). The SS row is the check's record of ``top_route`` r2,
-and the TT and FF rows the same check on the same databases with ``CLOCK_TREE_CORNER`` set.
+The port registers lie within 24.2 ps of the mean at every corner, inside the 30 ps of the Champagne-PCE
+specification, section 8, and sign-off's port skew is met in every mode and corner. The partitions'
+register means lie +2.4 to +12.9 ps from the top's own at SS (628.9 ps for the top's, 631.3 to 641.8 ps for
+the partitions'). The SS row is the own check of run ``signoff_s3_eco2``, and the TT and FF rows the same
+check on the same databases with ``CLOCK_TREE_CORNER`` set.
 
-``pclk`` enters on the north edge and reaches its registers at a mean of 94.2 ps at SS, 55.8 ps at FF and
-69.5 ps at TT. The APB budgets count from that mean as the core budgets count from the core clock's.
+``pclk`` enters on the north edge and reaches its registers at a mean of 110.4 ps at SS, 80.9 ps at TT and
+64.1 ps at FF. The APB budgets count from that mean as the core budgets count from the core clock's.
 
 8 Supply hand-off
 =================
@@ -239,22 +240,19 @@ and the TT and FF rows the same check on the same databases with ``CLOCK_TREE_CO
 The top is fed from the package bump array: a 16 um pad per rail on each 50 um pitch on the M9 straps, the
 VSS array half a pitch off the VDD array in both directions, and only pads wholly on the die and off the
 notch. ``flow/pce_top/power_sources.tcl`` writes the feed points for sign-off, and the figures below are
-those of ``top_route`` r2 at TT (0.70 V) under the bench's workload.
+those of the sign-off of run ``signoff_s3_eco2`` at TT (0.70 V) under the bench's workload.
 
 ==========  ======  ==============  ======================  ===============  =========================================
 Rail        Pads    Feed points     Current                 Drop             Worst place
 ==========  ======  ==============  ======================  ===============  =========================================
-VDD         112     2,688 on M9     573 mA, 5.1 mA a pad    36.7 mV, 5.24%   ``u_part3`` at (90.9, 758.7) um
-VSS         95      2,280 on M9     573 mA, 6.0 mA a pad    33.2 mV, 4.74%   ``u_part0`` at (90.9, 110.3) um
+VDD         112     2,688 on M9     552 mA, 4.9 mA a pad    9.17 mV, 1.31%   ``u_part3`` at (90.9, 758.7) um
+VSS         95      2,280 on M9     552 mA, 5.8 mA a pad    7.92 mV, 1.13%   ``clkbuf_macro_pin_4`` at (367.9, 576.2) um
 ==========  ======  ==============  ======================  ===============  =========================================
 
-The current is the sign-off power of 401 mW at 0.70 V, of which 349 mW is in the partitions and the SRAMs.
-Each partition draws 81.3 mW by its own run and drops 0.39% on VDD and 0.35% on VSS inside itself. The top's
-drop misses its 1.5% share by more than three times, because the grid of r2 carried no M8 over the
-partitions and only 15% of M9 for each net. The grid of the flow now has 2.0 um M8 and M9 straps over the
-whole die and five-pad stacks at every partition pin crossing. Built again on r2's database it reads 1.382%
-on VDD and 1.128% on VSS at sign-off, and 1.069% and 0.964% with the partitions' current spread along their
-pins (run record "Top power grid from its current"). It is not yet in a routed top.
+The current is the sign-off power of 386.1 mW at 0.70 V. Each partition draws 77.1 mW by its own run
+(``signoff_s2``) and drops 0.364% on VDD and 0.376% on VSS inside itself, within its 0.5% share, so the
+two levels together stay within the 2% limit on each rail. Sign-off's solver draws each partition's current
+at the midpoints of its M6 supply pins.
 
 9 Hand-off SDC against the project's SDC
 ========================================
@@ -269,30 +267,30 @@ in sign-off. The figures are below, setup and hold WNS in ps, project against ha
 ========  ===========  =======  ==============  ===============  =============  ==============
 Level     Mode         Corner   Setup, project  Setup, hand-off  Hold, project  Hold, hand-off
 ========  ===========  =======  ==============  ===============  =============  ==============
-pce_part  func_aged    slow     +28.0           +28.0            +28.4          +28.4
-pce_part  func_aged    fast     +164.0          +164.0           +7.1           +7.1
-pce_part  func_aged    typical  +114.3          +114.3           +15.7          +15.7
-pce_part  func_fresh   slow     +44.5           +44.5            +37.2          +37.2
-pce_part  func_fresh   fast     +172.9          +172.9           +12.5          +12.5
-pce_part  func_fresh   typical  +126.8          +126.8           +21.7          +21.7
-pce_part  shift_aged   slow     +3649.3         +3649.3          +34.4          +34.4
-pce_part  shift_aged   fast     +3786.6         +3786.6          +7.1           +7.1
-pce_part  shift_aged   typical  +3736.7         +3736.7          +20.1          +20.1
-pce_part  shift_fresh  slow     +3666.8         +3666.8          +37.2          +37.2
-pce_part  shift_fresh  fast     +3796.0         +3796.0          +12.5          +12.5
-pce_part  shift_fresh  typical  +3749.1         +3749.1          +21.7          +21.7
-pce_top   func_aged    slow     -27.7           -27.7            +1.1           +1.1
-pce_top   func_aged    fast     +206.9          +206.9           -6.2           -6.2
-pce_top   func_aged    typical  +139.4          +139.4           -0.7           -0.7
-pce_top   func_fresh   slow     +39.6           +39.6            +31.5          +31.5
-pce_top   func_fresh   fast     +238.3          +238.3           -2.8           -2.8
-pce_top   func_fresh   typical  +179.5          +179.5           +11.9          +11.9
-pce_top   shift_aged   slow     +198.9          +198.9           +27.5          +27.5
-pce_top   shift_aged   fast     +534.0          +534.0           +7.6           +7.6
-pce_top   shift_aged   typical  +413.0          +413.0           +15.1          +15.1
-pce_top   shift_fresh  slow     +236.8          +236.8           +32.1          +32.1
-pce_top   shift_fresh  fast     +553.5          +553.5           +9.3           +9.3
-pce_top   shift_fresh  typical  +439.2          +439.2           +17.0          +17.0
+pce_part  func_aged    slow     +28.7           +28.7            +17.6          +17.6
+pce_part  func_aged    fast     +159.0          +159.0           +8.5           +8.5
+pce_part  func_aged    typical  +112.3          +112.3           +11.0          +11.0
+pce_part  func_fresh   slow     +45.6           +45.6            +32.8          +32.8
+pce_part  func_fresh   fast     +168.5          +168.5           +11.9          +11.9
+pce_part  func_fresh   typical  +124.4          +124.4           +20.8          +20.8
+pce_part  shift_aged   slow     +3651.2         +3651.2          +33.0          +33.0
+pce_part  shift_aged   fast     +3782.9         +3782.9          +10.6          +10.6
+pce_part  shift_aged   typical  +3735.6         +3735.6          +19.2          +19.2
+pce_part  shift_fresh  slow     +3668.0         +3668.0          +35.2          +35.2
+pce_part  shift_fresh  fast     +3792.2         +3792.2          +11.9          +11.9
+pce_part  shift_fresh  typical  +3747.8         +3747.8          +21.2          +21.2
+pce_top   func_aged    slow     -54.3           -54.3            +22.8          +22.8
+pce_top   func_aged    fast     +175.5          +175.5           +4.2           +4.2
+pce_top   func_aged    typical  +111.4          +111.4           +14.7          +14.7
+pce_top   func_fresh   slow     +11.2           +11.2            +30.9          +30.9
+pce_top   func_fresh   fast     +193.7          +193.7           +8.9           +8.9
+pce_top   func_fresh   typical  +140.2          +140.2           +17.6          +17.6
+pce_top   shift_aged   slow     +41.7           +41.7            +22.8          +22.8
+pce_top   shift_aged   fast     +448.9          +448.9           +4.2           +4.2
+pce_top   shift_aged   typical  +302.8          +302.8           +14.7          +14.7
+pce_top   shift_fresh  slow     +89.8           +89.8            +30.9          +30.9
+pce_top   shift_fresh  fast     +474.6          +474.6           +8.9           +8.9
+pce_top   shift_fresh  typical  +336.6          +336.6           +17.6          +17.6
 ========  ===========  =======  ==============  ===============  =============  ==============
 
 The hand-off SDC times the same as the project's SDC in all 24 sessions: WNS and TNS agree, and each of
@@ -300,9 +298,11 @@ the partition's 1,227 and the top's 4,403 ports agrees to 0.002 ps, the rounding
 The check fails on a bad input: with one sample input budget 10 ps short (``make test-handoff-sdc-part``)
 it reports the port slacks 10 ps apart.
 
-In the functional modes these sessions are within 0.4 ps of the sign-off runs, whose extraction adds via
-resistances. In the shift modes they are not: the top's hold reads +7.6 ps at FF in ``shift_aged``, where
-sign-off reads -6.2 ps, and up to 26 ps more elsewhere, and the partition's up to 6 ps more. These sessions
+On the top of run ``signoff_s3_eco2`` these sessions give sign-off's setup in every mode and corner, and
+its hold at FF, where hold is worst, to 0.01 ps (setup -54.3 ps at slow and hold +4.2 ps at fast in
+``func_aged``). Their hold in the aged modes reads 2.8 ps lower than sign-off's at slow and 0.2 ps lower
+at typical. On earlier databases the shift modes differed more: the top's hold read up to 26 ps more than
+sign-off's, and the partition's up to 6 ps more. These sessions
 read the kit's clock-gate view as installed, in which a gate held open by ``test_mode`` passes no clock, so
 the registers behind the gates go untimed in shift. Sign-off mends that view. Chip-level timing of the shift
 modes must do the same, with either SDC.
@@ -318,38 +318,44 @@ derates by 1.05. Clock and test ports are left out, and at the top the unread AP
 view has no arc, and ``rst_n`` and ``presetn``, whose bound is a ``set_max_delay`` from the pin that a
 Liberty file cannot carry. The view's port slack less the flat one is given below in ps, as the range over
 each group of ports; a positive figure means that the view is optimistic. The partition's figures are
-those of run ``signoff_s2``; the top's are from its views written on run ``signoff_s1``'s top at TT
-(``runs/part_views.rst``, section 7).
+those of run ``signoff_s2``, which the hand-off on run ``signoff_s3``'s partition repeated, and the top's
+those of the hand-off on run ``signoff_s3_eco2``. The top's APB ports are given apart.
 
-==========  ========  ==================  ==================  ==================  ==================
-Level       Corner    Inputs, setup       Inputs, hold        Outputs, setup      Outputs, hold
-==========  ========  ==================  ==================  ==================  ==================
-pce_part    slow      -4.6 to 0.0         -1.6 to +1.2        +0.1                +0.7
-pce_part    fast      -2.2 to -0.8        -1.9 to -0.5        +0.1                +0.3
-pce_part    typical   -3.5 to -1.2        -2.0 to -0.2        +0.1                +0.5
-pce_top     typical   -8.3 to +0.5        -3.3 to +4.3        +0.1                +1.1
-==========  ========  ==================  ==================  ==================  ==================
+==================  ========  ==================  ==================  ==================  ==================
+Level and ports     Corner    Inputs, setup       Inputs, hold        Outputs, setup      Outputs, hold
+==================  ========  ==================  ==================  ==================  ==================
+pce_part            slow      -4.6 to 0.0         -1.6 to +1.2        +0.1                +0.7
+pce_part            fast      -2.2 to -0.8        -1.9 to -0.5        +0.1                +0.3
+pce_part            typical   -3.5 to -1.2        -2.0 to -0.2        +0.1                +0.5
+pce_top, not APB    slow      -5.7 to 0.0         -1.9 to +1.5        +0.1                +1.6
+pce_top, not APB    fast      -4.2 to +0.2        -4.1 to -1.2        +0.2                +0.7
+pce_top, not APB    typical   -5.2 to +0.5        -3.8 to -0.4        +0.1                +1.1
+pce_top, APB        slow      -11.1 to -9.1       +8.2 to +10.2       +3.1                -1.9
+pce_top, APB        fast      -5.2 to -2.6        +0.6 to +1.9        +3.1                -2.3
+pce_top, APB        typical   -7.4 to -5.3        +3.0 to +4.9        +3.0                -2.1
+==================  ========  ==================  ==================  ==================  ==================
 
-The partition passes at every corner. The top's sample and stream ports agree within +0.5 and -4.3 ps, but
-its APB inputs do not: ``apb_psel`` reads 8.3 ps pessimistic for setup and ``apb_pwdata`` 4.3 ps
-optimistic for hold. The views are written against an ideal clock edge and their checks are scalar, so the
-slower edge that the APB clock's port buffer gives inside the top is not in them. A chip-level reader
-should add 5 ps of hold margin on the APB inputs, or time them flat.
+The partition passes at every corner. The top's sample, stream and configuration ports agree within the
+bounds but for ``mtx_ready``, whose setup reads 5.7 ps pessimistic at slow and 5.2 ps at typical. The APB
+ports do not: the inputs read up to 11.1 ps pessimistic for setup and up to 10.2 ps optimistic for hold at
+slow, and the outputs 3.1 ps optimistic for setup. The views are written against an ideal clock edge and
+their checks are scalar, so the slower edge that the APB clock's port buffer gives inside the top is not
+in them. A chip-level reader should add 11 ps of hold margin on the APB inputs, or time them flat.
 
 11 What was run and what was not
 ================================
 
-The hand-off was built and checked on the release run's databases, with the test build's figures given in
-sections 2, 9 and 10. The checks and their results are listed below.
+The hand-off was built and checked on the databases of run ``signoff_s3_eco2``, whose figures sections 2,
+9 and 10 give. The checks and their results are listed below.
 
 =========================================  =================================================================
 Check                                      Result
 =========================================  =================================================================
 Top GDS against the partition's GDS        Pass after the second copies are removed (section 2)
 Hand-off SDC against the project's SDC     Pass in 24 sessions; seen to fail on a budget 10 ps short
-Views against flat timing                  Pass at the partition, fail at the top's APB inputs (section 10);
-                                           seen to fail with one port 8 ps either way
-                                           (``make test-handoff-views-part``)
+Views against flat timing                  Pass at the partition, fail at the top's APB ports and
+                                           ``mtx_ready`` (section 10); seen to fail with one port 8 ps
+                                           either way (``make test-handoff-views-part``)
 Pin order against the LEF                  Pass, 4,405 pins; seen to fail with ``clk`` moved 0.1 um
                                            (``make test-pin-order``)
 Partition SPEF against the flow's          Identical but for the date
@@ -359,12 +365,12 @@ The following was not run, or is an estimate.
 
 - The SRAMs have a typical Liberty view only, so every timing and power figure that involves them is an
   estimate at SS and FF: the partition's history and the top's table and matrix paths, their share of the
-  401 mW, and the drop that follows from it. The hand-off SDC derates them by 0.90 and 1.10 times aging, the
+  386 mW, and the drop that follows from it. The hand-off SDC derates them by 0.90 and 1.10 times aging, the
   views inherit the same.
 - The flow's ``make lvs`` fails as installed. LVS of both levels is that of sign-off on the flow's final GDS,
   and the power-connected netlists and the de-duplicated top GDS were not run through LVS or DRC again.
-- The shift-mode sessions read the kit's clock-gate view as installed (section 9), so the hand-off figures
-  of the shift modes are not sign-off's.
+- The shift-mode sessions read the kit's clock-gate view as installed (section 9), so their hold differs
+  from sign-off's by up to 2.8 ps on this top.
 - The hand-off files were not read back by a chip-level tool.
 - The clock figures of section 7 were taken in ``func_aged`` only.
 

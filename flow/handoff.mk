@@ -235,7 +235,7 @@ test-handoff-views-part: handoff-check-views-part
 # LEF. PIN_ORDER_DOC names the document and PIN_ORDER_RUN the run whose
 # database it reads.
 PIN_ORDER_DOC ?= doc/pin_order.rst
-PIN_ORDER_RUN ?= top_route r2
+PIN_ORDER_RUN ?= signoff_s3_eco2
 PIN_ORDER_BAD  = $(HANDOFF_WORK)/pin_order_bad
 
 define pin_order

@@ -50,6 +50,7 @@ top_boundary_eco4   pce_top   b090314     ECO to GDS       -62.7      -769      
 signoff_s3          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 signoff_s3 final    pce_top   b090314     final stage      -38.5      -4,071      -7.2 SS   0         1 router     see record
 signoff_s3          pce_top   b090314     ECO to GDS       -84.6      -300        +4.4      0         1 router     see record
+signoff_s3_eco2     pce_top   b090314     signoff          -54.3      -256        +4.2      0         0 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -94,3 +95,7 @@ The runs that decided something have a record of their own:
 - ``signoff_s3.rst``: the third whole ``make signoff`` from a fresh clone, resumed at later commits; the
   partition signed off again, the top through its ECO stage and sign-off (signoff_s3). The top rows give
   the flow's own final reports on the extraction; the record gives sign-off's.
+- ``signoff_s3_eco2.rst``: the top's ECO stage of run signoff_s3 run again with wire-bound nets cut along
+  their routes, a ring round the notch for the detailed route, a clock margin and a hold margin behind the
+  partitions' outputs, with its sign-off, own checks and hand-off (signoff_s3_eco2). The row gives
+  sign-off's figures.

@@ -7,36 +7,33 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions after its ECO stage, run signoff_s3](runs/pictures/pce_top_routed_s3.png)
+![Routed top with its four partitions after its ECO stage, run signoff_s3_eco2](runs/pictures/pce_top_routed_eco2.png)
 
 The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff`
 from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the
-same partition pass (run `signoff_s1`, which the later partitions repeat stage for stage). The top is
-**not signed off**. Its latest judgement is run `signoff_s3` (`runs/signoff_s3.rst`), the third whole run,
-whose top was built through its ECO stage with the H-tree legs ending beside the partitions' pins, the
-register branch set from the lead that extraction gave, and an ECO that now estimates the nets it changes.
-Its sign-off reads `SIGNOFF FAIL pce_top (not signed off): 23 passed; failed: routing, drc, record; open:
-slack, clocks, electrical`, where drc failed only on its pending row, the first DRC of a top run to its
-end finding no rule beyond those that stock blocks break. On that top, sign-off's hold, LVS, grid, power
-and every check of the design and its bench pass, and so do the project's own clock check (port registers -23.6 to +17.2 ps about their mean, limit 30 ps, for the
-first time), scan shift, SLVT share and channel widths. Setup misses by 84.6 ps on 18 endpoints, worst
-on lane 3's output registers (TNS -294 ps), where the top's wire from `u_part3` runs about 490 um through
-20 buffers past the notch's corner; 110 data pins are over the slew limit at SS; the trunk share is 94.9%
-against 95%; the rest is given below and in `signoff/pending`. The ECO's repair rounds on the extraction
-(commit e394495) came after that run and have not been routed in a whole run. Release 1.0 (below) rests
-on these runs.
+same partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco2`
+(`runs/signoff_s3_eco2.rst`): the top's ECO stage of the third whole run `signoff_s3` run again at commit
+e37b518 on the same routed database, with buffers cut into wire-bound nets along their routes, a ring round
+the notch for the detailed route, a clock margin and a hold margin behind the partitions' outputs. Its
+sign-off reads `@VERDICT@`. On that top, sign-off's hold, clocks (every clock pin within 40 ps, port skew
+met), static drop (1.31% VDD, 1.13% VSS), LVS, grid, power and every check of the design and its bench
+pass; the ECO's detailed route ended with no violation. Setup misses by 54.3 ps on 13 endpoints (TNS -255.5 ps),
+ten of them lane 3's output registers, the others a scan link behind a lockup latch (-8.4 ps) and two of
+`u_part0`'s configuration inputs (-4.8 ps), and 102 data pins are over the slew limit at SS, worst 246 ps:
+73 of them were over it before the ECO, and the worst are nets whose driver the ECO sized on the route
+stage's extraction and whose new route then took a longer way. The project's clock, scan shift, SLVT and
+channel checks pass on the top; the trunk share is 94.9% against 95%; flat timing misses setup by 52.7 ps in `func_aged` at slow and meets hold in every mode. The rest is given below
+and in `signoff/pending`. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of a run: `signoff_s3` (`runs/signoff_s3.rst`), the
-third whole `make signoff` from a fresh clone, for the top's routed figures and the partition's sign-off,
-`signoff_s2` at commit 6263cbc (`runs/signoff_s2.rst`) for the partition's own checks, which `signoff_s3`
-repeats stage for stage, and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each
-row names. Run `signoff_s3` was resumed at later commits as its stages came up: its top's ECO stage ran at
-commit 7f3636f, its earlier stages at 629ea31 to 3b154aa. Its own make had not reached the project's own
-checks when this was written, so the top's own checks were run on its databases by the same make targets
-in a folder of their own. Figures that involve the SRAMs rest on their typical-only views, so they are
-estimates.
+The table below compares each target with the figure of a run: `signoff_s3_eco2`
+(`runs/signoff_s3_eco2.rst`), the top's ECO stage of run `signoff_s3` run again at commit e37b518 with its
+sign-off and own checks, for the top's routed figures; `signoff_s3` (`runs/signoff_s3.rst`), the third
+whole `make signoff` from a fresh clone, for the top's earlier stages and the partition's sign-off;
+`signoff_s2` at commit 6263cbc (`runs/signoff_s2.rst`) for the partition's own checks, which the later
+runs repeat stage for stage; and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as
+each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -52,21 +49,21 @@ estimates.
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3`, 7f3636f |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.9% of 11,365 um (580 um on M2 to M5, 152 um of it on two nets) | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3`, 7f3636f |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3`, 7f3636f |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -84.6 ps (SS, `func_aged`, 18 endpoints, TNS -294 ps, lane 3's output registers first), -16.7 ps in `func_fresh`; every hold check met | sign-off on `signoff_s3`, 7f3636f |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3_eco2`, e37b518 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.9% of 11,374 um | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3_eco2`, e37b518 |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco2`, e37b518 |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -54.3 ps (SS, `func_aged`, 13 endpoints, TNS -255.5 ps, ten of them lane 3's output registers); every other mode, and every hold check, met | sign-off on `signoff_s3_eco2`, e37b518 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
-| Top data and clock transition | 80 ps, 40 ps | 110 data pins over at SS, worst 210 ps; clock pins: one over, 45.8 ps at TT on `u_coef_dist/coef_valid[2]` (14 pins, worst 47.3 ps, on `top_boundary_eco3`) | sign-off electrical and clocks on `signoff_s3`, 7f3636f |
-| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3`, 7f3636f |
-| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; the router left one M2 spacing violation against the notch's obstruction, which sign-off's routing check fails | sign-off on `signoff_s3`, 7f3636f |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -23.6 to +17.2 ps about 635.9 ps, partitions' register means 630.9 to 642.9 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3`, 7f3636f |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -82.8 ps (`func_aged` slow, TNS -298.5 ps) and -16.7 ps (`func_fresh` slow); hold -3.1 ps (`func_aged` fast, TNS -30.5 ps) and -2.9 ps (`shift_aged` fast); the rest met | `make flat-timing` on `signoff_s3`, 7f3636f |
+| Top data and clock transition | 80 ps, 40 ps | 102 data pins over at SS, worst 246 ps (73 of them over the limit before the ECO); every clock pin within the limit at every corner | sign-off electrical and clocks on `signoff_s3_eco2`, e37b518 |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco2`, e37b518 |
+| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; the detailed route ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco2`, e37b518 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -23.1 to +16.3 ps about 635.7 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco2`, e37b518 |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -52.7 ps (`func_aged` slow, TNS -256.2 ps); every other mode, and hold in every mode (+4.2 ps at fast), met | `make flat-timing` on `signoff_s3_eco2`, e37b518 |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
 | Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
-| Hand-off SDC against the project's SDC | same slack at every port | partition 12 of 12 sessions within 0.01 ps | `make handoff-part`, `signoff_s2`, 6263cbc |
-| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top at TT -8.3 to +4.3 ps on APB inputs, within +1.1/-4.3 ps elsewhere | `make handoff-part`, `signoff_s2`, 6263cbc; top views on `signoff_s1`'s top, 228abcb |
+| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps | `make handoff` on `signoff_s3_eco2`, e37b518 |
+| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top within -5.7/+1.6 ps but for the APB ports (inputs up to 11.1 ps pessimistic for setup and 10.2 ps optimistic for hold at slow, outputs 3.1 ps optimistic for setup) | `make handoff` on `signoff_s3_eco2`, e37b518 |
 
 ## Status
 
@@ -123,29 +120,36 @@ Closed:
   nets had no wire at all in the session (`runs/top_boundary.rst`, section 4.6). Hold at FF went from
   -13.6 ps to -0.2 ps on `top_boundary` and is met in run `signoff_s3`. A clock leaf over the limit at
   the strongest drive is split between two drivers.
+- Three of the top's misses in run `signoff_s3` are closed by the ECO of run `signoff_s3_eco2`
+  (`runs/signoff_s3_eco2.rst`): the router's M2 spacing violation against the notch (a ring one pitch
+  wide round the notch's obstruction above M2 during the ECO's detailed route, which then ended with no
+  violation), the clock pin over the limit (the clock step now takes every leaf within 10% of the limit,
+  since every net is routed again), and flat timing's hold at the partitions' outputs (8 ps more hold
+  margin at the registers behind them in the ECO session). Sign-off's routing, clocks and hold, and flat
+  timing's hold, pass on that top.
 
 Open:
 
-- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3` after its ECO stage
-  (`runs/signoff_s3.rst`): setup -84.6 ps on 18 endpoints, lane 3's output registers first and `u_part0`'s
-  configuration inputs next (TNS -294 ps), 110 data
-  pins over the slew limit at SS (worst 210 ps), hold met, and the clocks, DRC and flat timing as given in
-  the table. Lane 3's top wire from `u_part3` runs about 490 um through 20 buffers, mostly BUFx3 at a
-  25 um pitch with three stacked pairs 2 to 3 um apart, and costs 690 ps; the worst endpoint's net
-  passes the notch's corner, where the ECO's new buffer drove 31.6 fF through a detour that its placement
-  estimate missed. A planned chain of stronger repeaters in the corridor is the next step.
-- The ECO's repairs read a resized cell's nets on the placement estimate. On `signoff_s3`'s final stage
-  setup repair ended at +5.4 ps in the session and at -9.3 ps once the extraction was read again; the ECO
-  now repeats its repairs on the extraction (commit e394495, +5.1 ps in the session after two more
-  rounds), which a whole run has not yet routed. New nets keep the placement estimate: a global-route
-  estimate in the ECO session found no routes (EST-0005) or stopped design repair (RSZ-0074).
-- The top's trunk share, 94.9% against 95% on run `signoff_s3`: 152 um of the 580 um on M2 to M5 are on
-  two nets, the lane 1 tap's run to its delay buffers beside `u_part1`'s edge on M5 (the grid's via
-  stacks take M7 there) and a cluster net of the interpolator's gated clock on M4 and M5.
-- The top's route stage and ECO in run `signoff_s3` ended with one M2 spacing violation against the
-  notch's obstruction at (199.68, 603.32) um, which sign-off's routing check fails.
-- Sign-off's record of the top's figures (`runs/signoff.csv`) is that of run `top_route` r2; it was not
-  renewed for run `signoff_s3`, whose cell area, power and setup differ beyond its bounds.
+- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco2`
+  (`runs/signoff_s3_eco2.rst`): setup -54.3 ps on 13 endpoints (TNS -255.5 ps), ten of them lane 3's
+  output registers, and 102 data pins over the slew limit at SS (worst 246 ps); hold, clocks, routing,
+  drop and flat-timing hold pass. The worst path crosses a net whose driver the ECO sized from BUFx4f to
+  BUFx12f on the route stage's extraction (load slew 99.8 to 71.2 ps in the session): the ECO routes
+  every changed net again from a new global route, and that net came back at 33.6 fF with the next input
+  at 246 ps. Of the 102 pins, 73 were over the limit before the ECO and 29 are new. A second ECO pass on
+  the ECO's own extraction, or keeping the old guides of nets whose pins only moved with a resized cell,
+  is the next step. Lane 3's top wire from `u_part3` runs about 490 um through about 20 buffers, mostly
+  BUFx3 at a 25 um pitch, and costs 690 ps (`runs/signoff_s3.rst`); a chain of stronger repeaters in the
+  corridor, planned at placement, would need about half of that.
+- The ECO reads new nets and resized cells' nets on the placement estimate, corrected up to three times
+  on the extraction within the session (commit e394495). A net whose routed wire sets its slew at the
+  strongest driver is cut along its route (commit 59830be), but the route that the ECO gives a changed
+  net is not known in the session. A global-route estimate in the ECO session found no routes (EST-0005)
+  or stopped design repair (RSZ-0074).
+- The top's trunk share, 94.9% of 11,374 um against 95% on run `signoff_s3_eco2`. On run `signoff_s3`,
+  152 um of the 580 um on M2 to M5 were on two nets, the lane 1 tap's run to its delay buffers beside
+  `u_part1`'s edge on M5 (the grid's via stacks take M7 there) and a cluster net of the interpolator's
+  gated clock on M4 and M5.
 - Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
   parasitics), so nets routed round the partitions reach the final stage over the slew limit and are
   left to the ECO stage. Buffer removal in timing repair with a second design repair made setup worse
@@ -155,8 +159,10 @@ Open:
   -128 ps on `cfg_wdata` into `u_part0` and closes it at global route.
 - The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
   minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
-- The top's hand-off views differ from flat timing on the APB inputs (8.3 ps pessimistic setup, 4.3 ps
-  optimistic hold at TT), since the views' checks are scalar and written against an ideal clock edge.
+- The top's hand-off views differ from flat timing on the APB ports (inputs up to 11.1 ps pessimistic for
+  setup and 10.2 ps optimistic for hold at slow, outputs 3.1 ps optimistic for setup, on run
+  `signoff_s3_eco2`), since the views' checks are scalar and written against an ideal clock edge; the
+  setup of `mtx_ready` reads 5.7 ps pessimistic, 0.7 ps past the bound.
 - The bench case `test=reset_window` fails on the design (a write lands after a second, short core reset),
   and is listed; the RTL is frozen.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
@@ -197,11 +203,16 @@ Known weaknesses:
   kit's clock-gate view, in which a gate held open by `test_mode` passes no clock, so their shift-mode hold
   differs from sign-off's by up to 26 ps.
 - The tree builder is not deterministic at the top at 4 threads: a repeat run gave another split of leaves.
-- On run `signoff_s3` flat timing reads hold 7.5 ps worse than sign-off on the partition's views at the
-  top's capture registers of the partitions' `est_data` and `cfg_rdata` outputs (-3.1 ps against +4.4 ps
-  at FF), beyond the views' +2/-5 ps bound measured on run `signoff_s1`.
+- Flat timing read hold 7.5 ps worse than sign-off on the partition's views at the top's capture
+  registers of the partitions' `est_data` and `cfg_rdata` outputs on run `signoff_s3` (-3.1 ps against
+  +4.4 ps at FF). The top's ECO repairs hold 8 ps further inside at the 2,368 registers behind the
+  blocks' outputs (commit e37b518), which took 267 hold buffers where 11 had served, and flat timing's
+  hold then passes (+4.2 ps); the views themselves were not changed.
 - The ECO's new buffers are sized on the placement estimate of their nets, which misses detours round the
-  partitions and the notch (a 74 um span routed as about 180 um on run `signoff_s3`).
+  partitions and the notch (a 74 um span routed as about 180 um on run `signoff_s3`). The buffers that cut
+  a wire-bound net stand on its old route, but the halves are routed again without it.
+- The ECO's ring round the notch keeps wires above M2 one pitch further from it during the detailed route
+  only; the route stage itself still leaves the M2 violation that the ECO then removes.
 - The ECO's repair rounds end after three; the repairs of a third round that does not hold are not read
   on the extraction again.
 - The partition's ECO stage keeps guides only for the nets it routes again, so a second ECO round on its
@@ -218,21 +229,24 @@ Known weaknesses:
 
 Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of this
 commit. It is not signed off at the top. Its partition is that of the whole runs `signoff_s2` and
-`signoff_s3`, which repeat run `signoff_s1` stage for stage. Its best routed top is the ECO stage of run
-`signoff_s3` (`runs/signoff_s3.rst`); the top whose hand-off files were built is the final stage of run
-`signoff_s1` (`runs/signoff_s1.rst`), and those of `signoff_s3` have not been built.
+`signoff_s3`, which repeat run `signoff_s1` stage for stage. Its top is the ECO stage of run
+`signoff_s3_eco2` (`runs/signoff_s3_eco2.rst`), the best routed top so far, from which the hand-off files
+of both levels were built.
 
 - `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS in runs `signoff_s2` and
   `signoff_s3`, and the release run on `signoff_s2`'s build (`signoff run signoff/pce_part.toml
   --release`, from the project's checkout) gives SIGNOFF PASS with 29 checks passing and 5 not
-  applicable. Its hand-off files were built by `make handoff-part` from that build: GDS, LEF, Liberty at
-  slow, fast and typical with a min companion each, the netlist with scan and the power-connected netlist,
-  SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times the same as the project's
-  SDC in all twelve sessions, and the views agree with flat timing within +2/-5 ps at every port.
-- `pce_top` is not signed off. Run `signoff_s3`'s sign-off of its ECO stage is OPEN on slack, electrical,
-  clocks and the items of the table above; its hand-off files of run `signoff_s1` (GDS with the
-  partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built from that run's final stage, with the
-  view scripts of that time; no release run of the top was made.
+  applicable. Its hand-off files were built by `make handoff` on run `signoff_s3`'s partition: GDS, LEF,
+  Liberty at slow, fast and typical with a min companion each, the netlist with scan and the
+  power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
+  the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
+  +2/-5 ps at every port.
+- `pce_top` is not signed off. Run `signoff_s3_eco2`'s sign-off is open on setup (-54.3 ps, lane 3) and
+  data slew (102 pins), and the project's flat timing and trunk share miss as the table above gives. Its
+  hand-off files (GDS with the partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built by
+  `make handoff` from that ECO stage; the hand-off SDC times the same as the project's SDC in all twelve
+  sessions, and the views miss their bounds at the APB ports and `mtx_ready` (integration notes,
+  section 10). No release run of the top was made.
 - Open items of the release are those of the Status section above and of `signoff/pending`.
 
 ## Building
