@@ -298,6 +298,14 @@ proc placeable {block x y} {
   return 0
 }
 
+# Values of one option of an SDC command, as the file writes them
+proc sdc_values {pattern} {
+  set channel [open $::env(ECO_SDC) r]
+  set matches [regexp -all -inline -line $pattern [read $channel]]
+  close $channel
+  return [lmap {line value} $matches {set value}]
+}
+
 proc report_state {label} {
   set pins [slew_violators]
   utl::info FLW 1101 "eco_route.tcl: $label, [dict size $pins] pins over the slew limit"
@@ -375,13 +383,11 @@ proc block_output_registers {block} {
 }
 
 if {[env_var_exists_and_non_empty ECO_BLOCK_HOLD_MARGIN]} {
-  set channel [open $::env(ECO_SDC) r]
-  set hold_uncertainties [regexp -all -inline -line {^set_clock_uncertainty\s+-hold\s+([0-9.]+)} [read $channel]]
-  close $channel
+  set hold_uncertainties [sdc_values {^set_clock_uncertainty\s+-hold\s+([0-9.]+)}]
   if {![llength $hold_uncertainties]} {
     utl::error FLW 1131 "eco_route.tcl: $::env(ECO_SDC) sets no hold uncertainty"
   }
-  set hold_uncertainty [tcl::mathfunc::max {*}[lmap {line value} $hold_uncertainties {set value}]]
+  set hold_uncertainty [tcl::mathfunc::max {*}$hold_uncertainties]
   set registers [block_output_registers $block]
   set clock_pins {}
   foreach name $registers {
@@ -458,13 +464,11 @@ foreach inst [$block getInsts] {
 if {"design" in $::env(ECO_REPAIR)} {
   # The timer's slew report leaves out the SDC's clock path limit, so each
   # clock net's sinks are read against the tightest one here.
-  set channel [open $::env(ECO_SDC) r]
-  set limits [regexp -all -inline -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} [read $channel]]
-  close $channel
+  set limits [sdc_values {^set_max_transition\s+-clock_path\s+([0-9.]+)}]
   if {![llength $limits]} {
     utl::error FLW 1119 "eco_route.tcl: $::env(ECO_SDC) sets no clock path transition limit"
   }
-  set clock_transition [tcl::mathfunc::min {*}[lmap {line value} $limits {set value}]]
+  set clock_transition [tcl::mathfunc::min {*}$limits]
   set clock_drivers {}
   foreach db_net [$block getNets] {
     if {[$db_net isSpecial] || [$db_net getSigType] ne "CLOCK"} {
