@@ -90,7 +90,7 @@ pending list still held the rows of the misses that this ECO removed::
 Routing, clocks and the record failed only on their pending rows: the detailed route has no violation,
 every clock pin is within 40 ps at every corner (worst 37.1 ps at TT on ``u_gather/est_request[1]``), port
 skew is met in every mode and corner, and the record took this run's figures (``runs/signoff.csv``). The
-three rows were removed and the sign-off was run again on the same database (section 5). The DRC deck again
+three rows were removed and the sign-off was run again on the same database (section 6). The DRC deck again
 found no rule beyond those that stock blocks break, on the same 696 windows. The static drop is 1.31% on
 VDD and 1.13% on VSS, and hold is met in every mode and corner (+4.2 ps at FF in ``func_aged``).
 
@@ -165,3 +165,19 @@ The top's views miss their bounds at the APB ports, as on run ``signoff_s1``'s t
 pessimistic setup and 10.2 ps optimistic hold at slow on the inputs, against 8.3 and 4.3 ps at TT then),
 and on the setup of ``mtx_ready`` by 0.7 ps. The pin order document was written again from this database;
 no pin moved.
+
+6 Sign-off again with the pending rows removed
+==============================================
+
+With the rows of routing, clocks and the record removed and ``runs/signoff.csv`` holding the figures of
+section 3, the sign-off of the same database, without ``--record``::
+
+    PASS  ir           2 of 2 items passed, 2878 s
+    PASS  clocks       32 of 32 items passed, 3423 s
+    PASS  routing      6 of 6 items passed, 4187 s
+    PASS  drc          3 of 3 items passed, 4782 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN pce_top (not signed off): 27 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Everything that fails is on the pending list: setup in ``func_aged`` at SS and the data slew pins, with
+the figures of section 3. The run took 80 minutes at 8 threads.

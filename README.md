@@ -15,7 +15,8 @@ same partition pass. The top is **not signed off**. Its latest judgement is run 
 (`runs/signoff_s3_eco2.rst`): the top's ECO stage of the third whole run `signoff_s3` run again at commit
 e37b518 on the same routed database, with buffers cut into wire-bound nets along their routes, a ring round
 the notch for the detailed route, a clock margin and a hold margin behind the partitions' outputs. Its
-sign-off reads `@VERDICT@`. On that top, sign-off's hold, clocks (every clock pin within 40 ps, port skew
+sign-off reads `SIGNOFF OPEN pce_top (not signed off): 27 passed; open: slack, electrical`, all that fails
+being on its pending list. On that top, sign-off's hold, clocks (every clock pin within 40 ps, port skew
 met), static drop (1.31% VDD, 1.13% VSS), LVS, grid, power and every check of the design and its bench
 pass; the ECO's detailed route ended with no violation. Setup misses by 54.3 ps on 13 endpoints (TNS -255.5 ps),
 ten of them lane 3's output registers, the others a scan link behind a lockup latch (-8.4 ps) and two of
@@ -222,7 +223,7 @@ Known weaknesses:
 - The top's clock tree reaches sinks 760 um from the `clk` pin, so its registers and the partitions' sit
   about 755 ps behind the pin at SS in `top_route` r2, and the derates on that unshared clock path cost the boundary paths
   setup margin.
-- CI takes about 17 minutes. A checkout without the locked limits beside it passes the lock check as not
+- CI takes about 18 minutes. A checkout without the locked limits beside it passes the lock check as not
   applicable.
 
 ## Release 1.0
