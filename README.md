@@ -9,22 +9,23 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 ![Routed top with its four partitions after its ECO stage, run signoff_s3_eco2](runs/pictures/pce_top_routed_eco2.png)
 
-The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff`
-from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the
-same partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco2`
+The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff` from
+a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same
+partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco2`
 (`runs/signoff_s3_eco2.rst`): the top's ECO stage of the third whole run `signoff_s3` run again at commit
 e37b518 on the same routed database, with buffers cut into wire-bound nets along their routes, a ring round
 the notch for the detailed route, a clock margin and a hold margin behind the partitions' outputs. Its
 sign-off reads `SIGNOFF OPEN pce_top (not signed off): 27 passed; open: slack, electrical`, all that fails
 being on its pending list. On that top, sign-off's hold, clocks (every clock pin within 40 ps, port skew
-met), static drop (1.31% VDD, 1.13% VSS), LVS, grid, power and every check of the design and its bench
-pass; the ECO's detailed route ended with no violation. Setup misses by 54.3 ps on 13 endpoints (TNS -255.5 ps),
+met), static drop (1.31% VDD, 1.13% VSS), LVS, grid, power and every check of the design and its bench pass;
+the ECO's detailed route ended with no violation. Setup misses by 54.3 ps on 13 endpoints (TNS -255.5 ps),
 ten of them lane 3's output registers, the others a scan link behind a lockup latch (-8.4 ps) and two of
 `u_part0`'s configuration inputs (-4.8 ps), and 102 data pins are over the slew limit at SS, worst 246 ps:
 73 of them were over it before the ECO, and the worst are nets whose driver the ECO sized on the route
 stage's extraction and whose new route then took a longer way. The project's clock, scan shift, SLVT and
-channel checks pass on the top; the trunk share is 94.9% against 95%; flat timing misses setup by 52.7 ps in `func_aged` at slow and meets hold in every mode. The rest is given below
-and in `signoff/pending`. Release 1.0 (below) rests on these runs.
+channel checks pass on the top; the trunk share is 94.9% against 95%; flat timing misses setup by 52.7 ps in
+`func_aged` at slow and meets hold in every mode. The rest is given below and in `signoff/pending`. Release
+1.0 (below) rests on these runs.
 
 ## Targets and results
 
