@@ -55,6 +55,25 @@ proc net_wires {block} {
   return $wires
 }
 
+proc net_guides {block} {
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    if {[llength $boxes]} {
+      dict set guides [$net getName] $boxes
+    }
+  }
+  return $guides
+}
+
 proc slew_violators {} {
   set report [file join $::env(REPORTS_DIR) eco_slew_violators.rpt]
   report_check_types -max_slew -violators > $report
@@ -448,6 +467,7 @@ proc parasitics_on_extraction {block topology_before} {
 set pins_before [net_pins $block]
 set topology_before [net_topology $block]
 set wires_before [net_wires $block]
+set guides_before [net_guides $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -642,6 +662,7 @@ if {"design" in $::env(ECO_REPAIR)} {
   # rising with the square of its length, with a buffer of the driver's
   # cell at each cut.
   set split_count 0
+  set split_parents {}
   foreach entry $wire_bound {
     lassign $entry inst net slew target
     set db_net [sta::sta_to_db_net $net]
@@ -676,6 +697,7 @@ if {"design" in $::env(ECO_REPAIR)} {
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
       set far_net [odb::dbNet_create $block eco_route_split_net_$split_count]
+      dict set split_parents [$far_net getName] [$db_net getName]
       [$buffer findITerm A] connect $near_net
       [$buffer findITerm Y] connect $far_net
       set near_net $far_net
@@ -834,6 +856,54 @@ foreach name [lrange $changed 0 49] {
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# A changed net whose pins all still lie in its guides of the route stage
+# (a resized driver or load, or a buffer placed on its path) takes those
+# guides back, and a piece of a net cut along its route takes the whole
+# net's guides. The incremental route gave such nets new and often longer
+# paths: in run signoff_s3_eco2 net176483 went from 23.2 to 32.4 fF after
+# its driver was sized up on the old wire's extraction, and its load slewed
+# at 246 ps.
+set guides_kept 0
+foreach name $changed {
+  set source $name
+  if {[info exists split_parents] && [dict exists $split_parents $name]} {
+    set source [dict get $split_parents $name]
+  }
+  if {![dict exists $guides_before $source]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set boxes [dict get $guides_before $source]
+  set covered 1
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set inside 0
+    foreach box $boxes {
+      lassign $box layer via_layer x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set covered 0
+      break
+    }
+  }
+  if {!$covered} {
+    continue
+  }
+  $net clearGuides
+  foreach box $boxes {
+    lassign $box layer via_layer x_min y_min x_max y_max congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+  }
+  incr guides_kept
+}
+utl::info FLW 1134 "eco_route.tcl: $guides_kept of [llength $changed] changed nets take back their guides of the route stage"
 
 # The other nets give up their guides, so that track assignment works on the
 # changed nets alone. The router's first pass still visits the whole block,
