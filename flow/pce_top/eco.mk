@@ -24,3 +24,7 @@ TOP_ECO_BLOCK_HOLD_MARGIN = 8
 # wires of the unchanged nets, the changed nets alone did not converge on
 # the top (eco_route.tcl).
 TOP_ECO_ROUTE_ALL    = 1
+
+# Trunk nets of the clock tree that the route stage left on M4 and M5 are
+# lifted to the clock layers for the detailed route (eco_route.tcl).
+TOP_ECO_TRUNK_LAYERS = M6 M7

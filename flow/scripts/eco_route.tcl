@@ -8,7 +8,8 @@
 # their margins.
 # ECO_BRANCH_TCL, where set, is sourced ahead of the repairs, and
 # ECO_DRC_REPORT names the router violations whose nets are routed again,
-# and ECO_ROUTE_ALL set to 1 routes every net again from its guides.
+# ECO_ROUTE_ALL set to 1 routes every net again from its guides, and
+# ECO_TRUNK_LAYERS, with it, lifts the clock trunks' guides onto those layers.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -857,14 +858,25 @@ foreach name [lrange $changed 0 49] {
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A changed net whose pins all still lie in its guides of the route stage
-# (a resized driver or load, or a buffer placed on its path) takes those
-# guides back, and a piece of a net cut along its route takes the whole
-# net's guides. The incremental route gave such nets new and often longer
+# A changed net whose pins all still lie within 3 um of its guides of the
+# route stage (a resized driver or load, or a buffer placed on its path)
+# takes those guides back, and a piece of a net cut along its route takes
+# the whole net's guides. A pin that legalization moved out of them gets a
+# guide from its gcell to the nearest of them, on every layer up to that
+# guide's. The incremental route gave such nets new and often longer
 # paths: in run signoff_s3_eco2 net176483 went from 23.2 to 32.4 fF after
 # its driver was sized up on the old wire's extraction, and its load slewed
 # at 246 ps.
+set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+set bridge_reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set routing_levels {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set routing_levels [$layer getRoutingLevel] $layer
+  }
+}
 set guides_kept 0
+set bridged 0
 foreach name $changed {
   set source $name
   if {[info exists split_parents] && [dict exists $split_parents $name]} {
@@ -875,25 +887,35 @@ foreach name $changed {
   }
   set net [$block findNet $name]
   set boxes [dict get $guides_before $source]
-  set covered 1
+  set bridges {}
   foreach term [concat [$net getITerms] [$net getBTerms]] {
     set pin [$term getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set inside 0
+    set nearest {}
+    set distance -1
     foreach box $boxes {
       lassign $box layer via_layer x_min y_min x_max y_max
-      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-        set inside 1
+      set near_x [expr {min(max($x, $x_min), $x_max)}]
+      set near_y [expr {min(max($y, $y_min), $y_max)}]
+      set gap [expr {abs($x - $near_x) + abs($y - $near_y)}]
+      if {$distance < 0 || $gap < $distance} {
+        set distance $gap
+        set nearest [list $layer $near_x $near_y]
+      }
+      if {$gap == 0} {
         break
       }
     }
-    if {!$inside} {
-      set covered 0
+    if {$distance > $bridge_reach} {
+      set bridges {}
       break
     }
+    if {$distance > 0} {
+      lappend bridges [list $x $y {*}$nearest]
+    }
   }
-  if {!$covered} {
+  if {$distance > $bridge_reach} {
     continue
   }
   $net clearGuides
@@ -901,9 +923,19 @@ foreach name $changed {
     lassign $box layer via_layer x_min y_min x_max y_max congested
     odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
   }
+  foreach bridge $bridges {
+    lassign $bridge x y layer near_x near_y
+    set rect [odb::new_Rect [expr {min($x, $near_x) - $gcell}] [expr {min($y, $near_y) - $gcell}] \
+                            [expr {max($x, $near_x) + $gcell}] [expr {max($y, $near_y) + $gcell}]]
+    for {set level 1} {$level <= [$layer getRoutingLevel]} {incr level} {
+      set above [expr {min($level + 1, [$layer getRoutingLevel])}]
+      odb::dbGuide_create $net [dict get $routing_levels $level] [dict get $routing_levels $above] $rect 0
+    }
+    incr bridged
+  }
   incr guides_kept
 }
-utl::info FLW 1134 "eco_route.tcl: $guides_kept of [llength $changed] changed nets take back their guides of the route stage"
+utl::info FLW 1134 "eco_route.tcl: $guides_kept of [llength $changed] changed nets take back their guides of the route stage, $bridged pins bridged to them"
 
 # The other nets give up their guides, so that track assignment works on the
 # changed nets alone. The router's first pass still visits the whole block,
@@ -942,6 +974,84 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1104 "eco_route.tcl: $unrouted nets without wires go to the detailed router"
+
+# The route stage's global route left a few trunk nets of the clock tree on
+# M4 and M5, and the trunk share fell to 94.9% (run signoff_s3_eco2: 78.6 um
+# of clknet_3_0_0_u_interp/datapath_clk between 14 leaf buffers, whose
+# guides were on M1 to M5 only, and 73.5 um of clk_lane1_tap_net). With
+# every net routed again, each trunk net's guides on M4 and M5 move two
+# levels up, to the layer of the same direction, and the gcells of its pins
+# keep a guide on every layer up to the clock layers for the via stack. A
+# trunk net drives buffers, inverters and clock gates only, as in the own
+# check of the trunk share. The clock ports' nets keep their guides, since
+# their pins are not on M1.
+if {$route_all && [env_var_exists_and_non_empty ECO_TRUNK_LAYERS]} {
+  set tech [ord::get_db_tech]
+  set trunk_levels [lmap name $::env(ECO_TRUNK_LAYERS) {[$tech findLayer $name] getRoutingLevel}]
+  set lowest_trunk [tcl::mathfunc::min {*}$trunk_levels]
+  set highest_trunk [tcl::mathfunc::max {*}$trunk_levels]
+  set lifted_nets {}
+  set lifted_length 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || ![llength [$net getGuides]] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set trunk 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB|ICG)} [$master getName]] || [$master getType] ne "CORE"} {
+        set trunk 0
+        break
+      }
+    }
+    if {!$trunk || !$sinks} {
+      continue
+    }
+    set pin_gcells {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] == 1} {
+        set box [$guide getBox]
+        lappend pin_gcells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set boxes {}
+    set lift 0
+    foreach guide [$net getGuides] {
+      set box   [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$level > 3 && $level < $lowest_trunk && $rect ni $pin_gcells} {
+        incr lift [expr {max([$box dx], [$box dy])}]
+        set level [expr {min($level + 2, $highest_trunk)}]
+      }
+      lappend boxes [list $level $rect [$guide isCongested]]
+    }
+    if {!$lift} {
+      continue
+    }
+    foreach rect $pin_gcells {
+      for {set level 4} {$level <= $highest_trunk} {incr level} {
+        lappend boxes [list $level $rect 0]
+      }
+    }
+    $net clearGuides
+    foreach box [lsort -unique $boxes] {
+      lassign $box level rect congested
+      set above [expr {min($level + 1, $highest_trunk)}]
+      odb::dbGuide_create $net [dict get $routing_levels $level] [dict get $routing_levels $above] [odb::new_Rect {*}$rect] $congested
+    }
+    lappend lifted_nets [$net getName]
+    incr lifted_length $lift
+  }
+  utl::info FLW 1135 [format "eco_route.tcl: %d trunk nets lifted to %s, %.1f um of guides: %s" \
+    [llength $lifted_nets] $::env(ECO_TRUNK_LAYERS) [expr {double($lifted_length) / [$block getDbUnitsPerMicron]}] \
+    [lrange $lifted_nets 0 9]]
+}
 
 # The incremental route left a few new nets of the branch step without a
 # route and without a message (the delay buffers' nets on two partitions'
