@@ -120,7 +120,7 @@ handoff-views-top: $(TOP_FINAL) $(PART_VIEWS)
 	          PCE_PART_FAST=$(HANDOFF_PART_RAW)/$$clock/pce_part_fast.lib \
 	          TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(MEMORY_LIBS) $(HANDOFF_PART_RAW)/$$clock/pce_part_typical.lib" \
 	          RUN_LOG_NAME_STEM=views_$${corner}_$$clock CORNERS=$$corner VIEW_SOURCE=final VIEW_CLOCK=$$clock \
-	          VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC)) VIEW_DRIVER_SDC=$(CURDIR)/constraints/pce_top.sdc \
+	          VIEW_SDC=$(abspath $(HANDOFF_TOP_VIEW_SDC)) VIEW_DRIVER_SDC=$(CURDIR)/constraints/pce_top.sdc VIEW_INPUT_DRIVERS=1 \
 	          VIEW_FOLDER=$(abspath $(HANDOFF_TOP_VIEW_PARTS))/$$clock \
 	          VIEW_NOTE="routed, hand-off" > $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log 2>&1 || \
 	          { tail -n 20 $(HANDOFF_WORK)/views_top_$${corner}_$$clock.log; exit 1; }; done; \

@@ -28,3 +28,8 @@ TOP_ECO_ROUTE_ALL    = 1
 # Trunk nets of the clock tree that the route stage left on M4 and M5 are
 # lifted to the clock layers for the detailed route (eco_route.tcl).
 TOP_ECO_TRUNK_LAYERS = M6 M7
+
+# A second pass repairs what the first pass's routes left: run signoff_s3's
+# route stage read -11.9 ps and 27 slew pins after the first pass, where its
+# session had read +5.3 ps and 4 pins.
+TOP_ECO_PASSES       = 2

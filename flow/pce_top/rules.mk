@@ -139,6 +139,9 @@ final-top: route-top
 # The partition's ECO stage on the top: slew, setup and hold repaired with
 # the final stage's extracted parasitics, and only the changed nets routed
 # again, as the flow variant eco. Sign-off reads its copies in TOP_WORK.
+# Each further pass (TOP_ECO_PASSES) repairs on the previous pass's own
+# extraction, since a pass does not see the routes that it gives; the
+# branch step runs in the first pass only.
 include flow/pce_top/eco.mk
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/pce_top/eco
@@ -163,7 +166,20 @@ eco-top: final-top
 	      ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) ECO_TRUNK_LAYERS="$(TOP_ECO_TRUNK_LAYERS)" && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
-	    $(TOP_ECO_ORFS) do-6_report do-gds && \
+	    $(TOP_ECO_ORFS) do-6_report && \
+	    for pass in $(wordlist 2,$(TOP_ECO_PASSES),1 2 3 4); do \
+	      cp $(TOP_ECO_REPORTS)/6_final_summary.rpt $(TOP_ECO_REPORTS)/6_final_summary_before_pass$$pass.rpt && \
+	      cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco_pass$$pass.odb && \
+	      cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_0_eco_pass$$pass.spef && \
+	      $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_pass$$pass \
+	        ECO_BRANCH_TCL= ECO_INPUT=$(abspath $(TOP_ECO_RESULTS))/6_0_eco_pass$$pass.odb \
+	        ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_0_eco_pass$$pass.spef \
+	        ECO_OUTPUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb ECO_DRC_REPORT=$(abspath $(TOP_ECO_REPORTS))/eco_route_drc.rpt \
+	        ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_REPAIR="$(TOP_ECO_REPAIR)" ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	        ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	        ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) ECO_TRUNK_LAYERS="$(TOP_ECO_TRUNK_LAYERS)" && \
+	      $(TOP_ECO_ORFS) do-6_report || exit 1; done && \
+	    $(TOP_ECO_ORFS) do-gds && \
 	    for kind in odb gds v spef sdc; do \
 	      cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done'
 	@head -n 7 $(TOP_ECO_REPORTS)/6_final_summary.rpt

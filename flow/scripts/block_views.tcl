@@ -4,8 +4,9 @@
 # Run by ORFS's 'run' target with CORNERS naming one corner only: with more
 # loaded, every view takes the slow corner's clock-to-output. VIEW_SOURCE is
 # the stage (4_cts or 6_final), VIEW_SDC the level's SDC, VIEW_FOLDER where
-# the views go, VIEW_CLOCK ideal or propagated (the default) and VIEW_NOTE
-# the line that heads each of them.
+# the views go, VIEW_CLOCK ideal or propagated (the default), VIEW_NOTE
+# the line that heads each of them, and VIEW_INPUT_DRIVERS set to 1 gives
+# every input the SDC's driving cell while the model is written.
 
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 901 "block_views.tcl: CORNERS must name one corner, not '$::env(CORNERS)'"
@@ -88,12 +89,75 @@ if {$view_clock eq "propagated"} {
 }
 
 # ============================================================================
+# Input drivers
+# ============================================================================
+# Every input takes the stand-alone SDC's driving cell while the model is
+# written, so that its first cells see the edge flat timing gives them; from
+# an ideal edge apb_clk's tree read 10.5 ps short at SS in run
+# signoff_s3_eco2. Each port wire takes flat timing's delay less the driver's
+# own into the pin's capacitance, as an assigned delay until the model is
+# written, because a reader of the view adds that delay itself.
+# VIEW_DRIVER_SDC names that SDC where VIEW_SDC is a copy without it.
+set driver_sdc $::env(VIEW_SDC)
+if {[info exists ::env(VIEW_DRIVER_SDC)]} {
+  set driver_sdc $::env(VIEW_DRIVER_SDC)
+}
+set channel [open $driver_sdc r]
+set sdc_text [read $channel]
+close $channel
+set drive [regexp -inline {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $sdc_text]
+
+# With VIEW_INPUT_DRIVERS unset (the partition's views, which the top is
+# built on) only the clock ports take the driver, after the model.
+set input_drivers [expr {[info exists ::env(VIEW_INPUT_DRIVERS)] && $::env(VIEW_INPUT_DRIVERS)}]
+set reader_delays {}
+if {[llength $drive] == 3 && $input_drivers} {
+  set_driving_cell -lib_cell [lindex $drive 1] -pin [lindex $drive 2] [all_inputs]
+  # OpenSTA puts an input's driver delay on its port wires
+  set port_arcs {}
+  foreach pin [sta::get_port_pins_error inputs [all_inputs]] {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        foreach arc [$edge timing_arcs] {
+          lappend port_arcs [list [get_full_name $pin] $edge $arc]
+        }
+      }
+    }
+    $edges finish
+  }
+
+  # The reader's timer drives the pin's one capacitance, with no wire
+  set view_scene [sta::find_scene $view_corner]
+  set_delay_calculator lumped_cap
+  sta::find_delays
+  foreach entry $port_arcs {
+    lassign $entry port edge arc
+    dict set reader_delays $port [$arc to_edge_name] [$edge arc_delay $arc $view_scene max]
+  }
+  # OpenSTA's default, which set_delay_calculator cannot report
+  set_delay_calculator dmp_ceff_elmore
+  sta::find_delays
+  foreach entry $port_arcs {
+    lassign $entry port edge arc
+    set reader [dict get $reader_delays $port [$arc to_edge_name]]
+    foreach delay {max min} {
+      sta::set_arc_delay $edge $arc $view_scene $delay [expr {[$edge arc_delay $arc $view_scene $delay] - $reader}]
+    }
+  }
+}
+
+# ============================================================================
 # Views
 # ============================================================================
 set lib_file [file join $::env(VIEW_FOLDER) ${design}_$view_corner.lib]
 write_timing_model -scene $view_corner $lib_file
 set lef_file [file join $::env(VIEW_FOLDER) $design.lef]
 write_abstract_lef -bloat_occupied_layers $lef_file
+if {[llength $drive] == 3 && $input_drivers} {
+  sta::remove_delay_slew_annotations
+}
 
 # ============================================================================
 # Clock-to-output on flat timing
@@ -103,10 +167,10 @@ write_abstract_lef -bloat_occupied_layers $lef_file
 # run s1 the view so read hold on cfg_rdata 24.9 ps later than flat timing
 # at SS, and setup on smp_out_data 10.4 ps earlier. Each output's latest and
 # earliest arrival with the SDC's derates and the SDC's clock driver, less
-# that driver's own delay, over the top's late and early cell factor, is
-# written beside the view with the output's load. shift_view.py sets the
-# view's arcs to the first at that load, and writes a min companion for
-# read_liberty -min with the second.
+# that driver's delay (as the reader's timer gives it, with input drivers),
+# over the top's late and early cell factor, is written beside the view with
+# the output's load. shift_view.py sets the view's arcs to the first at that
+# load, and writes a min companion for read_liberty -min with the second.
 proc output_arrivals {outputs} {
   set arrivals {}
   foreach entry $outputs {
@@ -130,19 +194,25 @@ proc output_arrivals {outputs} {
   return $arrivals
 }
 
-if {$view_clock eq "propagated"} {
-  # The stand-alone SDC's driving cell, which the views leave out, on the
-  # clock ports; its own delay is the arrival at the port's first load.
-  # VIEW_DRIVER_SDC names that SDC where VIEW_SDC is a copy without it.
-  set driver_sdc $::env(VIEW_SDC)
-  if {[info exists ::env(VIEW_DRIVER_SDC)]} {
-    set driver_sdc $::env(VIEW_DRIVER_SDC)
+if {$view_clock eq "propagated" && $input_drivers} {
+  # Each clock port's driver delay, which the reader's timer derates as a wire
+  set clock_drivers {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set driver 0.0
+      if {[dict exists $reader_delays $name rise]} {
+        set driver [dict get $reader_delays $name rise]
+      }
+      foreach delay {max min} {
+        dict set clock_drivers $name $delay [expr {$driver * [dict get $view_derates "$delay net_delay"]}]
+      }
+    }
   }
-  set channel [open $driver_sdc r]
-  set sdc_text [read $channel]
-  close $channel
-  set drive [regexp -inline {set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)} $sdc_text]
-  set ::clock_drivers {}
+} elseif {$view_clock eq "propagated"} {
+  # The driver on the clock ports alone; its own delay is the arrival at the
+  # port's first load.
+  set clock_drivers {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       set port [get_ports [get_full_name $source]]
@@ -164,10 +234,13 @@ if {$view_clock eq "propagated"} {
         if {[llength $drive] == 3 && $load ne ""} {
           set driver [sta::time_ui_sta [get_property $load arrival_${delay}_rise]]
         }
-        dict set ::clock_drivers [get_full_name $port] $delay $driver
+        dict set clock_drivers [get_full_name $port] $delay $driver
       }
     }
   }
+}
+
+if {$view_clock eq "propagated"} {
 
   set outputs {}
   foreach port [all_outputs] {
