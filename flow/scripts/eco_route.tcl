@@ -565,12 +565,16 @@ if {"design" in $::env(ECO_REPAIR)} {
     set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
     set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
     set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
-    set name [$driver getName]_split
+    set suffix _split
+    for {set index 2} {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$db_net getName]$suffix] ne "NULL"} {incr index} {
+      set suffix _split$index
+    }
+    set name [$driver getName]$suffix
     set clone [odb::dbInst_create $block [$driver getMaster] $name]
     $clone setLocation $centre_x $centre_y
     $clone setPlacementStatus PLACED
     [$clone findITerm A] connect $input
-    set far_net [odb::dbNet_create $block [$db_net getName]_split]
+    set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
     $far_net setSigType CLOCK
     [$clone findITerm Y] connect $far_net
     foreach sink $far {
@@ -663,6 +667,7 @@ if {"design" in $::env(ECO_REPAIR)} {
   # rising with the square of its length, with a buffer of the driver's
   # cell at each cut.
   set split_count 0
+  set split_index 1
   set split_parents {}
   foreach entry $wire_bound {
     lassign $entry inst net slew target
@@ -694,10 +699,14 @@ if {"design" in $::env(ECO_REPAIR)} {
     foreach cut $cuts {
       lassign $cut walked x y
       incr split_count
-      set buffer [odb::dbInst_create $block $master eco_route_split_$split_count]
+      # A later pass finds the names of the earlier passes' buffers taken
+      while {[$block findInst eco_route_split_$split_index] ne "NULL" || [$block findNet eco_route_split_net_$split_index] ne "NULL"} {
+        incr split_index
+      }
+      set buffer [odb::dbInst_create $block $master eco_route_split_$split_index]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
-      set far_net [odb::dbNet_create $block eco_route_split_net_$split_count]
+      set far_net [odb::dbNet_create $block eco_route_split_net_$split_index]
       dict set split_parents [$far_net getName] [$db_net getName]
       [$buffer findITerm A] connect $near_net
       [$buffer findITerm Y] connect $far_net
