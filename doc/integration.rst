@@ -14,8 +14,8 @@ top's corridor.
 
 Release 1.0 rests on whole runs of ``make signoff``. The partition's figures in this document are those
 of run ``signoff_s2``, whose partition the later runs repeat stage for stage, and the top's are those of run
-``signoff_s3_eco2``, the top's ECO stage of the third whole run ``signoff_s3`` run again on the same routed
-database, with its sign-off, own checks and hand-off, where not named otherwise. The top is not signed off
+``signoff_s3_eco3``, the top's ECO stage of the third whole run ``signoff_s3`` run again in two passes on the
+same routed database, with its sign-off, own checks and hand-off, where not named otherwise. The top is not signed off
 (section 5). Every figure that involves the SRAMs rests on their typical-only views and is an estimate
 (section 11).
 
@@ -24,12 +24,12 @@ database, with its sign-off, own checks and hand-off, where not named otherwise.
 
 ``make handoff`` writes the files below under ``build/handoff`` (``HANDOFF`` names another folder), one
 folder per level, from the final stages' files, where LEVEL is ``pce_part`` or ``pce_top``. None of it is
-committed. The sizes are those of the hand-off built on run ``signoff_s3_eco2``'s databases.
+committed. The sizes are those of the hand-off built on run ``signoff_s3_eco3``'s databases.
 
 ===================================  ==========  ==========  ===================================================
 File                                 pce_part    pce_top     Contents
 ===================================  ==========  ==========  ===================================================
-``LEVEL.gds``                        153.9 MB    319.7 MB    Final layout; the top's with the partitions merged
+``LEVEL.gds``                        153.9 MB    319.5 MB    Final layout; the top's with the partitions merged
 ``LEVEL.lef``                        202 kB      726 kB      Abstract with signal and supply pins as laid out,
                                                              and obstructions on every occupied layer
 ``LEVEL_CORNER.lib``                 1.0 MB      3.7 MB      Liberty view at slow, fast and typical, each view
@@ -39,7 +39,7 @@ File                                 pce_part    pce_top     Contents
 ``LEVEL.v``                          22.7 MB     13.8 MB     Final netlist with the scan chains
 ``LEVEL_pwr.v``                      37.0 MB     52.8 MB     Netlist with supply connections for LVS, physical
                                                              cells included
-``LEVEL_CORNER.spef``                172.8 MB    134.5 MB    Parasitics at each extraction corner
+``LEVEL_CORNER.spef``                172.8 MB    134.1 MB    Parasitics at each extraction corner
 ``sdc/LEVEL_MODE_CORNER.sdc``        4.3 kB      10.4 kB     Stand-alone constraints, 12 files a level
 ===================================  ==========  ==========  ===================================================
 
@@ -149,7 +149,7 @@ Port budgets                           380/380/420/5   ``smp_in``, ``smp_out``, 
 ============================
 
 The partition's results below are those of ``signoff_s2``, which are the same figures as those of
-``signoff_s1`` and ``signoff_s3``, and the top's are those of the sign-off of run ``signoff_s3_eco2``. All
+``signoff_s1`` and ``signoff_s3``, and the top's are those of the sign-off of run ``signoff_s3_eco3``. All
 are from whole sign-off runs at SS, TT and FF. The worst corner is named with each figure. Aging shows as
 the difference between the aged and the fresh modes. Transitions and the trunk layers do not depend on the
 mode, since derates change delays but not slews, and are the same in all four.
@@ -161,10 +161,10 @@ pce_part    func_aged     +28.7 (SS)                +8.5 (FF)                 16
 pce_part    func_fresh    +45.6 (SS)                +11.9 (FF)
 pce_part    shift_aged    +3,652.3 (SS)             +8.5 (FF)                 16.9 at SS
 pce_part    shift_fresh   +3,669.2 (SS)             +11.9 (FF)
-pce_top     func_aged     -54.3 (SS, 13 endpoints)  +4.2 (FF)                 65.5 at SS
-pce_top     func_fresh    +11.2 (SS)                +8.9 (FF)
-pce_top     shift_aged    +41.7 (SS)                +4.2 (FF)                 48.1 at SS
-pce_top     shift_fresh   +89.8 (SS)                +8.9 (FF)
+pce_top     func_aged     -19.1 (SS, 4 endpoints)   +6.2 (FF)                 40.3 at SS
+pce_top     func_fresh    +21.2 (SS)                +8.3 (FF)
+pce_top     shift_aged    +43.7 (SS)                +6.2 (FF)                 48.1 at SS
+pce_top     shift_fresh   +91.8 (SS)                +8.3 (FF)
 ==========  ============  ========================  ========================  ========================
 
 The transitions and the trunk layers of the same runs are given below, for every mode.
@@ -174,15 +174,16 @@ Level       Data transition, limit 80 ps         Clock transition, limit 40 ps  
 ==========  ===================================  ==================================  ==============================
 pce_part    78.6 ps at SS, none over             27.9 ps at TT, none over            95.7% of 4,355 um on M5-M6
                                                                                      (limit 95%)
-pce_top     246.3 ps at SS, 102 pins over (66    37.1 ps at TT, none over            94.9% of 11,374 um on M6-M7
-            at TT, 60 at FF), on long nets                                           (limit 95%)
+pce_top     119.6 ps at SS, 24 pins over (5 at   36.6 ps, none over                  96.1% of 11,372 um on M6-M7
+            TT, 2 at FF), worst at a port                                            (limit 95%)
 ==========  ===================================  ==================================  ==============================
 
-The trunk figures come from ``make clock-layers-part`` and ``make clock-layers-top``. The top's setup miss
-lies on the paths from lane 3's sample outputs to the output retiming, where the ECO's rerouted nets came
-back longer than its session read them, and so do its worst data transitions (``runs/signoff_s3_eco2.rst``).
-Flat timing of the top (``make flat-timing``) reads setup -52.7 ps in ``func_aged`` at slow and meets every
-other mode, and hold in every mode (+4.2 ps at fast).
+The trunk figures come from ``make clock-layers-part`` and ``make clock-layers-top``. The top's worst setup
+endpoint is a scan link from a lockup latch on lane 3's clock leg into a lane 2 output register, timed at
+the half cycle, and two of lane 3's output registers follow it. Its worst data transitions are at the
+output ports ``mtx_data[111]`` and ``mtx_data[124]``, whose drivers the ECO does not size
+(``runs/signoff_s3_eco3.rst``). Flat timing of the top (``make flat-timing``) reads setup -19.1 ps in
+``func_aged`` at slow and meets every other mode, and hold in every mode (+5.0 ps at fast).
 
 6 Pin order
 ===========
@@ -220,15 +221,15 @@ early and late, over the top's own registers).
 ========  ================  ================  ==============  ============  =======================
 Corner    Budget mean (ps)  Late mean (ps)    Range (ps)      Spread (ps)   Port registers (ps)
 ========  ================  ================  ==============  ============  =======================
-SS        574.8             635.7             607.9 to 730.0  122.0         -23.1 to +16.3
-TT        435.1             487.9             453.8 to 545.9  92.1          -12.8 to +20.6
-FF        355.9             404.0             363.6 to 441.9  78.3          -10.4 to +24.2
+SS        574.5             635.6             609.6 to 727.9  118.3         -22.6 to +15.6
+TT        434.8             487.8             453.9 to 544.5  90.6          -12.6 to +20.5
+FF        355.7             403.9             363.6 to 440.5  76.9          -10.3 to +24.3
 ========  ================  ================  ==============  ============  =======================
 
-The port registers lie within 24.2 ps of the mean at every corner, inside the 30 ps of the Champagne-PCE
+The port registers lie within 24.3 ps of the mean at every corner, inside the 30 ps of the Champagne-PCE
 specification, section 8, and sign-off's port skew is met in every mode and corner. The partitions'
-register means lie +2.4 to +12.9 ps from the top's own at SS (628.9 ps for the top's, 631.3 to 641.8 ps for
-the partitions'). The SS row is the own check of run ``signoff_s3_eco2``, and the TT and FF rows the same
+register means lie +2.6 to +12.5 ps from the top's own at SS (628.6 ps for the top's, 631.2 to 641.1 ps for
+the partitions'). The SS row is the own check of run ``signoff_s3_eco3``, and the TT and FF rows the same
 check on the same databases with ``CLOCK_TREE_CORNER`` set.
 
 ``pclk`` enters on the north edge and reaches its registers at a mean of 110.4 ps at SS, 80.9 ps at TT and
@@ -240,7 +241,7 @@ check on the same databases with ``CLOCK_TREE_CORNER`` set.
 The top is fed from the package bump array: a 16 um pad per rail on each 50 um pitch on the M9 straps, the
 VSS array half a pitch off the VDD array in both directions, and only pads wholly on the die and off the
 notch. ``flow/pce_top/power_sources.tcl`` writes the feed points for sign-off, and the figures below are
-those of the sign-off of run ``signoff_s3_eco2`` at TT (0.70 V) under the bench's workload.
+those of the sign-off of run ``signoff_s3_eco3`` at TT (0.70 V) under the bench's workload.
 
 ==========  ======  ==============  ======================  ===============  =========================================
 Rail        Pads    Feed points     Current                 Drop             Worst place
@@ -279,18 +280,18 @@ pce_part  shift_aged   typical  +3735.6         +3735.6          +19.2          
 pce_part  shift_fresh  slow     +3668.0         +3668.0          +35.2          +35.2
 pce_part  shift_fresh  fast     +3792.2         +3792.2          +11.9          +11.9
 pce_part  shift_fresh  typical  +3747.8         +3747.8          +21.2          +21.2
-pce_top   func_aged    slow     -54.3           -54.3            +22.8          +22.8
-pce_top   func_aged    fast     +175.5          +175.5           +4.2           +4.2
-pce_top   func_aged    typical  +111.4          +111.4           +14.7          +14.7
-pce_top   func_fresh   slow     +11.2           +11.2            +30.9          +30.9
-pce_top   func_fresh   fast     +193.7          +193.7           +8.9           +8.9
-pce_top   func_fresh   typical  +140.2          +140.2           +17.6          +17.6
-pce_top   shift_aged   slow     +41.7           +41.7            +22.8          +22.8
-pce_top   shift_aged   fast     +448.9          +448.9           +4.2           +4.2
-pce_top   shift_aged   typical  +302.8          +302.8           +14.7          +14.7
-pce_top   shift_fresh  slow     +89.8           +89.8            +30.9          +30.9
-pce_top   shift_fresh  fast     +474.6          +474.6           +8.9           +8.9
-pce_top   shift_fresh  typical  +336.6          +336.6           +17.6          +17.6
+pce_top   func_aged    slow     -19.1           -19.1            +20.4          +20.4
+pce_top   func_aged    fast     +168.2          +168.2           +5.4           +5.4
+pce_top   func_aged    typical  +103.1          +103.1           +13.9          +13.9
+pce_top   func_fresh   slow     +21.2           +21.2            +30.7          +30.7
+pce_top   func_fresh   fast     +190.8          +190.8           +8.3           +8.3
+pce_top   func_fresh   typical  +132.1          +132.1           +15.9          +15.9
+pce_top   shift_aged   slow     +43.7           +43.7            +20.4          +20.4
+pce_top   shift_aged   fast     +450.0          +450.0           +5.4           +5.4
+pce_top   shift_aged   typical  +304.2          +304.2           +13.9          +13.9
+pce_top   shift_fresh  slow     +91.8           +91.8            +30.7          +30.7
+pce_top   shift_fresh  fast     +475.7          +475.7           +8.3           +8.3
+pce_top   shift_fresh  typical  +338.0          +338.0           +15.9          +15.9
 ========  ===========  =======  ==============  ===============  =============  ==============
 
 The hand-off SDC times the same as the project's SDC in all 24 sessions: WNS and TNS agree, and each of
@@ -298,10 +299,10 @@ the partition's 1,227 and the top's 4,403 ports agrees to 0.002 ps, the rounding
 The check fails on a bad input: with one sample input budget 10 ps short (``make test-handoff-sdc-part``)
 it reports the port slacks 10 ps apart.
 
-On the top of run ``signoff_s3_eco2`` these sessions give sign-off's setup in every mode and corner, and
-its hold at FF, where hold is worst, to 0.01 ps (setup -54.3 ps at slow and hold +4.2 ps at fast in
-``func_aged``). Their hold in the aged modes reads 2.8 ps lower than sign-off's at slow and 0.2 ps lower
-at typical. On earlier databases the shift modes differed more: the top's hold read up to 26 ps more than
+On the top of run ``signoff_s3_eco3`` these sessions give sign-off's setup in every mode and corner to
+0.1 ps (-19.1 ps at slow in ``func_aged``), and its hold in the fresh modes. Their hold in the aged modes
+reads 5.4 ps lower than sign-off's at slow and 0.8 ps lower at fast (+5.4 ps against +6.2 ps), and the
+same at typical. On earlier databases the shift modes differed more: the top's hold read up to 26 ps more than
 sign-off's, and the partition's up to 6 ps more. These sessions
 read the kit's clock-gate view as installed, in which a gate held open by ``test_mode`` passes no clock, so
 the registers behind the gates go untimed in shift. Sign-off mends that view. Chip-level timing of the shift
@@ -318,8 +319,8 @@ derates by 1.05. Clock and test ports are left out, and at the top the unread AP
 view has no arc, and ``rst_n`` and ``presetn``, whose bound is a ``set_max_delay`` from the pin that a
 Liberty file cannot carry. The view's port slack less the flat one is given below in ps, as the range over
 each group of ports; a positive figure means that the view is optimistic. The partition's figures are
-those of run ``signoff_s2``, which the hand-off on run ``signoff_s3``'s partition repeated, and the top's
-those of the hand-off on run ``signoff_s3_eco2``. The top's APB ports are given apart.
+those of run ``signoff_s2``, which the hand-offs on runs ``signoff_s3`` and ``signoff_s3_eco3`` repeated, and
+the top's those of the hand-off on run ``signoff_s3_eco3``. The top's APB ports are given apart.
 
 ==================  ========  ==================  ==================  ==================  ==================
 Level and ports     Corner    Inputs, setup       Inputs, hold        Outputs, setup      Outputs, hold
@@ -327,25 +328,29 @@ Level and ports     Corner    Inputs, setup       Inputs, hold        Outputs, s
 pce_part            slow      -4.6 to 0.0         -1.6 to +1.2        +0.1                +0.7
 pce_part            fast      -2.2 to -0.8        -1.9 to -0.5        +0.1                +0.3
 pce_part            typical   -3.5 to -1.2        -2.0 to -0.2        +0.1                +0.5
-pce_top, not APB    slow      -5.7 to 0.0         -1.9 to +1.5        +0.1                +1.6
-pce_top, not APB    fast      -4.2 to +0.2        -4.1 to -1.2        +0.2                +0.7
-pce_top, not APB    typical   -5.2 to +0.5        -3.8 to -0.4        +0.1                +1.1
-pce_top, APB        slow      -11.1 to -9.1       +8.2 to +10.2       +3.1                -1.9
-pce_top, APB        fast      -5.2 to -2.6        +0.6 to +1.9        +3.1                -2.3
-pce_top, APB        typical   -7.4 to -5.3        +3.0 to +4.9        +3.0                -2.1
+pce_top, not APB    slow      -4.9 to 0.0         -6.1 to -3.1        0.0                 0.0
+pce_top, not APB    fast      -3.9 to 0.0         -5.9 to -3.0        0.0                 0.0
+pce_top, not APB    typical   -5.1 to 0.0         -6.3 to -3.0        0.0                 0.0
+pce_top, APB        slow      -4.0 to -2.8        -1.7 to -0.7        0.0                 0.0
+pce_top, APB        fast      -4.2 to -1.5        -1.5 to -0.6        0.0                 0.0
+pce_top, APB        typical   -4.2 to -2.5        -2.0 to -0.7        0.0                 0.0
 ==================  ========  ==================  ==================  ==================  ==================
 
-The partition passes at every corner. The top's sample, stream and configuration ports agree within the
-bounds but for ``mtx_ready``, whose setup reads 5.7 ps pessimistic at slow and 5.2 ps at typical. The APB
-ports do not: the inputs read up to 11.1 ps pessimistic for setup and up to 10.2 ps optimistic for hold at
-slow, and the outputs 3.1 ps optimistic for setup. The views are written against an ideal clock edge and
-their checks are scalar, so the slower edge that the APB clock's port buffer gives inside the top is not
-in them. A chip-level reader should add 11 ps of hold margin on the APB inputs, or time them flat.
+The partition passes at every corner. The top's views are written with the stand-alone SDC's driving cell
+on every input, and each input's port wire takes flat timing's delay less the driver's own into the pin's
+capacitance, since the reader's timer adds that delay itself (``VIEW_INPUT_DRIVERS``). Written from an
+ideal edge instead, the APB clock's tree had read 10.5 ps short at SS, and the APB inputs had read up to
+11.1 ps pessimistic for setup and 10.2 ps optimistic for hold on run ``signoff_s3_eco2``. Every port of the
+top now agrees within the bounds but ``mtx_ready``, whose hold reads 6.1 ps pessimistic at slow, 5.9 ps at
+fast and 6.3 ps at typical and its setup 5.1 ps at typical, and no port is optimistic. ``derate_view.py`` puts the late cell factor on the
+check's wire delay as well (1.113 where flat timing derates wires by 1.05), and the clock path to the
+stream's port registers holds about 91 ps of wire. The partition's views, which the top is built on, are
+written without the input drivers.
 
 11 What was run and what was not
 ================================
 
-The hand-off was built and checked on the databases of run ``signoff_s3_eco2``, whose figures sections 2,
+The hand-off was built and checked on the databases of run ``signoff_s3_eco3``, whose figures sections 2,
 9 and 10 give. The checks and their results are listed below.
 
 =========================================  =================================================================
@@ -353,8 +358,8 @@ Check                                      Result
 =========================================  =================================================================
 Top GDS against the partition's GDS        Pass after the second copies are removed (section 2)
 Hand-off SDC against the project's SDC     Pass in 24 sessions; seen to fail on a budget 10 ps short
-Views against flat timing                  Pass at the partition, fail at the top's APB ports and
-                                           ``mtx_ready`` (section 10); seen to fail with one port 8 ps
+Views against flat timing                  Pass at the partition, fail at the top's ``mtx_ready``
+                                           (section 10); seen to fail with one port 8 ps
                                            either way (``make test-handoff-views-part``)
 Pin order against the LEF                  Pass, 4,405 pins; seen to fail with ``clk`` moved 0.1 um
                                            (``make test-pin-order``)

@@ -51,6 +51,8 @@ signoff_s3          pce_part  b090314     signoff          +28.7      0         
 signoff_s3 final    pce_top   b090314     final stage      -38.5      -4,071      -7.2 SS   0         1 router     see record
 signoff_s3          pce_top   b090314     ECO to GDS       -84.6      -300        +4.4      0         1 router     see record
 signoff_s3_eco2     pce_top   b090314     signoff          -54.3      -256        +4.2      0         0 router     see record
+signoff_s3_eco3 p1  pce_top   b090314     ECO to GDS       -11.9      -31         +6.0      0         0 router     see record
+signoff_s3_eco3     pce_top   b090314     signoff          -19.1      -38         +6.2      0         0 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -99,3 +101,7 @@ The runs that decided something have a record of their own:
   their routes, a ring round the notch for the detailed route, a clock margin and a hold margin behind the
   partitions' outputs, with its sign-off, own checks and hand-off (signoff_s3_eco2). The row gives
   sign-off's figures.
+- ``signoff_s3_eco3.rst``: the top's ECO stage of run signoff_s3 run again with the changed nets on their
+  route-stage guides, the clock trunks lifted to M6 and M7, and a second pass on the first pass's
+  extraction, with its sign-off, own checks and hand-off (signoff_s3_eco3). The p1 row gives the flow's
+  report on the first pass, the other sign-off's figures.

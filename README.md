@@ -7,30 +7,30 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions after its ECO stage, run signoff_s3_eco2](runs/pictures/pce_top_routed_eco2.png)
+![Routed top with its four partitions after its ECO stage, run signoff_s3_eco3](runs/pictures/pce_top_routed_eco3.png)
 
 The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff` from
 a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same
-partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco2`
-(`runs/signoff_s3_eco2.rst`): the top's ECO stage of the third whole run `signoff_s3` run again at commit
-e37b518 on the same routed database, with buffers cut into wire-bound nets along their routes, a ring round
-the notch for the detailed route, a clock margin and a hold margin behind the partitions' outputs. Its
-sign-off reads `SIGNOFF OPEN pce_top (not signed off): 27 passed; open: slack, electrical`, all that fails
-being on its pending list. On that top, sign-off's hold, clocks (every clock pin within 40 ps, port skew
-met), static drop (1.31% VDD, 1.13% VSS), LVS, grid, power and every check of the design and its bench pass;
-the ECO's detailed route ended with no violation. Setup misses by 54.3 ps on 13 endpoints (TNS -255.5 ps),
-ten of them lane 3's output registers, the others a scan link behind a lockup latch (-8.4 ps) and two of
-`u_part0`'s configuration inputs (-4.8 ps), and 102 data pins are over the slew limit at SS, worst 246 ps:
-73 of them were over it before the ECO, and the worst are nets whose driver the ECO sized on the route
-stage's extraction and whose new route then took a longer way. The project's clock, scan shift, SLVT and
-channel checks pass on the top; the trunk share is 94.9% against 95%; flat timing misses setup by 52.7 ps in
-`func_aged` at slow and meets hold in every mode. The rest is given below and in `signoff/pending`. Release
-1.0 (below) rests on these runs.
+partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco3`
+(`runs/signoff_s3_eco3.rst`): the top's ECO stage of the third whole run `signoff_s3` run again on the same
+routed database in two passes at commit 59949c7, with the changed nets routed on their route-stage guides and
+the clock trunks lifted onto M6 and M7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26 passed; open: slack, electrical`, all that fails
+being on its pending list. Setup misses by 19.1 ps on 4
+endpoints (TNS -37.7 ps; -54.3 ps on 13 endpoints in run `signoff_s3_eco2`): a scan link behind a lockup
+latch, two of lane 3's output registers and one of `u_part0`'s configuration inputs. 24 data pins are over
+the slew limit at SS (102 before), worst 119.6 ps at the `mtx_data[111]` port, whose driver the ECO does
+not size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS), LVS, grid,
+power and every check of the design and its bench pass, and so do clocks (every clock pin within
+40 ps, worst 36.6 ps; port skew met), routing and the DRC deck; the ECO's detailed routes ended with no
+violation. The project's clock, trunk share (96.1%),
+scan shift, SLVT and channel checks pass on the top; flat timing misses setup by 19.1 ps in `func_aged`
+at slow and meets hold in every mode. The rest is given below and in `signoff/pending`.
+Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of a run: `signoff_s3_eco2`
-(`runs/signoff_s3_eco2.rst`), the top's ECO stage of run `signoff_s3` run again at commit e37b518 with its
+The table below compares each target with the figure of a run: `signoff_s3_eco3`
+(`runs/signoff_s3_eco3.rst`), the top's ECO stage of run `signoff_s3` run again at commit 59949c7 with its
 sign-off and own checks, for the top's routed figures; `signoff_s3` (`runs/signoff_s3.rst`), the third
 whole `make signoff` from a fresh clone, for the top's earlier stages and the partition's sign-off;
 `signoff_s2` at commit 6263cbc (`runs/signoff_s2.rst`) for the partition's own checks, which the later
@@ -51,21 +51,21 @@ each row names. Figures that involve the SRAMs rest on their typical-only views,
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.5%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3_eco2`, e37b518 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 94.9% of 11,374 um | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3_eco2`, e37b518 |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco2`, e37b518 |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -54.3 ps (SS, `func_aged`, 13 endpoints, TNS -255.5 ps, ten of them lane 3's output registers); every other mode, and every hold check, met | sign-off on `signoff_s3_eco2`, e37b518 |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.6%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3_eco3`, 59949c7 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.1% of 11,372 um | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3_eco3`, 59949c7 |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco3`, 59949c7 |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -19.1 ps (SS, `func_aged`, 4 endpoints, TNS -37.7 ps: a scan link behind a lockup latch, two of lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
-| Top data and clock transition | 80 ps, 40 ps | 102 data pins over at SS, worst 246 ps (73 of them over the limit before the ECO); every clock pin within the limit at every corner | sign-off electrical and clocks on `signoff_s3_eco2`, e37b518 |
-| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco2`, e37b518 |
-| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; the detailed route ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco2`, e37b518 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -23.1 to +16.3 ps about 635.7 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco2`, e37b518 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -52.7 ps (`func_aged` slow, TNS -256.2 ps); every other mode, and hold in every mode (+4.2 ps at fast), met | `make flat-timing` on `signoff_s3_eco2`, e37b518 |
+| Top data and clock transition | 80 ps, 40 ps | 24 data pins over at SS (5 at TT, 2 at FF), worst 119.6 ps at the `mtx_data[111]` port, the rest within 8.2 ps of the limit; every clock pin within the limit at every corner | sign-off electrical and clocks on `signoff_s3_eco3`, 59949c7 |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
+| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -22.6 to +15.6 ps about 635.6 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco3`, 59949c7 |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
 | Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
-| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps | `make handoff` on `signoff_s3_eco2`, e37b518 |
-| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top within -5.7/+1.6 ps but for the APB ports (inputs up to 11.1 ps pessimistic for setup and 10.2 ps optimistic for hold at slow, outputs 3.1 ps optimistic for setup) | `make handoff` on `signoff_s3_eco2`, e37b518 |
+| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps | `make handoff` on `signoff_s3_eco3`, 59949c7 |
+| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top -4.2 to 0.0 ps at every port but `mtx_ready`, which reads up to 6.3 ps pessimistic for hold and 5.1 ps for setup | `make handoff` on `signoff_s3_eco3`, 59949c7 |
 
 ## Status
 
@@ -129,29 +129,31 @@ Closed:
   since every net is routed again), and flat timing's hold at the partitions' outputs (8 ps more hold
   margin at the registers behind them in the ECO session). Sign-off's routing, clocks and hold, and flat
   timing's hold, pass on that top.
+- The ECO of run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`) routes the nets that it changes on their
+  route-stage guides, where their pins stay within 3 um of them, so that the routes it judged are the
+  routes it gets: the worst net of run `signoff_s3_eco2` came back at 25.2 fF instead of 32.4 fF (23.2 fF
+  before the ECO), setup went from -54.3 to -19.1 ps and the data pins over the slew limit from 102 to 24.
+  The clock trunks that the route stage had left on M4 and M5 are lifted onto M6 and M7, and the top's
+  trunk share passes (96.1%). The top's hand-off views are written with the SDC's driver on every input,
+  which clears the APB ports' misses against flat timing.
 
 Open:
 
-- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco2`
-  (`runs/signoff_s3_eco2.rst`): setup -54.3 ps on 13 endpoints (TNS -255.5 ps), ten of them lane 3's
-  output registers, and 102 data pins over the slew limit at SS (worst 246 ps); hold, clocks, routing,
-  drop and flat-timing hold pass. The worst path crosses a net whose driver the ECO sized from BUFx4f to
-  BUFx12f on the route stage's extraction (load slew 99.8 to 71.2 ps in the session): the ECO routes
-  every changed net again from a new global route, and that net came back at 33.6 fF with the next input
-  at 246 ps. Of the 102 pins, 73 were over the limit before the ECO and 29 are new. A second ECO pass on
-  the ECO's own extraction, or keeping the old guides of nets whose pins only moved with a resized cell,
-  is the next step. Lane 3's top wire from `u_part3` runs about 490 um through about 20 buffers, mostly
-  BUFx3 at a 25 um pitch, and costs 690 ps (`runs/signoff_s3.rst`); a chain of stronger repeaters in the
-  corridor, planned at placement, would need about half of that.
-- The ECO reads new nets and resized cells' nets on the placement estimate, corrected up to three times
-  on the extraction within the session (commit e394495). A net whose routed wire sets its slew at the
-  strongest driver is cut along its route (commit 59830be), but the route that the ECO gives a changed
-  net is not known in the session. A global-route estimate in the ECO session found no routes (EST-0005)
-  or stopped design repair (RSZ-0074).
-- The top's trunk share, 94.9% of 11,374 um against 95% on run `signoff_s3_eco2`. On run `signoff_s3`,
-  152 um of the 580 um on M2 to M5 were on two nets, the lane 1 tap's run to its delay buffers beside
-  `u_part1`'s edge on M5 (the grid's via stacks take M7 there) and a cluster net of the interpolator's
-  gated clock on M4 and M5.
+- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco3`
+  (`runs/signoff_s3_eco3.rst`): setup -19.1 ps on 4 endpoints (TNS -37.7 ps) and 24 data pins over the
+  slew limit at SS (worst 119.6 ps). The worst endpoint is the scan input of a lane 2 output register,
+  reached at the half cycle from the lockup latch `clk_scan_lockup_3` on lane 3's clock leg through seven
+  buffers; the ECO's session read it met, and every net was then routed again. The worst slews are at
+  the ports `mtx_data[111]` and `mtx_data[124]` and two scan outputs: the ECO sizes a driver by the slew
+  at its loads' input pins and reads none at a port. Lane 3's top wire from `u_part3` runs about 490 um
+  through about 20 buffers, mostly BUFx3 at a 25 um pitch, and costs 690 ps (`runs/signoff_s3.rst`); a
+  chain of stronger repeaters in the corridor, planned at placement, would need about half of that.
+- The ECO routes every net again from its guides, so each pass changes routes that its own session did
+  not see. Nets whose pins stay within 3 um of their route-stage guides now take those guides back (821
+  of 1,119 changed nets in run `signoff_s3_eco3`'s first pass), but new nets, such as hold buffers' and
+  the halves of cut nets, take new global routes. A second pass on the first pass's extraction read
+  +3.5 ps in its session and -19.1 ps on its own extraction (`runs/signoff_s3_eco3.rst`), so further
+  passes of this kind do not converge.
 - Design repair at global route reads placement parasitics (19 s against 7,898 s on global-route
   parasitics), so nets routed round the partitions reach the final stage over the slew limit and are
   left to the ECO stage. Buffer removal in timing repair with a second design repair made setup worse
@@ -161,10 +163,10 @@ Open:
   -128 ps on `cfg_wdata` into `u_part0` and closes it at global route.
 - The paths from `mtx_ready` into the stream's port registers need both hold against the port's zero
   minimum delay and the 420 ps setup budget, and miss setup by 16 to 25 ps in every run.
-- The top's hand-off views differ from flat timing on the APB ports (inputs up to 11.1 ps pessimistic for
-  setup and 10.2 ps optimistic for hold at slow, outputs 3.1 ps optimistic for setup, on run
-  `signoff_s3_eco2`), since the views' checks are scalar and written against an ideal clock edge; the
-  setup of `mtx_ready` reads 5.7 ps pessimistic, 0.7 ps past the bound.
+- The top's hand-off views agree with flat timing within the bounds at every port but `mtx_ready`, which
+  reads up to 6.3 ps pessimistic for hold and 5.1 ps for setup on run `signoff_s3_eco3`: the views' checks
+  carry the late cell factor on their wire delay too, and the clock path to the stream's port registers
+  holds about 91 ps of wire. Separating each check's wire share in `derate_view.py` is the next step.
 - The bench case `test=reset_window` fails on the design (a write lands after a second, short core reset),
   and is listed; the RTL is frozen.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
@@ -211,14 +213,15 @@ Known weaknesses:
   blocks' outputs (commit e37b518), which took 267 hold buffers where 11 had served, and flat timing's
   hold then passes (+4.2 ps); the views themselves were not changed.
 - The ECO's new buffers are sized on the placement estimate of their nets, which misses detours round the
-  partitions and the notch (a 74 um span routed as about 180 um on run `signoff_s3`). The buffers that cut
-  a wire-bound net stand on its old route, but the halves are routed again without it.
+  partitions and the notch (a 74 um span routed as about 180 um on run `signoff_s3`). The halves of a cut
+  net take the whole net's route-stage guides, and a new buffer's other nets take new global routes.
 - The ECO's ring round the notch keeps wires above M2 one pitch further from it during the detailed route
   only; the route stage itself still leaves the M2 violation that the ECO then removes.
 - The ECO's repair rounds end after three; the repairs of a third round that does not hold are not read
   on the extraction again.
 - The partition's ECO stage keeps guides only for the nets it routes again, so a second ECO round on its
-  output is untried. The top's ECO stage routes every net again and keeps every guide.
+  output is untried. The top's ECO stage routes every net again and keeps every guide; its trunk nets
+  left on M4 and M5 by the route stage are lifted to M6 and M7 only there, not at global route.
 - The partition bench counts as an extra bench. With the design's own bench alone the partition's mutant
   score is 93.3% and 85.0%, and the partition bench repeats some task code of the top bench.
 - The top's clock tree reaches sinks 760 um from the `clk` pin, so its registers and the partitions' sit
@@ -232,7 +235,7 @@ Known weaknesses:
 Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of this
 commit. It is not signed off at the top. Its partition is that of the whole runs `signoff_s2` and
 `signoff_s3`, which repeat run `signoff_s1` stage for stage. Its top is the ECO stage of run
-`signoff_s3_eco2` (`runs/signoff_s3_eco2.rst`), the best routed top so far, from which the hand-off files
+`signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the best routed top so far, from which the hand-off files
 of both levels were built.
 
 - `pce_part` is signed off: `make signoff`'s own sign-off run gives SIGNOFF PASS in runs `signoff_s2` and
@@ -243,11 +246,11 @@ of both levels were built.
   power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
   the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
   +2/-5 ps at every port.
-- `pce_top` is not signed off. Run `signoff_s3_eco2`'s sign-off is open on setup (-54.3 ps, lane 3) and
-  data slew (102 pins), and the project's flat timing and trunk share miss as the table above gives. Its
-  hand-off files (GDS with the partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built by
-  `make handoff` from that ECO stage; the hand-off SDC times the same as the project's SDC in all twelve
-  sessions, and the views miss their bounds at the APB ports and `mtx_ready` (integration notes,
+- `pce_top` is not signed off. Run `signoff_s3_eco3`'s sign-off is open on setup (-19.1 ps, 4 endpoints)
+  and data slew (24 pins), and the project's flat timing misses as the table above gives. Its hand-off
+  files (GDS with the partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built by `make handoff`
+  from that ECO stage; the hand-off SDC times the same as the project's SDC in all twelve sessions, and
+  the views agree with flat timing within their bounds at every port but `mtx_ready` (integration notes,
   section 10). No release run of the top was made.
 - Open items of the release are those of the Status section above and of `signoff/pending`.
 
