@@ -13,19 +13,18 @@ The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`
 a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same
 partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco3`
 (`runs/signoff_s3_eco3.rst`): the top's ECO stage of the third whole run `signoff_s3` run again on the same
-routed database in two passes at commit 59949c7, with the changed nets routed on their route-stage guides and
-the clock trunks lifted onto M6 and M7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26 passed; open: slack, electrical`, all that fails
-being on its pending list. Setup misses by 19.1 ps on 4
+routed database in two passes at commit 59949c7, with the changed nets routed on their route-stage guides
+and the clock trunks lifted onto M6 and M7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26
+passed; open: slack, electrical`, all that fails being on its pending list. Setup misses by 19.1 ps on 4
 endpoints (TNS -37.7 ps; -54.3 ps on 13 endpoints in run `signoff_s3_eco2`): a scan link behind a lockup
 latch, two of lane 3's output registers and one of `u_part0`'s configuration inputs. 24 data pins are over
-the slew limit at SS (102 before), worst 119.6 ps at the `mtx_data[111]` port, whose driver the ECO does
-not size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS), LVS, grid,
-power and every check of the design and its bench pass, and so do clocks (every clock pin within
-40 ps, worst 36.6 ps; port skew met), routing and the DRC deck; the ECO's detailed routes ended with no
-violation. The project's clock, trunk share (96.1%),
-scan shift, SLVT and channel checks pass on the top; flat timing misses setup by 19.1 ps in `func_aged`
-at slow and meets hold in every mode. The rest is given below and in `signoff/pending`.
-Release 1.0 (below) rests on these runs.
+the slew limit at SS (102 before), worst 119.6 ps at the `mtx_data[111]` port, whose driver the ECO does not
+size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS), LVS, grid, power
+and every check of the design and its bench pass, and so do clocks (every clock pin within 40 ps, worst 36.6
+ps; port skew met), routing and the DRC deck; the ECO's detailed routes ended with no violation. The
+project's clock, trunk share (96.1%), scan shift, SLVT and channel checks pass on the top; flat timing
+misses setup by 19.1 ps in `func_aged` at slow and meets hold in every mode. The rest is given below and in
+`signoff/pending`. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
