@@ -71,9 +71,12 @@
       "+test=gaps +seed=2",
       "+test=core_reset",
       "+test=skew",
+      "+test=skew_far",
+      "+test=skew_wrap",
       "+test=apb",
       "+test=steps",
-      "+test=disable"
+      "+test=disable",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/plan.rst",

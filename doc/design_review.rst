@@ -184,12 +184,16 @@ layout cannot close, and medium where one case fails or a margin is lost.
        out of reset again, would take the still-high request as a new one and execute a write that the bridge
        then reports as failed.
      - medium
-     - After a core reset the core serves no request until it has seen the request low, and until the APB
-       copy of the reset has been seen low and high again. The first rule alone was in the RTL, and the
-       directed test showed that it missed a reset that ends before the bridge raises its request, which the
-       bridge sees only tens of ns later.
+     - After a core reset the core serves no request until it has seen the APB copy of the reset low, after
+       its own reset ended, then high, and the request low. The bridge raises a request only once that copy
+       has been high on three pclk edges in a row, because a second reset that falls while an earlier release
+       is still in the copy's flip-flops leaves it high for up to two edges. The first rule alone was in the
+       RTL, and the directed test showed that it missed a reset that ends before the bridge raises its
+       request, which the bridge sees only tens of ns later.
      - Bench run ``test=apb``: core resets of 0.4 to 1.2 ns and held resets in each phase of a pending write
-       of CTRL.ENABLE, each followed by a check that no register changed.
+       of CTRL.ENABLE, each followed by a check that no register changed. Bench run ``test=reset_window``:
+       1,260 writes around a second core reset of 0.156, 1.5 or 12 ns swept in 0.5 ns steps across the
+       release of the first, each judged by the rule of the interface specification, section 3.2.
    * - 20
      - The core reset synchronizer registers, port registers of ``rst_n``, sit 63.8 and 66.6 ps after the
        port-register mean at SS, as the deepest leaves of the tree builder's tree, against 30 ps.

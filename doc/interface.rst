@@ -174,15 +174,22 @@ is outstanding                                  fell, the access completes with 
                                                 completes normally on P1 or P2: a read returns the value read,
                                                 and a write took effect before the core reset returned the
                                                 register to its reset value.
-A request raised around a short core reset      After a core reset the core serves no request until the APB
-                                                copy of the reset has been seen low and high again in the core
-                                                domain, and the request has then been seen low. A request
-                                                raised before the bridge has seen a core reset therefore never
-                                                takes effect after it, however short the reset, and its access
-                                                completes with ``apb_pslverr`` high.
+A request raised around a short core reset      The bridge raises a request only when the APB copy of the core
+                                                reset has been high on three rising edges in a row. After a core
+                                                reset the core serves no request until it has seen that copy
+                                                low, from the end of its own reset on, then high, and then the
+                                                request low. A core reset that falls while the release of an
+                                                earlier one is still on its way through the copy leaves the copy
+                                                high for at most two edges before it shows the new reset. A
+                                                request raised before the bridge has seen the latest core reset
+                                                therefore never takes effect after it, however short the reset
+                                                and however close to another, and its access completes with
+                                                ``apb_pslverr`` high.
 First access after ``rst_n`` rises              The APB copy of the core reset releases on P4. An access whose
                                                 first access cycle is at or before P4 completes with an error
-                                                as above. Later accesses complete normally.
+                                                as above. The bridge raises its first request on P7, so an
+                                                access whose first access cycle is on P5 or P6 waits until then
+                                                and completes normally.
 ==============================================  ===============================================================
 
 A core reset alone leaves the APB interface running. A ``presetn`` alone leaves the core running, and
@@ -263,8 +270,11 @@ traffic after the write has completed knows exactly which beat opens window 0.
 ===================
 
 Windows close in each lane after every 256 accepted beats. A window set is formed when all four lanes have
-closed their next window. The estimation loop serves a window set only once the history is full, that is
-for window sets 63 (the 64th after enabling) and later. For each served window set it
+closed their next window. A lane can run up to 255 windows ahead of the slowest lane. With a larger lead
+some window sets are never formed, and once the four lanes close their windows in the same cycle again,
+every window set is formed and WINDOWS stays short of the windows closed by a multiple of 256. The
+estimation loop serves a window set only once the history is full, that is for window sets 63 (the 64th
+after enabling) and later. For each served window set it
 
 1. reads the 64 estimates of that window from the partitions,
 2. computes the 64 cancellation coefficients and commits them in all four partitions in one cycle,

@@ -38,14 +38,31 @@ module pce_apb_bridge (
     RESPOND
   } state_t;
 
-  state_t state;
-  logic   acknowledge_sync;
+  state_t     state;
+  logic       acknowledge_sync;
+  logic [1:0] core_reset_history_n;
+  logic       core_ready;
 
   pce_sync_bit u_acknowledge_sync (
     .clk      (pclk),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
+
+  // ==========================================================================
+  // Core reset release
+  // ==========================================================================
+  // A core reset that falls while an earlier release is still in the APB
+  // copy's flops leaves the copy high for up to two edges before it shows the
+  // new reset, and the core could arm on that pulse. An access waits until
+  // the copy has been high on three edges in a row, so a request raised before
+  // the bridge sees the latest reset rides on a release that began before the
+  // reset fell, which the core has seen end before it arms again.
+  always_ff @(posedge pclk) begin
+    core_reset_history_n <= {core_reset_history_n[0], core_reset_n};
+  end
+
+  assign core_ready = core_reset_n && (&core_reset_history_n);
 
   // ==========================================================================
   // Access control
@@ -70,7 +87,7 @@ module pce_apb_bridge (
             apb_pslverr <= 1'b1;
             state       <= RESPOND;
           end
-          else if (apb_psel && !acknowledge_sync) begin
+          else if (apb_psel && core_ready && !acknowledge_sync) begin
             request <= 1'b1;
             state   <= WAIT_CORE;
           end

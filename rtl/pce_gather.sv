@@ -66,8 +66,10 @@ module pce_gather
   // Window sets
   // ==========================================================================
   // Each lane counts the windows it has closed ahead of the set being formed,
-  // so a lane may run up to three windows ahead of the slowest one.
-  logic [LANES-1:0][1:0] pending;
+  // so a lane may run up to 255 windows ahead of the slowest one. The count
+  // wraps rather than saturates, so that it is exact again once the lanes
+  // close their windows together.
+  logic [LANES-1:0][7:0] pending;
   logic [LANES-1:0]      arrived;
   logic                  formed;
   logic                  aligned;
@@ -75,7 +77,7 @@ module pce_gather
 
   always_comb begin
     for (int p = 0; p < LANES; p++)
-      arrived[p] = win_done_entry[p] || pending[p] != 2'd0;
+      arrived[p] = win_done_entry[p] || pending[p] != 8'd0;
   end
 
   assign formed  = enable && (&arrived);
@@ -92,11 +94,11 @@ module pce_gather
     else begin
       for (int p = 0; p < LANES; p++) begin
         if (!enable)
-          pending[p] <= 2'd0;
-        else if (win_done_entry[p] && !formed && pending[p] != 2'd3)
-          pending[p] <= pending[p] + 2'd1;
+          pending[p] <= 8'd0;
+        else if (win_done_entry[p] && !formed)
+          pending[p] <= pending[p] + 8'd1;
         else if (!win_done_entry[p] && formed)
-          pending[p] <= pending[p] - 2'd1;
+          pending[p] <= pending[p] - 8'd1;
       end
       skew_event <= formed && !aligned;
       if (formed)

@@ -80,12 +80,14 @@ module pce_regs
   // ==========================================================================
   // Request synchronizer
   // ==========================================================================
-  // After a core reset no request is served until the bridge has seen the
-  // reset and left it again, and the request has then been seen low. The core
+  // After a core reset no request is served until the bridge's copy of the
+  // reset has been seen low and then high, and the request low. The core
   // leaves a short reset tens of ns before the bridge sees it, and a request
   // raised in that gap would otherwise be performed and answered with an error.
-  // The seen flag has no reset because the core reset must not clear what the
-  // bridge's reset copy shows: every core reset drives that copy low.
+  // Only a low seen after the core's own reset counts, since a low still on
+  // its way from an earlier reset can be followed by that reset's release.
+  // The copy stays low until the fourth pclk edge after rst_n rises, far
+  // longer than the core takes to leave its reset, so that low is seen.
   logic request_sync;
   logic bridge_reset_sync_n;
   logic bridge_reset_seen;
@@ -104,10 +106,10 @@ module pce_regs
   );
 
   always_ff @(posedge clk) begin
-    if (!bridge_reset_sync_n)
-      bridge_reset_seen <= 1'b1;
-    else if (!armed && bridge_reset_seen && !request_sync && reset_n)
+    if (!reset_n)
       bridge_reset_seen <= 1'b0;
+    else if (!bridge_reset_sync_n)
+      bridge_reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ CHECKS_WORK ?= $(CHECKS)/work
         slvt-part slvt-top test-slvt-part clock-layers-part clock-layers-top \
         test-clock-layers-part flat-timing flat-timing-part test-flat-timing-part \
         utilization-part utilization-top test-utilization-part test-utilization-top \
-        clock-tree-part clock-tree-top test-clock-tree-part bench-reset-window
+        clock-tree-part clock-tree-top test-clock-tree-part
 
 # ============================================================================
 # Unknown control outputs after reset
@@ -221,14 +221,3 @@ test-clock-tree-part:
 	! CLOCK_TREE_SPREAD=10 $(MAKE) --no-print-directory clock-tree-part \
 	  CHECKS=$(CHECKS)/test_clock_tree CHECKS_WORK=$(CHECKS_WORK)/test_clock_tree
 	grep -q "FAIL port registers [-+][0-9.]* to [-+][0-9.]* ps" $(CHECKS)/test_clock_tree/clock_tree_part.txt
-
-# ============================================================================
-# Bench case outside the run lists
-# ============================================================================
-# A write raised before the bridge sees a second, short core reset lands
-# after it (interface specification, section 3.2). The case fails on the
-# design, and is kept out of sign-off's run lists, where a failing run would
-# also stop the mutants check.
-bench-reset-window:
-	bash scripts/bench_case.sh $(CHECKS_WORK)/bench_reset_window $(CHECKS)/bench_reset_window.txt \
-	  bench_reset_window +test=reset_window $(PCE_TOP_SOURCES)

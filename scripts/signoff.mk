@@ -46,7 +46,7 @@ FINAL_CHECK_VARS = CHECKS=$(FINAL_CHECKS) CHECKS_WORK=$(FINAL_CHECKS)/work \
 
 FINAL_CHECK_RULES = xcheck scan-shift-part scan-shift-top slvt-part slvt-top \
                     clock-layers-part clock-layers-top utilization-part utilization-top \
-                    clock-tree-part clock-tree-top flat-timing-part flat-timing bench-reset-window
+                    clock-tree-part clock-tree-top flat-timing-part flat-timing
 
 signoff-checks:
 	@rm -rf $(FINAL_CHECKS)

@@ -10,7 +10,7 @@ checks_folder=$2
 levels="pce_part pce_top"
 checks="check_resets xcheck scan_shift_part scan_shift_top slvt_part slvt_top clock_layers_part
         clock_layers_top utilization_part utilization_top clock_tree_part clock_tree_top
-        flat_timing_part flat_timing bench_reset_window"
+        flat_timing_part flat_timing"
 
 open=0
 echo "Sign-off of $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')$(git diff --quiet 2>/dev/null || echo ' with local changes')"

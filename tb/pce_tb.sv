@@ -12,7 +12,7 @@ module pce_tb;
   localparam int  TAPS              = pce_pkg::INTERP_TAPS;
   localparam int  SAMPLE_LATENCY    = 4;
   localparam int  COMMIT_BOUND      = 240;
-  localparam int  MAX_SETS          = 256;
+  localparam int  MAX_SETS          = 512;
   localparam int  VALID_LOW_EDGE    = 3;
   localparam int  FIRST_BEAT_EDGE   = 6;
   localparam int  APB_MIN_CYCLES    = 5;
@@ -165,6 +165,7 @@ module pce_tb;
   int          gap_left       = 0;
   int          long_gap_odds  = 0;
   int          lane_delay [LANES];
+  longint      lane_hold_until [LANES];
   logic [15:0] valid_history  = '0;
   ready_mode_t ready_mode     = READY_ALWAYS;
   int          ready_percent  = 100;
@@ -1130,7 +1131,7 @@ module pce_tb;
     end
     valid_history = {valid_history[14:0], common};
     for (int p = 0; p < LANES; p++) begin
-      valid[p] = valid_history[lane_delay[p]];
+      valid[p] = valid_history[lane_delay[p]] && cycle >= lane_hold_until[p];
       if (valid[p] && data_mode == DATA_VECTORS && ctrl_enable)
         smp_in_data[512 * p +: 512] = vector_in[lane_beats[p] % 256][512 * p +: 512];
       else if (valid[p] && data_mode == DATA_STEPS && ctrl_enable)
@@ -1872,6 +1873,111 @@ module pce_tb;
     check_windows_count();
   endtask
 
+  // Holds the valid bits of the lanes in mask low for the given number of
+  // beats, from the next beat on, and returns once they are released
+  task automatic hold_lanes(logic [3:0] mask, int beats);
+    @(negedge clk);
+    #(core_period_ns / 4.0);
+    for (int p = 0; p < LANES; p++)
+      if (mask[p])
+        lane_hold_until[p] = cycle + 1 + beats;
+    wait_cycles(beats + 1);
+  endtask
+
+  function automatic void check_lead(longint lead);
+    for (int p = 1; p < LANES; p++)
+      if (lane_beats[p] - lane_beats[0] != lead)
+        fail($sformatf("bench schedule: lane %0d leads lane 0 by %0d beats, %0d planned", p,
+                       lane_beats[p] - lane_beats[0], lead));
+  endfunction
+
+  // With the traffic stopped and the last loop ended, WINDOWS must be short
+  // of the windows that every lane has closed by exactly unformed, and
+  // TABLES must equal the tables swapped
+  task automatic check_counts_at_rest(int unformed, string name);
+    int closed;
+    drain();
+    wait_cycles(2 * COMMIT_BOUND);
+    closed = lane_windows[0];
+    for (int p = 1; p < LANES; p++)
+      if (lane_windows[p] < closed)
+        closed = lane_windows[p];
+    reg_check(ADDR_WINDOWS, 32'(closed - unformed), $sformatf("WINDOWS %s", name));
+    if (unformed == 0)
+      reg_check(ADDR_TABLES, 32'(tables_count), $sformatf("TABLES %s", name));
+    note($sformatf("%s: %0d windows closed in every lane, WINDOWS %0d", name, closed, closed - unformed));
+  endtask
+
+  // Lane 0 falls three windows and one beat behind the others, which later
+  // fall as far behind it, so that every lane closes its windows in the same
+  // cycle again
+  task automatic run_skew_far();
+    watchdog_limit = 45000;
+    start_up();
+    configure_random(1);
+    random_tones(30);
+    noise_amp = 30;
+    enable();
+    data_mode     = DATA_RANDOM;
+    valid_percent = 100;
+    ready_mode    = READY_ALWAYS;
+    traffic_on    = 1;
+    wait_sets(11, 3500);
+    hold_lanes(4'b0001, 3 * WINDOW_BEATS + 1);
+    check_lead(3 * WINDOW_BEATS + 1);
+    wait_sets(17, 2500);
+    hold_lanes(4'b1110, 3 * WINDOW_BEATS + 1);
+    check_lead(0);
+
+    // SKEW cleared once the last skewed set has been flagged
+    wait_cycles(COMMIT_BOUND);
+    check_status(4'b0101, 4'b0101);
+    reg_write(ADDR_STATUS, 32'h4);
+    wait_sets(sets_formed + 3, 1100);
+    check_counts_at_rest(0, "three window sets after the lanes closed together again");
+    check_status(4'b0101, 4'b0001);
+
+    // the first table, on time and counted
+    traffic_on = 1;
+    wait_tables(1, 16000);
+    check_counts_at_rest(0, "after the first table");
+    check_status(4'b0101, 4'b0001);
+  endtask
+
+  // As run_skew_far with a lead of 256 windows and one beat, past the limit
+  // of the interface specification, section 4, so that 256 window sets are
+  // never formed. The samples are zero, so that every coefficient is zero
+  // whichever window sets are served.
+  task automatic run_skew_wrap();
+    watchdog_limit = 150000;
+    start_up();
+    noise_amp = 0;
+    clip_odds = 32'h7FFF_FFFF;
+    enable();
+    data_mode     = DATA_RANDOM;
+    valid_percent = 100;
+    ready_mode    = READY_ALWAYS;
+    traffic_on    = 1;
+    wait_sets(11, 3500);
+    hold_lanes(4'b0001, 256 * WINDOW_BEATS + 1);
+    check_lead(256 * WINDOW_BEATS + 1);
+    wait_sets(17, 2500);
+    check_counts_at_rest(0, "six window sets after lane 0 fell 256 windows behind");
+    check_status(4'b0101, 4'b0101);
+    traffic_on = 1;
+    hold_lanes(4'b1110, 256 * WINDOW_BEATS + 1);
+    check_lead(0);
+    wait_cycles(COMMIT_BOUND);
+    reg_write(ADDR_STATUS, 32'h4);
+    wait_sets(sets_formed + 3, 1100);
+    check_counts_at_rest(256, "three window sets after the lanes closed together again");
+    check_status(4'b0101, 4'b0001);
+    traffic_on = 1;
+    wait_sets(sets_formed + 3, 1100);
+    check_counts_at_rest(256, "three more window sets");
+    check_status(4'b0101, 4'b0001);
+  endtask
+
   task automatic run_apb();
     watchdog_limit = 60000;
     start_up();
@@ -2445,29 +2551,108 @@ module pce_tb;
     end
   endtask
 
-  // A short core reset that falls 2 ns before the APB copy of an earlier core
-  // reset releases on P4, with a write set up for P5. The bridge sees the
-  // second reset only on P7, so the write is raised before it and must not
-  // take effect after it.
-  task automatic run_reset_window();
+  // A core reset pulse beside an access. It falls pulse_delay_ns after
+  // pulse_go and lasts pulse_width_ns.
+  event   pulse_go;
+  bit     pulse_active    = 0;
+  real    pulse_delay_ns  = 0.0;
+  real    pulse_width_ns  = 0.0;
+  real    pulse_fall_ns   = 0.0;
+  longint pulse_fall_edge = 0;
+
+  always @(pulse_go) begin
+    pulse_active = 1;
+    #(pulse_delay_ns);
+    set_core_reset(1'b0);
+    pulse_fall_ns   = $realtime;
+    pulse_fall_edge = pclk_edges;
+    #(pulse_width_ns);
+    set_core_reset(1'b1);
+    pulse_active = 0;
+  end
+
+  // A long core reset released 2 ns before P1, where Pk is the k-th rising
+  // pclk edge after the release, then a second core reset that falls fall_ns
+  // after P1, and a write of TONE whose setup cycle starts on P<setup>. A
+  // write that completes with pslverr changes nothing. One that completes
+  // normally took effect after the second reset if that fell before its
+  // setup cycle, and otherwise before the reset, with its response on P1 or
+  // P2 after the fall (interface specification, section 3.2).
+  task automatic reset_window_point(input real fall_ns, input real width_ns, input int setup,
+                                    input logic [31:0] value, output int outcome);
+    longint      first;
+    real         setup_ns;
+    longint      response_edge;
     logic [31:0] data;
+    logic [31:0] expected;
     bit          error;
-    watchdog_limit = 20000;
-    start_up();
-    reg_write(ADDR_TONE, 32'h0000_0053);
+    bit          read_error;
+    int          response;
+    string       name;
+
     @(negedge pclk);
     set_core_reset(1'b0);
-    wait_pclk(2);
-    set_core_reset(1'b1);
     #(3.0 * 2.0 * APB_HALF_NS + APB_HALF_NS - 2.0);
-    set_core_reset(1'b0);
-    #0.5;
     set_core_reset(1'b1);
-    apb_access(1'b1, ADDR_TONE, 32'h0000_0077, data, error);
-    if (!error)
-      fail("write of TONE raised before the bridge saw a short core reset completed without pslverr");
-    wait_pclk(8);
-    reg_check(ADDR_TONE, TONE_RESET, "TONE after a write raised before the bridge saw a short core reset");
+    first          = pclk_edges + 1;
+    pulse_delay_ns = 2.0 + fall_ns;
+    pulse_width_ns = width_ns;
+    -> pulse_go;
+    wait (pclk_edges == first + setup - 1);
+    setup_ns = $realtime + APB_HALF_NS;
+    apb_access(1'b1, ADDR_TONE, value, data, error);
+    response_edge = pclk_edges - 1;
+    wait (!pulse_active);
+    wait_pclk(7);
+    apb_access(1'b0, ADDR_TONE, 32'b0, data, read_error);
+
+    name = $sformatf("second core reset %0.3f ns wide falling %0.2f ns after P1, write of %02h set up on P%0d",
+                     width_ns, fall_ns, value[7:0], setup);
+    response = int'(response_edge - pulse_fall_edge);
+    if (error) begin
+      outcome  = 0;
+      expected = TONE_RESET;
+    end
+    else if (pulse_fall_ns < setup_ns) begin
+      outcome  = 1;
+      expected = value;
+    end
+    else begin
+      outcome  = 2;
+      expected = TONE_RESET;
+      if (response > 2)
+        fail($sformatf("%s: response without pslverr on P%0d after the fall, expected P1 or P2", name, response));
+    end
+    if (read_error)
+      fail($sformatf("%s: TONE read back with pslverr", name));
+    else if (data !== expected)
+      fail($sformatf("%s: write ended %s on P%0d after the fall, TONE read %08h, expected %08h", name,
+                     choose(error, "with pslverr", "normally"), response, data, expected));
+  endtask
+
+  // Falls from just before P2 to after P6 in steps of 0.5 ns, kept 50 ps clear
+  // of the pclk edges, with three pulse widths and setup cycles from P3 to P7
+  task automatic run_reset_window();
+    real         widths [3];
+    logic [31:0] values [3];
+    int          counts [3];
+    int          iterations;
+    int          outcome;
+    watchdog_limit = 800000;
+    widths = '{0.156, 1.5, 12.0};
+    values = '{32'h77, 32'h53, 32'h26};
+    counts = '{0, 0, 0};
+    iterations = 0;
+    start_up();
+    for (int step = 0; step < 84; step++)
+      for (int w = 0; w < 3; w++)
+        for (int setup = 3; setup <= 7; setup++) begin
+          reset_window_point(9.55 + 0.5 * real'(step), widths[w], setup, values[iterations % 3], outcome);
+          counts[outcome]++;
+          iterations++;
+        end
+    note($sformatf("%0d writes around a second core reset: %0d with pslverr, %0d %s, %0d %s", iterations,
+                   counts[0], counts[1], "taking effect after it", counts[2], "taking effect before it"));
   endtask
 
   // ==========================================================================
@@ -2495,8 +2680,10 @@ module pce_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    for (int p = 0; p < LANES; p++)
-      lane_delay[p] = 0;
+    for (int p = 0; p < LANES; p++) begin
+      lane_delay[p]      = 0;
+      lane_hold_until[p] = 0;
+    end
     for (int m = 0; m < 8; m++) begin
       cosine[m] = $cos(3.14159265358979 * real'(m) / 4.0);
       sine[m]   = $sin(3.14159265358979 * real'(m) / 4.0);
@@ -2524,6 +2711,10 @@ module pce_tb;
       run_core_reset();
     else if (test_name == "skew")
       run_skew();
+    else if (test_name == "skew_far")
+      run_skew_far();
+    else if (test_name == "skew_wrap")
+      run_skew_wrap();
     else if (test_name == "apb")
       run_apb();
     else if (test_name == "steps")

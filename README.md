@@ -166,8 +166,6 @@ Open:
   reads up to 6.3 ps pessimistic for hold and 5.1 ps for setup on run `signoff_s3_eco3`: the views' checks
   carry the late cell factor on their wire delay too, and the clock path to the stream's port registers
   holds about 91 ps of wire. Separating each check's wire share in `derate_view.py` is the next step.
-- The bench case `test=reset_window` fails on the design (a write lands after a second, short core reset),
-  and is listed; the RTL is frozen.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
   at the top's ports, and 105, not proven equivalent (a synchronizer would have to resolve a cycle late
   inside a chain of four resets).
@@ -275,7 +273,6 @@ Verilog, KLayout and Python 3.
 | `make flat-timing`, `make clock-tree-part` | Flat timing across the hierarchy, clock arrival and skew |
 | `make utilization-part`, `make utilization-top` | Partition utilization, top channel widths |
 | `make ir-spread-top` | Top static drop with the partitions' current spread along their supply pins |
-| `make bench-reset-window` | The listed bench case outside sign-off's run lists |
 | `make views-part-ideal` | Partition views for the top's placement, ideal clock, from the routed partition |
 | `make place-top` | Top from RTL through global placement, under `build/pce_top` |
 | `make generated` | Rewrites the weight table and the model's test vectors |
