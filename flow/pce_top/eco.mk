@@ -29,7 +29,7 @@ TOP_ECO_ROUTE_ALL    = 1
 # lifted to the clock layers for the detailed route (eco_route.tcl).
 TOP_ECO_TRUNK_LAYERS = M6 M7
 
-# A second pass repairs what the first pass's routes left: run signoff_s3's
-# route stage read -11.9 ps and 27 slew pins after the first pass, where its
-# session had read +5.3 ps and 4 pins.
-TOP_ECO_PASSES       = 2
+# One pass. A second pass on its own extraction read -19.1 ps of setup where
+# the first had left -11.9 ps, because every net is routed again after its
+# session (run signoff_s3_eco3).
+TOP_ECO_PASSES       = 1
