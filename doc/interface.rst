@@ -72,9 +72,10 @@ where r is 0 for X and 1 for Y. The output bus has the same layout.
 A lane beat is accepted in every cycle in which its ``smp_in_valid`` bit is high and the core is out of
 reset. Input beats are never refused and the sample path never stalls. Each accepted beat leaves the
 output after a fixed latency of ``L_SMP`` cycles (section 5.1) with its own ``smp_out_valid`` bit, in the
-order in which the beats arrived. Gaps in valid are passed through unchanged. The channelizer asserts the
-four valid bits together. Lanes whose valid bits differ are still processed each on its own count, and the
-top flags a lane skew (section 3.3).
+order in which the beats arrived. Gaps in valid are passed through unchanged. ``smp_out_data`` is not
+specified in a lane's cycles with its valid bit low. The channelizer asserts the four valid bits together.
+Lanes whose valid bits differ are still processed each on its own count, and the top flags a lane skew
+(section 3.3).
 
 The core reset reaches the logic through a synchronizer and two plain flip-flops. In the table below, Ek is
 the k-th rising edge of ``clk`` after the named change of ``rst_n``. Each edge can be one later when the first
@@ -129,9 +130,9 @@ cycle in which ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are va
 Address bits 1 and 0 are ignored. ``apb_pwdata`` is always a whole 32-bit word.
 
 Every register lives in the core domain, so an ordinary access is carried across by a request and
-acknowledge handshake and takes between 5 and 12 APB cycles from the setup cycle to the cycle with
-``apb_pready`` high. A write has taken effect in the core, including in the partitions, before its access
-completes. A read returns the value that the register held when the core performed it.
+acknowledge handshake and takes between 5 and 12 APB cycles, counting both the setup cycle and the cycle
+with ``apb_pready`` high. A write has taken effect in the core, including in the partitions, before its
+access completes. A read returns the value that the register held when the core performed it.
 
 An access completes with ``apb_pslverr`` high, and changes nothing, in these cases:
 
@@ -146,9 +147,10 @@ A read with an error returns zero.
 -------------------------------------
 
 Each reset enters its domain through a synchronizer that asserts asynchronously and releases on the second
-rising edge, followed by two plain flip-flops, so that no other flip-flop samples an asynchronous edge. In the
-table below, Pk is the k-th rising edge of ``pclk`` after the named change. A flip-flop that samples an
-asynchronous change can resolve one edge late, so every edge named can be one later.
+rising edge, followed by two plain flip-flops, so that no other flip-flop samples an asynchronous edge.
+``presetn`` must be low at one rising edge of ``pclk`` at least. In the table below, Pk is the k-th rising
+edge of ``pclk`` after the named change. A flip-flop that samples an asynchronous change can resolve one
+edge late, so every edge named can be one later.
 
 ==============================================  ===============================================================
 Case                                            Outcome
@@ -193,7 +195,8 @@ First access after ``rst_n`` rises              The APB copy of the core reset r
 ==============================================  ===============================================================
 
 A core reset alone leaves the APB interface running. A ``presetn`` alone leaves the core running, and
-every register keeps its value.
+every register keeps its value. An access that is under way while ``presetn`` holds the bridge is taken up
+on P5 after ``presetn`` rises, and the rows on ``rst_n`` apply as if its first access cycle began there.
 
 3.3 Register map
 ----------------
@@ -222,8 +225,8 @@ value with 14 fraction bits a part and e the RECIP_EXP field (Champagne-PCE spec
 reset values stand for a pilot of 1.0 and its reciprocal. RECIP and RECIP_EXP entries are held in the partition
 that serves the subcarrier and are read back from it. STATUS.FULL is set once 64 window sets have closed since enabling.
 STATUS.SKEW is set when the four ``win_done`` pulses of a window set are not all in the same cycle, and is
-cleared by writing 1 to bit 2. STATUS.STREAMING is high while a table is being streamed. STATUS.ENABLED
-reads as CTRL.ENABLE.
+cleared by writing 1 to bit 2. A write to STATUS completes without error and changes only SKEW.
+STATUS.STREAMING is high while a table is being streamed. STATUS.ENABLED reads as CTRL.ENABLE.
 
 3.4 Requests that meet
 ----------------------
@@ -255,12 +258,14 @@ A table completed while another is streamed     LATE counts it and it waits for 
 
 Writing 1 to CTRL.ENABLE while it is 0 restarts, in all four partitions in the same cycle, the beat count,
 the sample phase, the window count, the fill count and the running sums. It also clears the active
-coefficients, the window-set count, WINDOWS, LATE, TABLES, the slice count and the partly written back
-table. Writing 1 while it is already 1 changes nothing.
+coefficients, the window-set count, WINDOWS, LATE, TABLES, the slice count and the back table, complete
+or not. Writing 1 while it is already 1 changes nothing.
 
 While CTRL.ENABLE is 0 no window closes, the cancellers use zero coefficients, so the samples pass
-unchanged, and no slice is written. A table that is being streamed when ENABLE is cleared is streamed to its
-end.
+unchanged, and no slice is written. A window whose last beat is accepted while the write that clears ENABLE
+is in progress may be dropped. Clearing ENABLE leaves STATUS.FULL, WINDOWS, LATE and TABLES as they are.
+A table that is being streamed when ENABLE is cleared is streamed to its end, and a complete table that
+waits is swapped in and streamed after it.
 
 The beat count of a lane starts at the first beat that the partition accepts once its enable has taken
 effect. Because the write completes only after that (section 3.1), software or a testbench that starts the
@@ -280,6 +285,8 @@ after enabling) and later. For each served window set it
 2. computes the 64 cancellation coefficients and commits them in all four partitions in one cycle,
 3. computes one slice of the table when a table is being built (Champagne-PCE specification, section 4.9).
 
+Under a lane skew of more than 188 beats the estimates of a leading lane can come from its next window.
+
 The coefficients of window set w are used by every canceller for every beat that reaches it after the
 commit. The commit happens at most 240 cycles after the last beat of window w has been accepted at the input
 of every lane, when the valid bits are high in every cycle. A window set that is formed while the loop is
@@ -289,6 +296,20 @@ Slices are written in the order 0 to 15, one per served window set, starting wit
 15 the table is complete. It is swapped to the stream at once if no table is being streamed. Otherwise LATE
 is incremented, the complete table waits, and no slice is computed until the stream has sent word 255 and
 the table has been swapped. The next served window set after a swap computes slice 0 of the next table.
+
+Status and table events follow their causes within the bounds below.
+
+==============================================  ===============================================================
+Event                                           Bound
+==============================================  ===============================================================
+WINDOWS, STATUS.FULL and STATUS.SKEW change     Within 24 cycles after the last beat of the window set
+A slice is written                              Within 250 cycles after the last beat of its window set, when
+                                                the valid bits are high in every cycle
+A complete table that waited is swapped in      Within 16 cycles after the transfer of word 255, and TABLES
+                                                counts it
+``mtx_valid`` rises with word 0                 Within 32 cycles after a swap
+STATUS.STREAMING falls                          Within 8 cycles after the transfer of word 255
+==============================================  ===============================================================
 
 5 Partition ports
 =================

@@ -256,10 +256,11 @@ applied to the real and imaginary parts alike. The weights are the Lagrange weig
 
     w_i(p) = floor(2^14 * L_i(p / 16) + 1/2),  L_i(x) = product over j /= i of (x - j) / (i - j)
 
-so a point on a node returns that node's entry unchanged, and the weights of every point sum to one. The
-clamp of s0 keeps every tap on a measured subcarrier, so the weights are one-sided near the band edges. The
-weights are a constant table in the RTL, written by the model's generator. The interpolator reads each entry
-once per pass into a window register, so it produces one output per cycle at any tap count.
+so a point on a node returns that node's entry unchanged, and the weights of every point sum to one, within
+one part in 2^14 at five and six taps. The clamp of s0 keeps every tap on a measured subcarrier, so the
+weights are one-sided near the band edges. The weights are a constant table in the RTL, written by the
+model's generator. The interpolator reads each entry once per pass into a window register, so it produces
+one output per cycle at any tap count.
 
 4.8 Coefficients
 ----------------
@@ -333,10 +334,11 @@ Table slice for this window, 64 outputs                                      110
 ===========================================================================  ==================
 
 The bench measures 110 cycles from the last beat of a window at the input to the first beat that leaves
-with the new coefficients, at ``INTERP_TAPS`` = 2. The interpolator is busy for 128 of every 256 cycles, and
-the loop with its table slice for 178 to 210 cycles. The cancellers pass the samples unchanged until the
-first commit, which follows window set 63, the first with a full history. The measured loop latency is in
-the README's table of results.
+with the new coefficients, at ``INTERP_TAPS`` = 2. The latency grows with ``INTERP_TAPS`` (126 cycles at 6)
+and stays within the 240 cycles at every tap count from 2 to 6. The interpolator is busy for 128 of every
+256 cycles, and the loop with its table slice for 178 to 210 cycles. The cancellers pass the samples unchanged
+until the first commit, which follows window set 63, the first with a full history. The measured loop
+latency is in the README's table of results.
 
 6 Clocks, modes and corners
 ===========================

@@ -183,8 +183,7 @@ Known weaknesses:
 - The loop always samples the interpolator on a measured subcarrier, so only the table exercises the
   interpolation weights.
 - Tone indices are not restricted: KX = KY makes the columns inseparable, and 0 puts a tone on DC.
-- Under lane skew of more than a window a window set can mix estimates from different windows, and the loop
-  can exceed 240 cycles while the queued sets drain.
+- Under lane skew of more than 188 beats a window set can mix estimates from different windows.
 - The reset structure check reads the RTL, not the netlist, and the four-state check runs a generic netlist
   for 2,000 cycles, before the loop or the matrix port are active.
 - The reset synchronizers have no test bypass, and the two plain flops after each are on the scan chains,
