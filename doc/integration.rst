@@ -183,7 +183,9 @@ endpoint is a scan link from a lockup latch on lane 3's clock leg into a lane 2 
 the half cycle, and two of lane 3's output registers follow it. Its worst data transitions are at the
 output ports ``mtx_data[111]`` and ``mtx_data[124]``, whose drivers the ECO does not size
 (``runs/signoff_s3_eco3.rst``). Flat timing of the top (``make flat-timing``) reads setup -19.1 ps in
-``func_aged`` at slow and meets every other mode, and hold in every mode (+5.0 ps at fast).
+``func_aged`` at slow and meets every other mode, and hold in every mode (+5.0 ps at fast). In the shift modes
+that check read the kit's clock gate cells as installed, so the registers behind the gates were left untimed
+(section 9).
 
 6 Pin order
 ===========
@@ -303,10 +305,18 @@ On the top of run ``signoff_s3_eco3`` these sessions give sign-off's setup in ev
 0.1 ps (-19.1 ps at slow in ``func_aged``), and its hold in the fresh modes. Their hold in the aged modes
 reads 5.4 ps lower than sign-off's at slow and 0.8 ps lower at fast (+5.4 ps against +6.2 ps), and the
 same at typical. On earlier databases the shift modes differed more: the top's hold read up to 26 ps more than
-sign-off's, and the partition's up to 6 ps more. These sessions
-read the kit's clock-gate view as installed, in which a gate held open by ``test_mode`` passes no clock, so
-the registers behind the gates go untimed in shift. Sign-off mends that view. Chip-level timing of the shift
-modes must do the same, with either SDC.
+sign-off's, and the partition's up to 6 ps more.
+
+In the shift modes ``test_mode`` holds every clock gate open. The kit's clock gate cells describe the fall
+of the gated clock also by arcs that hold under a condition, and once the test pin makes such a condition
+true OpenSTA disables the cell's only rising arc, so the gate passes no rising edge and the registers behind
+it go untimed. In those modes the sessions therefore read copies of the kit's sequential libraries, written
+for the run by ``flow/scripts/clock_gate_view.py``, in which the clock gates have the conditional arcs
+removed. The script first checks that each arc whose condition holds with the test pin at 1 has the same
+tables as the remaining arc, so the gated clock keeps the cell's delays. A session fails unless every
+register behind a clock gate is timed for setup and hold, and the result gives their number. The
+shift-mode rows of the table above come from the hand-off on run ``signoff_s3_eco3``, which read the kit's
+libraries as installed, so they leave the registers behind the clock gates untimed.
 
 10 Views against flat timing at the boundary
 ============================================
@@ -374,8 +384,9 @@ The following was not run, or is an estimate.
   views inherit the same.
 - The flow's ``make lvs`` fails as installed. LVS of both levels is that of sign-off on the flow's final GDS,
   and the power-connected netlists and the de-duplicated top GDS were not run through LVS or DRC again.
-- The shift-mode sessions read the kit's clock-gate view as installed (section 9), so their hold differs
-  from sign-off's by up to 2.8 ps on this top.
+- The shift-mode sessions of this hand-off read the kit's sequential libraries as installed, in which a
+  clock gate held open by ``test_mode`` passes no clock, so the registers behind the clock gates were not
+  timed in those modes (section 9). The sessions with the clock gate views were not run on these databases.
 - The hand-off files were not read back by a chip-level tool.
 - The clock figures of section 7 were taken in ``func_aged`` only.
 

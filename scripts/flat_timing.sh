@@ -7,6 +7,9 @@
 # The design's inputs come in the FLAT_* variables of scripts/flat_timing.tcl.
 # FLAT_MODES and FLAT_CORNERS choose the sessions, FLAT_JOBS how many run at
 # once (one thread each) and FLAT_TIMEOUT the seconds a session may take.
+# The shift modes read copies of the kit's sequential libraries, written to
+# WORK/clock_gates by flow/scripts/clock_gate_view.py, in which the clock
+# gates pass the clock with test_mode held at 1.
 set -u
 
 work=$1
@@ -43,6 +46,32 @@ done
 [ -s "${FLAT_SDC:-}" ] || fail "no constraints '${FLAT_SDC:-}'"
 
 # ============================================================================
+# Clock gate views for the shift modes
+# ============================================================================
+FLAT_CLOCK_GATES=$work/clock_gates
+rm -rf "$FLAT_CLOCK_GATES"
+if [[ " $modes " == *" shift_"* ]]; then
+  mkdir -p "$FLAT_CLOCK_GATES"
+  kit=$FLOW_HOME/platforms/asap7/lib/NLDM
+  for corner in $corners; do
+    case $corner in
+      slow) tag=SS ;;
+      fast) tag=FF ;;
+      typical) tag=TT ;;
+      *) fail "unknown corner $corner" ;;
+    esac
+    for threshold in LVT SLVT; do
+      for library in "$kit"/asap7sc7p5t_SEQ_${threshold}_${tag}_nldm_*.lib*; do
+        [ -f "$library" ] || fail "no SEQ $threshold $tag library in $kit"
+        name=$(basename "${library%.gz}")
+        python3 "$(dirname "$0")/../flow/scripts/clock_gate_view.py" "$library" "$FLAT_CLOCK_GATES/$name" \
+          > "$FLAT_CLOCK_GATES/$name.log" 2>&1 || fail "no clock gate view: $(tail -n 1 "$FLAT_CLOCK_GATES/$name.log")"
+      done
+    done
+  done
+fi
+
+# ============================================================================
 # Sessions
 # ============================================================================
 sessions=()
@@ -53,7 +82,7 @@ for mode in $modes; do
   done
 done
 
-export FLAT_DESIGN FLAT_NETLISTS FLAT_SPEF FLAT_SDC
+export FLAT_DESIGN FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_CLOCK_GATES
 export FLAT_BLOCKS=${FLAT_BLOCKS:-}
 export FLAT_BLOCK_SPEF=${FLAT_BLOCK_SPEF:-}
 [ -n "$FLAT_BLOCKS" ] || unset FLAT_BLOCKS FLAT_BLOCK_SPEF
@@ -73,12 +102,13 @@ printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 bash -c '
 worst_setup=""
 worst_hold=""
 table=()
+gated=()
 problems=()
 for session in "${sessions[@]}"; do
   set -- $session
   result=$work/$1.$2.txt
   line=$( [ -f "$result" ] && cat "$result" )
-  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)$ ]]; then
+  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)\ gated\ ([0-9]+)\ ([0-9]+)$ ]]; then
     setup=${BASH_REMATCH[1]}
     hold=${BASH_REMATCH[3]}
     entry=$(printf '%s %s %+.1f/%+.1f' "$1" "$2" "$setup" "$hold")
@@ -86,6 +116,7 @@ for session in "${sessions[@]}"; do
       entry+=$(printf ' (TNS %.1f/%.1f)' "${BASH_REMATCH[2]}" "${BASH_REMATCH[4]}")
     fi
     table+=("$entry")
+    gated+=("$1 $2 ${BASH_REMATCH[6]}")
     if [ -z "$worst_setup" ] || awk "BEGIN {exit !($setup < ${worst_setup%% *})}"; then
       worst_setup="$setup $1 $2"
     fi
@@ -107,8 +138,8 @@ read -r setup setup_mode setup_corner <<< "$worst_setup"
 read -r hold hold_mode hold_corner <<< "$worst_hold"
 verdict=PASS
 awk "BEGIN {exit !($setup < 0 || $hold < 0)}" && verdict=FAIL
-line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); setup/hold ps: %s' \
+line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); setup/hold ps: %s; registers behind clock gates, all timed: %s' \
   $verdict "$setup" "$setup_mode" "$setup_corner" "$hold" "$hold_mode" "$hold_corner" \
-  "$(IFS=','; echo "${table[*]}" | sed 's/,/, /g')")
+  "$(IFS=','; echo "${table[*]}" | sed 's/,/, /g')" "$(IFS=','; echo "${gated[*]}" | sed 's/,/, /g')")
 echo "flat_timing $design: $line" | tee "$figure"
 [ $verdict = PASS ]

@@ -35,6 +35,10 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 
+# The shift modes read the sequential libraries with clock gates that pass
+# the clock, written by flat_timing.sh into FLAT_CLOCK_GATES.
+source [file join [file dirname [info script]] .. flow scripts gated_registers.tcl]
+set shift_mode [string match shift_* $::env(FLAT_MODE)]
 set libraries {}
 foreach threshold {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -43,7 +47,16 @@ foreach threshold {LVT SLVT} {
       finish "$::env(FLAT_MODE) $corner FAIL expected one $group $threshold $tag library, found [llength $found]"
       exit 1
     }
-    lappend libraries [lindex $found 0]
+    set library [lindex $found 0]
+    if {$shift_mode && $group eq "SEQ"} {
+      set folder [expr {[info exists ::env(FLAT_CLOCK_GATES)] ? $::env(FLAT_CLOCK_GATES) : ""}]
+      set library [clock_gate_library $folder $library]
+      if {$library eq ""} {
+        finish "$::env(FLAT_MODE) $corner FAIL no clock gate view of [file tail [lindex $found 0]] in '$folder'"
+        exit 1
+      }
+    }
+    lappend libraries $library
   }
 }
 foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
@@ -180,4 +193,17 @@ foreach {side check} {max setup min hold} {
   }
   lappend figures $worst [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 }
-finish [format "%s %s setup %.1f %.1f hold %.1f %.1f" $::env(FLAT_MODE) $corner {*}$figures]
+
+# ============================================================================
+# Registers behind clock gates
+# ============================================================================
+# Every register that a clock gate drives must have its setup and hold timed
+lassign [gated_register_counts] gates registers setup hold untimed
+puts "flat_timing: $registers registers behind $gates clock gates, $setup timed for setup, $hold for hold"
+if {$gates > 0 && ($registers == 0 || $setup < $registers || $hold < $registers)} {
+  finish [format "%s %s FAIL %d of %d registers behind clock gates timed for setup, %d for hold%s" \
+    $::env(FLAT_MODE) $corner $setup $registers $hold [expr {$untimed eq "" ? "" : ", first untimed $untimed"}]]
+  exit 1
+}
+finish [format "%s %s setup %.1f %.1f hold %.1f %.1f gated %d %d" $::env(FLAT_MODE) $corner {*}$figures \
+  $gates $registers]

@@ -141,6 +141,9 @@ flat-timing-part:
 
 # The partition at slow, func_aged must fail setup with the core period cut
 # to 900 ps, and must fail on parasitics that end after about half the nets.
+# In shift_aged it must fail with the kit's sequential libraries as installed
+# in place of the clock gate views, and with no views at all, and the view
+# writer must fail on a library without clock gates.
 test-flat-timing-part:
 	rm -rf $(FLAT_TIGHT)
 	mkdir -p $(FLAT_TIGHT)/constraints
@@ -157,6 +160,24 @@ test-flat-timing-part:
 	! $(FLAT_PART_INPUTS) FLAT_SPEF=$(FLAT_TIGHT)/half.spef FLAT_MODES=func_aged FLAT_CORNERS=slow \
 	  bash scripts/flat_timing.sh $(FLAT_TIGHT)/half $(CHECKS)/test_flat_timing_spef.txt
 	grep -q "FAIL func_aged slow parasitics missing on [1-9]" $(CHECKS)/test_flat_timing_spef.txt
+	mkdir -p $(FLAT_TIGHT)/kit_gates $(FLAT_TIGHT)/no_gates
+	for library in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_SS_nldm_*.lib; do \
+	  { echo "/* as installed, headed as if written by flow/scripts/clock_gate_view.py */"; cat $$library; } \
+	    > $(FLAT_TIGHT)/kit_gates/$$(basename $$library) || exit 1; done
+	! $(FLAT_PART_INPUTS) FLAT_MODE=shift_aged FLAT_CORNER=slow FLAT_CLOCK_GATES=$(FLAT_TIGHT)/kit_gates \
+	  FLAT_RESULT=$(CHECKS)/test_flat_timing_gates.txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_TIGHT)/kit_gates.log 2>&1
+	grep -q "FAIL 0 of [1-9][0-9]* registers behind clock gates timed for setup, 0 for hold" \
+	  $(CHECKS)/test_flat_timing_gates.txt
+	! $(FLAT_PART_INPUTS) FLAT_MODE=shift_aged FLAT_CORNER=slow FLAT_CLOCK_GATES=$(FLAT_TIGHT)/no_gates \
+	  FLAT_RESULT=$(CHECKS)/test_flat_timing_no_gates.txt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_TIGHT)/no_gates.log 2>&1
+	grep -q "FAIL no clock gate view of asap7sc7p5t_SEQ_LVT_SS" $(CHECKS)/test_flat_timing_no_gates.txt
+	sed '/clock_gating_integrated_cell/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib \
+	  > $(FLAT_TIGHT)/no_gate_cells.lib
+	! python3 flow/scripts/clock_gate_view.py $(FLAT_TIGHT)/no_gate_cells.lib \
+	  $(FLAT_TIGHT)/no_gate_cells_view.lib > $(FLAT_TIGHT)/no_gate_cells.log 2>&1
+	grep -q "no clock gate cell" $(FLAT_TIGHT)/no_gate_cells.log
 
 # ============================================================================
 # Partition utilization and top channels

@@ -11,6 +11,9 @@
 # (HANDOFF_VIEW_MIN) when given, alone in a wrapper, is timed under the
 # func_aged hand-off SDC against the sdc run's flat session.
 # Inputs come in HANDOFF_* variables; CORNER in a path names the corner.
+# The shift modes read copies of the kit's sequential libraries, written to
+# WORK/clock_gates by clock_gate_view.py, in which the clock gates pass the
+# clock with test_mode held at 1.
 set -u
 
 kind=$1
@@ -66,6 +69,32 @@ case $kind in
 esac
 
 # ============================================================================
+# Clock gate views for the shift modes
+# ============================================================================
+HANDOFF_CLOCK_GATES=$work/clock_gates
+[ "$kind" = sdc ] && rm -rf "$HANDOFF_CLOCK_GATES"
+if [ "$kind" = sdc ] && [[ " $modes " == *" shift_"* ]]; then
+  mkdir -p "$HANDOFF_CLOCK_GATES"
+  kit=$FLOW_HOME/platforms/asap7/lib/NLDM
+  for corner in $corners; do
+    case $corner in
+      slow) tag=SS ;;
+      fast) tag=FF ;;
+      typical) tag=TT ;;
+      *) fail "unknown corner $corner" ;;
+    esac
+    for threshold in LVT SLVT; do
+      for library in "$kit"/asap7sc7p5t_SEQ_${threshold}_${tag}_nldm_*.lib*; do
+        [ -f "$library" ] || fail "no SEQ $threshold $tag library in $kit"
+        name=$(basename "${library%.gz}")
+        python3 "$(dirname "$0")/clock_gate_view.py" "$library" "$HANDOFF_CLOCK_GATES/$name" \
+          > "$HANDOFF_CLOCK_GATES/$name.log" 2>&1 || fail "no clock gate view: $(tail -n 1 "$HANDOFF_CLOCK_GATES/$name.log")"
+      done
+    done
+  done
+fi
+
+# ============================================================================
 # Sessions
 # ============================================================================
 # Each job runs its sessions in turn and prints one line a session.
@@ -91,7 +120,7 @@ session() {
   echo "$role $mode $corner: exit $?, $(tail -n 1 "$stem.log")"
 }
 export -f session
-export work design timeout script HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_SDC_FOLDER
+export work design timeout script HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_SDC HANDOFF_SDC_FOLDER HANDOFF_CLOCK_GATES
 export HANDOFF_BLOCK_LIBS HANDOFF_VIEW HANDOFF_VIEW_MIN HANDOFF_BLOCK_MIN_LIBS
 
 pairs=()
@@ -126,6 +155,15 @@ for pair in "${pairs[@]}"; do
     # 10 ns shift period, and a long path adds a few of those steps.
     line=$($compare --relative 2e-6 "$work/$design.project.$1.$2.txt" "$work/$design.handoff.$1.$2.txt") \
       || verdict=FAIL
+    # A session that times every register behind a clock gate says how many
+    counts=()
+    for role in project handoff; do
+      count=$(sed -n 's/^handoff_timing: \([0-9]*\) registers behind [0-9]* clock gates, all timed$/\1/p' \
+        "$work/$design.$role.$1.$2.log" 2>/dev/null)
+      [ -n "$count" ] || { count=none; verdict=FAIL; }
+      counts+=("$count")
+    done
+    line+="; registers behind clock gates, all timed: ${counts[0]} and ${counts[1]}"
   else
     # Clock ports are left out, as their slack is the block's own worst. So
     # are the test ports: the views are written with them free, the sessions

@@ -29,6 +29,10 @@ proc finish {line} {
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS fast FF typical TT} $corner]
 
+# The shift modes read the sequential libraries with clock gates that pass
+# the clock, written by handoff_timing.sh into HANDOFF_CLOCK_GATES.
+source [file join [file dirname [info script]] gated_registers.tcl]
+set shift_mode [string match shift_* $mode]
 set libraries {}
 foreach threshold {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -37,7 +41,16 @@ foreach threshold {LVT SLVT} {
       finish "FAIL expected one $group $threshold $tag library, found [llength $found]"
       exit 1
     }
-    lappend libraries [lindex $found 0]
+    set library [lindex $found 0]
+    if {$shift_mode && $group eq "SEQ"} {
+      set folder [expr {[info exists ::env(HANDOFF_CLOCK_GATES)] ? $::env(HANDOFF_CLOCK_GATES) : ""}]
+      set library [clock_gate_library $folder $library]
+      if {$library eq ""} {
+        finish "FAIL no clock gate view of [file tail [lindex $found 0]] in '$folder'"
+        exit 1
+      }
+    }
+    lappend libraries $library
   }
 }
 foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
@@ -112,6 +125,15 @@ foreach {side check} {max setup min hold} {
   }
   lappend figures $worst [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 }
+
+# Every register that a clock gate drives must have its setup and hold timed
+lassign [gated_register_counts] gates registers setup hold untimed
+if {$gates > 0 && ($registers == 0 || $setup < $registers || $hold < $registers)} {
+  finish [format "FAIL %d of %d registers behind clock gates timed for setup, %d for hold%s" \
+    $setup $registers $hold [expr {$untimed eq "" ? "" : ", first untimed $untimed"}]]
+  exit 1
+}
+puts "handoff_timing: $registers registers behind $gates clock gates, all timed"
 
 # Each port's worst slack through it; INF where no path is timed
 set ports {}

@@ -23,7 +23,8 @@ size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.1
 and every check of the design and its bench pass, and so do clocks (every clock pin within 40 ps, worst 36.6
 ps; port skew met), routing and the DRC deck; the ECO's detailed routes ended with no violation. The
 project's clock, trunk share (96.1%), scan shift, SLVT and channel checks pass on the top; flat timing
-misses setup by 19.1 ps in `func_aged` at slow and meets hold in every mode. The rest is given below and in
+misses setup by 19.1 ps in `func_aged` at slow and meets hold in every mode, though in the shift modes that run's
+check left the registers behind clock gates untimed. The rest is given below and in
 `signoff/pending`. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
@@ -59,7 +60,7 @@ each row names. Figures that involve the SRAMs rest on their typical-only views,
 | Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -22.6 to +15.6 ps about 635.6 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco3`, 59949c7 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met; in the shift modes without the registers behind clock gates, which that check left untimed | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
 | Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
 | Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
@@ -199,9 +200,12 @@ Known weaknesses:
 - The new grid's five-pad stacks block about 60% of the M7 tracks over the partitions, where r2 routed no top
   wire, and sign-off counts each V6 bar of a stack as one cut, so its drop there is pessimistic.
 - The flow's merged top GDS holds every standard-cell and via shape twice in 152 cells. The hand-off copy
-  removes the second copies and was not run through DRC or LVS again. The hand-off timing sessions read the
-  kit's clock-gate view, in which a gate held open by `test_mode` passes no clock, so their shift-mode hold
-  differs from sign-off's by up to 26 ps.
+  removes the second copies and was not run through DRC or LVS again. In the kit's libraries as installed, a
+  clock gate held open by `test_mode` passes no clock in OpenSTA, so in the shift modes flat timing and the
+  hand-off timing sessions read copies in which the gates pass it (`flow/scripts/clock_gate_view.py`), and
+  fail unless every register behind a clock gate is timed. The flat timing and hand-off figures of run
+  `signoff_s3_eco3` were taken on the libraries as installed, so their shift-mode setup and hold leave out
+  those registers, about one register bit in six.
 - The tree builder is not deterministic at the top at 4 threads: a repeat run gave another split of leaves.
 - Flat timing read hold 7.5 ps worse than sign-off on the partition's views at the top's capture
   registers of the partitions' `est_data` and `cfg_rdata` outputs on run `signoff_s3` (-3.1 ps against
