@@ -16,7 +16,9 @@ Release 1.0 rests on whole runs of ``make signoff``. The partition's figures in 
 of run ``signoff_s2``, whose partition the later runs repeat stage for stage, and the top's are those of run
 ``signoff_s3_eco3``, the top's ECO stage of the third whole run ``signoff_s3`` run again in two passes on the
 same routed database, with its sign-off, own checks and hand-off, where not named otherwise. The top is not signed off
-(section 5). Every figure that involves the SRAMs rests on their typical-only views and is an estimate
+(section 5). The top's RTL has since been mended (commit 38ae37a: the core reset handshake of the APB
+bridge and the window-set counts), and no hand-off of a top with those mends has been built yet, so the
+top's files described here are of the RTL before them. The partition's RTL did not change. Every figure that involves the SRAMs rests on their typical-only views and is an estimate
 (section 11).
 
 2 Hand-off files

@@ -53,6 +53,8 @@ signoff_s3          pce_top   b090314     ECO to GDS       -84.6      -300      
 signoff_s3_eco2     pce_top   b090314     signoff          -54.3      -256        +4.2      0         0 router     see record
 signoff_s3_eco3 p1  pce_top   b090314     ECO to GDS       -11.9      -31         +6.0      0         0 router     see record
 signoff_s3_eco3     pce_top   b090314     signoff          -19.1      -38         +6.2      0         0 router     see record
+signoff_s4          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s4 cts      pce_top   38ae37a     clock tree       -70.1      -1,636      -13.1     not run   not run      see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -105,3 +107,6 @@ The runs that decided something have a record of their own:
   route-stage guides, the clock trunks lifted to M6 and M7, and a second pass on the first pass's
   extraction, with its sign-off, own checks and hand-off (signoff_s3_eco3). The p1 row gives the flow's
   report on the first pass, the other sign-off's figures.
+- ``signoff_s4.rst``: the fourth whole ``make signoff`` from a fresh clone, the first on the mended RTL of
+  commit 38ae37a; the partition signed off again with its own checks and hand-off, the top through its
+  clock tree and into its global route stage when the working session ended (signoff_s4).

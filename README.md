@@ -9,50 +9,55 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 ![Routed top with its four partitions after its ECO stage, run signoff_s3_eco3](runs/pictures/pce_top_routed_eco3.png)
 
-The partition is **signed off**: in the whole runs `signoff_s2` and `signoff_s3`, each a `make signoff` from
-a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own checks on the same
-partition pass. The top is **not signed off**. Its latest judgement is run `signoff_s3_eco3`
-(`runs/signoff_s3_eco3.rst`): the top's ECO stage of the third whole run `signoff_s3` run again on the same
-routed database in two passes at commit 59949c7, with the changed nets routed on their route-stage guides
-and the clock trunks lifted onto M6 and M7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26
-passed; open: slack, electrical`, all that fails being on its pending list. Setup misses by 19.1 ps on 4
-endpoints (TNS -37.7 ps; -54.3 ps on 13 endpoints in run `signoff_s3_eco2`): a scan link behind a lockup
-latch, two of lane 3's output registers and one of `u_part0`'s configuration inputs. 24 data pins are over
-the slew limit at SS (102 before), worst 119.6 ps at the `mtx_data[111]` port, whose driver the ECO does not
-size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS), LVS, grid, power
-and every check of the design and its bench pass, and so do clocks (every clock pin within 40 ps, worst 36.6
-ps; port skew met), routing and the DRC deck; the ECO's detailed routes ended with no violation. The
-project's clock, trunk share (96.1%), scan shift, SLVT and channel checks pass on the top; flat timing
-misses setup by 19.1 ps in `func_aged` at slow and meets hold in every mode, though in the shift modes that run's
-check left the registers behind clock gates untimed. The rest is given below and in
-`signoff/pending`. Release 1.0 (below) rests on these runs.
+The partition is **signed off**: in the whole runs `signoff_s2`, `signoff_s3` and `signoff_s4`, each a
+`make signoff` from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own
+checks on the same partition pass, in run `signoff_s4` with the registers behind clock gates timed in the
+shift modes too. The top is **not signed off**, and no routed top of the current RTL has been judged yet.
+The top's RTL was mended at commit 38ae37a: a write raised during a second, short core reset no longer takes
+effect, and a lane more than three windows ahead no longer loses a window close. The new layout, the top of
+run `signoff_s4` (`runs/signoff_s4.rst`), ended with the working session in its global route stage: the
+clock tree stage read -70.1 ps of setup (the pilot registers of `u_coef_dist` placed about 100 um from
+their multiplier) and -13.1 ps of hold at FF, and repair at global route closed setup but stalled at -36.6
+ps of hold on a stream port register.
+
+The latest judged top is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
+the top's ECO stage of the third whole run `signoff_s3` run again on the same routed database in two passes
+at commit 59949c7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26 passed; open: slack,
+electrical`, all that fails being on its pending list. Setup misses by 19.1 ps on 4 endpoints (TNS -37.7 ps):
+a scan link behind a lockup latch, two of lane 3's output registers and one of `u_part0`'s configuration
+inputs. 24 data pins are over the slew limit at SS, worst 119.6 ps at the `mtx_data[111]` port, whose driver
+the ECO does not size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS),
+LVS, grid, power and every check of the design and its bench pass, and so do clocks (worst clock pin 36.6
+ps; port skew met), routing and the DRC deck. The project's clock, trunk share (96.1%), scan shift, SLVT and
+channel checks pass on that top; flat timing misses setup by 19.1 ps in `func_aged` at slow and meets hold
+in every mode, though in the shift modes that run's check left the registers behind clock gates untimed.
+The rest is given below and in `signoff/pending`. Release 1.0 (below) rests on these runs.
 
 ## Targets and results
 
-The table below compares each target with the figure of a run: `signoff_s3_eco3`
-(`runs/signoff_s3_eco3.rst`), the top's ECO stage of run `signoff_s3` run again at commit 59949c7 with its
-sign-off and own checks, for the top's routed figures; `signoff_s3` (`runs/signoff_s3.rst`), the third
-whole `make signoff` from a fresh clone, for the top's earlier stages and the partition's sign-off;
-`signoff_s2` at commit 6263cbc (`runs/signoff_s2.rst`) for the partition's own checks, which the later
-runs repeat stage for stage; and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as
-each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
+The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
+fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition and the top's stages
+that it has reached; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
+`signoff_s3` run again at commit 59949c7, for the top's routed figures, which rest on the RTL before commit
+38ae37a; the landing checks of commit b8a11f0 for the bench, coverage and mutants of the current RTL; and
+`signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s2`, 6263cbc |
-| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s2`, 6263cbc |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s2`, 6263cbc |
-| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s2`, 6263cbc |
-| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s2`, 6263cbc |
-| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s2`, 6263cbc |
-| Partition DRC and LVS | clean | pass, pass | `signoff_s2`, 6263cbc |
-| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s2`, 6263cbc |
+| Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s4`, 7037100 |
+| Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s4`, 7037100 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s4`, 7037100 |
+| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s4`, 7037100 |
+| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s4`, 7037100 |
+| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s4`, 7037100 |
+| Partition DRC and LVS | clean | pass, pass | `signoff_s4`, 7037100 |
+| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s4`, 7037100 |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
-| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps | `make flat-timing-part`, `signoff_s2`, 6263cbc |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.6%, routed | `make slvt-part` on `signoff_s2`, 6263cbc; `make slvt-top` on `signoff_s3_eco3`, 59949c7 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.1% of 11,372 um | `make clock-layers-part` on `signoff_s2`, 6263cbc; `make clock-layers-top` on `signoff_s3_eco3`, 59949c7 |
+| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode | `make flat-timing-part`, `signoff_s4`, 7037100 |
+| SLVT share of cells | at most 32% | partition 21.5%, top 14.6%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s3_eco3`, 59949c7 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.1% of 11,372 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s3_eco3`, 59949c7 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco3`, 59949c7 |
 | Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -19.1 ps (SS, `func_aged`, 4 endpoints, TNS -37.7 ps: a scan link behind a lockup latch, two of lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
@@ -61,9 +66,9 @@ each row names. Figures that involve the SRAMs rest on their typical-only views,
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -22.6 to +15.6 ps about 635.6 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco3`, 59949c7 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met; in the shift modes without the registers behind clock gates, which that check left untimed | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
-| Bench on RTL and netlists, both levels | pass | pass at both levels (top 13 of 13, gatesim 18 of 18) | signoff bench and gatesim, `signoff_s1`, e5ac35d |
-| Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top passes | `signoff_s1`, e5ac35d |
-| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top passes | `signoff_s2` partition, 6263cbc; `signoff_s1` top |
+| Bench on RTL and netlists, both levels | pass | top bench 12 of 12 runs on the current RTL; partition bench and gatesim pass; the top's gatesim of the current RTL not yet run | sign-off's bench in the landing checks, b8a11f0; `signoff_s4` partition, 7037100 |
+| Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top 99.4% and 98.5% | `signoff_s1`, e5ac35d; top in the landing checks, b8a11f0 |
+| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top 100% and 90% (30 of 30, 18 of 20) | `signoff_s4` partition, 7037100; top in the landing checks, b8a11f0 |
 | Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps | `make handoff` on `signoff_s3_eco3`, 59949c7 |
 | Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top -4.2 to 0.0 ps at every port but `mtx_ready`, which reads up to 6.3 ps pessimistic for hold and 5.1 ps for setup | `make handoff` on `signoff_s3_eco3`, 59949c7 |
 
@@ -79,7 +84,7 @@ Closed:
   ports that the top never drives or reads.
 - RTL freeze at commit b090314, with the placed outline of both levels recorded in the specification,
   section 7.1, the planned sizes corrected from the first synthesis (section 1), and coverage in CI from
-  the freeze on.
+  the freeze on. The RTL has changed since only by the two mends of commit 38ae37a, in the top.
 - The partition, built by `make signoff` from a fresh clone and signed off by that run's own sign-off
   (`signoff_s2`), with every own check on it passing, the trunk share among them (95.7%). Its hand-off SDC
   times as the project's SDC in all twelve sessions, and its views agree with flat timing at every port
@@ -136,11 +141,30 @@ Closed:
   The clock trunks that the route stage had left on M4 and M5 are lifted onto M6 and M7, and the top's
   trunk share passes (96.1%). The top's hand-off views are written with the SDC's driver on every input,
   which clears the APB ports' misses against flat timing.
+- Two faults of the top's RTL, mended at commit 38ae37a, each with a bench case that failed before and
+  passes now, in sign-off's run lists. A write raised during a second, short core reset took effect: the
+  bridge now raises a request only once the APB copy of the core reset has been high on three pclk edges,
+  and the core arms only on a low of that copy seen after its own reset (interface specification, section
+  3.2; `test=reset_window`, 1,260 writes around a second reset). A lane more than three windows ahead lost
+  a window close for good: its count of windows ahead is now 8 bits and wraps (interface specification,
+  section 4; `test=skew_far`, `test=skew_wrap`). Mutant 105 of the reset handshake is now caught.
+- Flat timing and the hand-off sessions time the registers behind clock gates in the shift modes, on
+  copies of the kit's sequential libraries in which a gate held open by `test_mode` passes the clock
+  (`flow/scripts/clock_gate_view.py`), and fail unless every such register is timed.
+- The top's pending rows name the items of sign-off that fail (`pce_top:slack:setup/func_aged/SS` and the
+  slew items), so that any other failing item fails sign-off.
 
 Open:
 
+- The top of the current RTL has not been laid out to its end and judged: run `signoff_s4` ended with the
+  working session in its global route stage (`runs/signoff_s4.rst`, section 2). Its repair there closed
+  setup but stalled at -36.6 ps of hold on `u_stream/mtx_last`, a stream port register on lane 3's stream
+  run whose path from `u_stream/data_last` on the register branch passes the gates of `mtx_ready`'s setup
+  path. After its clock tree the pilot registers of `u_coef_dist` lay about 100 um from their multiplier,
+  and eleven repair buffers on that net cost -187.7 ps after placement. The pending rows are those of run
+  `signoff_s3_eco3` until the sign-off of a top of the current RTL sets them again.
 - The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco3`
-  (`runs/signoff_s3_eco3.rst`): setup -19.1 ps on 4 endpoints (TNS -37.7 ps) and 24 data pins over the
+  (`runs/signoff_s3_eco3.rst`), on the RTL before commit 38ae37a: setup -19.1 ps on 4 endpoints (TNS -37.7 ps) and 24 data pins over the
   slew limit at SS (worst 119.6 ps). The worst endpoint is the scan input of a lane 2 output register,
   reached at the half cycle from the lockup latch `clk_scan_lockup_3` on lane 3's clock leg through seven
   buffers; the ECO's session read it met, and every net was then routed again. The worst slews are at
@@ -168,8 +192,7 @@ Open:
   carry the late cell factor on their wire delay too, and the clock path to the stream's port registers
   holds about 91 ps of wire. Separating each check's wire share in `derate_view.py` is the next step.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
-  at the top's ports, and 105, not proven equivalent (a synchronizer would have to resolve a cycle late
-  inside a chain of four resets).
+  at the top's ports.
 
 Known weaknesses:
 
@@ -185,6 +208,10 @@ Known weaknesses:
   interpolation weights.
 - Tone indices are not restricted: KX = KY makes the columns inseparable, and 0 puts a tone on DC.
 - Under lane skew of more than 188 beats a window set can mix estimates from different windows.
+- The loop's queue of formed window sets (`serve_pending` in `pce_gather`) never holds a set: sets form at
+  least 256 cycles apart, since each needs the slowest lane to close, and the loop takes 183 cycles at
+  the design's two taps (about 214 at six), so the queue's increment and decrement are never reached (the
+  four uncovered lines of the top's coverage).
 - The reset structure check reads the RTL, not the netlist, and the four-state check runs a generic netlist
   for 2,000 cycles, before the loop or the matrix port are active.
 - The reset synchronizers have no test bypass, and the two plain flops after each are on the scan chains,
@@ -232,8 +259,10 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of this
-commit. It is not signed off at the top. Its partition is that of the whole runs `signoff_s2` and
+Release 1.0 is the RTL frozen at b090314 with the flow, constraints and sign-off configuration of commit
+5294162. It is not signed off at the top. The current RTL differs from it by the two mends of commit
+38ae37a in the top, which no routed top of release 1.0 carries, so its top hand-off files stand for the
+RTL before them. Its partition is that of the whole runs `signoff_s2` and
 `signoff_s3`, which repeat run `signoff_s1` stage for stage. Its top is the ECO stage of run
 `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the best routed top so far, from which the hand-off files
 of both levels were built.
@@ -245,7 +274,9 @@ of both levels were built.
   Liberty at slow, fast and typical with a min companion each, the netlist with scan and the
   power-connected netlist, SPEF at three corners and twelve stand-alone SDC files. The hand-off SDC times
   the same as the project's SDC in all twelve sessions, and the views agree with flat timing within
-  +2/-5 ps at every port.
+  +2/-5 ps at every port. Run `signoff_s4` built the same partition again, signed it off, and its
+  partition hand-off (`make handoff-part`) passes with the registers behind clock gates timed in the
+  shift modes.
 - `pce_top` is not signed off. Run `signoff_s3_eco3`'s sign-off is open on setup (-19.1 ps, 4 endpoints)
   and data slew (24 pins), and the project's flat timing misses as the table above gives. Its hand-off
   files (GDS with the partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built by `make handoff`
