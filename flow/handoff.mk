@@ -149,7 +149,7 @@ HANDOFF_TOP_TIMING = HANDOFF_DESIGN=pce_top HANDOFF_NETLIST=$(TOP_WORK)/final.v 
   HANDOFF_SDC_FOLDER=$(HANDOFF_TOP)/sdc HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 HANDOFF_TIMING_SCRIPTS = flow/scripts/handoff_timing.sh flow/scripts/handoff_timing.tcl \
   flow/scripts/handoff_sdc.tcl flow/scripts/handoff_compare.py flow/scripts/clock_gate_view.py \
-  flow/scripts/gated_registers.tcl /opt/signoff/sdc.tcl
+  flow/scripts/clock_gate_views.sh flow/scripts/gated_registers.tcl /opt/signoff/sdc.tcl
 
 handoff-sdc-part: handoff-layout-part
 	@$(HANDOFF_IF_CHANGED) $(HANDOFF_STAMPS)/sdc_part $(HANDOFF_WORK)/sdc_pce_part.txt \

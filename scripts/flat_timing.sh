@@ -8,7 +8,7 @@
 # FLAT_MODES and FLAT_CORNERS choose the sessions, FLAT_JOBS how many run at
 # once (one thread each) and FLAT_TIMEOUT the seconds a session may take.
 # The shift modes read copies of the kit's sequential libraries, written to
-# WORK/clock_gates by flow/scripts/clock_gate_view.py, in which the clock
+# WORK/clock_gates by flow/scripts/clock_gate_views.sh, in which the clock
 # gates pass the clock with test_mode held at 1.
 set -u
 
@@ -51,24 +51,7 @@ done
 FLAT_CLOCK_GATES=$work/clock_gates
 rm -rf "$FLAT_CLOCK_GATES"
 if [[ " $modes " == *" shift_"* ]]; then
-  mkdir -p "$FLAT_CLOCK_GATES"
-  kit=$FLOW_HOME/platforms/asap7/lib/NLDM
-  for corner in $corners; do
-    case $corner in
-      slow) tag=SS ;;
-      fast) tag=FF ;;
-      typical) tag=TT ;;
-      *) fail "unknown corner $corner" ;;
-    esac
-    for threshold in LVT SLVT; do
-      for library in "$kit"/asap7sc7p5t_SEQ_${threshold}_${tag}_nldm_*.lib*; do
-        [ -f "$library" ] || fail "no SEQ $threshold $tag library in $kit"
-        name=$(basename "${library%.gz}")
-        python3 "$(dirname "$0")/../flow/scripts/clock_gate_view.py" "$library" "$FLAT_CLOCK_GATES/$name" \
-          > "$FLAT_CLOCK_GATES/$name.log" 2>&1 || fail "no clock gate view: $(tail -n 1 "$FLAT_CLOCK_GATES/$name.log")"
-      done
-    done
-  done
+  message=$(bash "$(dirname "$0")/../flow/scripts/clock_gate_views.sh" "$FLAT_CLOCK_GATES" $corners) || fail "$message"
 fi
 
 # ============================================================================

@@ -74,24 +74,7 @@ esac
 HANDOFF_CLOCK_GATES=$work/clock_gates
 [ "$kind" = sdc ] && rm -rf "$HANDOFF_CLOCK_GATES"
 if [ "$kind" = sdc ] && [[ " $modes " == *" shift_"* ]]; then
-  mkdir -p "$HANDOFF_CLOCK_GATES"
-  kit=$FLOW_HOME/platforms/asap7/lib/NLDM
-  for corner in $corners; do
-    case $corner in
-      slow) tag=SS ;;
-      fast) tag=FF ;;
-      typical) tag=TT ;;
-      *) fail "unknown corner $corner" ;;
-    esac
-    for threshold in LVT SLVT; do
-      for library in "$kit"/asap7sc7p5t_SEQ_${threshold}_${tag}_nldm_*.lib*; do
-        [ -f "$library" ] || fail "no SEQ $threshold $tag library in $kit"
-        name=$(basename "${library%.gz}")
-        python3 "$(dirname "$0")/clock_gate_view.py" "$library" "$HANDOFF_CLOCK_GATES/$name" \
-          > "$HANDOFF_CLOCK_GATES/$name.log" 2>&1 || fail "no clock gate view: $(tail -n 1 "$HANDOFF_CLOCK_GATES/$name.log")"
-      done
-    done
-  done
+  message=$(bash "$(dirname "$0")/clock_gate_views.sh" "$HANDOFF_CLOCK_GATES" $corners) || fail "$message"
 fi
 
 # ============================================================================
