@@ -109,4 +109,4 @@ The runs that decided something have a record of their own:
   report on the first pass, the other sign-off's figures.
 - ``signoff_s4.rst``: the fourth whole ``make signoff`` from a fresh clone, the first on the mended RTL of
   commit 38ae37a; the partition signed off again with its own checks and hand-off, the top through its
-  clock tree and into its global route stage when the working session ended (signoff_s4).
+  clock tree stage, stopped in global route where hold repair did not converge (signoff_s4).

@@ -77,7 +77,7 @@ The top's RTL differs from run ``signoff_s3``'s by the mends of commit 38ae37a (
 Stage               Setup SS    TNS         Hold SS     Hold FF     Time
 ==================  ==========  ==========  ==========  ==========  ==========================
 Clock tree          -70.1       -1,636      +13.0       -13.1       15:36 to 16:08
-Global route        not ended                                       from 16:08
+Global route        stopped                                         16:08 to 17:09
 ==================  ==========  ==========  ==========  ==========  ==========================
 
 Run ``signoff_s3`` had read -2.7 ps at the clock tree stage and -7.8 ps at the end of global route. Two
@@ -104,6 +104,12 @@ A second placement of the same netlist at 8 threads, in a separate clone, gave t
 figures to the tenth of a ps, +8.9 ps on the path above among them, so the thread count did not
 cause either result.
 
-The run was left going in the global route stage's hold repair when the working session ended, which
-stops every run; the stage had not written its database. No later stage, sign-off or own check of the top
-ran on the current RTL.
+The global route stage was stopped at 17:09, 61 minutes in: its hold repair had reached iteration 820
+and inserted 919 buffers while the worst and total hold slack stayed at -36.6 and -566 ps for the last
+490 iterations::
+
+      330 |       7 |     370 |            0 |    +0.1% | -36.620 | -565.895 | u_stream/mtx_last$_SDFFE_PN0P_/D
+      820 |       7 |     919 |            0 |    +0.1% | -36.620 | -565.895 | u_stream/mtx_last$_SDFFE_PN0P_/D
+
+The stage wrote no database. No later stage, sign-off or own check of the top ran on the current RTL, so
+the top's pending rows still give run ``signoff_s3_eco3``'s figures.

@@ -15,10 +15,10 @@ checks on the same partition pass, in run `signoff_s4` with the registers behind
 shift modes too. The top is **not signed off**, and no routed top of the current RTL has been judged yet.
 The top's RTL was mended at commit 38ae37a: a write raised during a second, short core reset no longer takes
 effect, and a lane more than three windows ahead no longer loses a window close. The new layout, the top of
-run `signoff_s4` (`runs/signoff_s4.rst`), ended with the working session in its global route stage: the
+run `signoff_s4` (`runs/signoff_s4.rst`), was stopped in its global route stage: the
 clock tree stage read -70.1 ps of setup (the pilot registers of `u_coef_dist` placed about 100 um from
 their multiplier) and -13.1 ps of hold at FF, and repair at global route closed setup but stalled at -36.6
-ps of hold on a stream port register.
+ps of hold on a stream port register, adding buffers without gain for 490 iterations.
 
 The latest judged top is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
 the top's ECO stage of the third whole run `signoff_s3` run again on the same routed database in two passes
@@ -36,8 +36,8 @@ The rest is given below and in `signoff/pending`. Release 1.0 (below) rests on t
 ## Targets and results
 
 The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
-fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition and the top's stages
-that it has reached; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
+fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition and the top's clock
+tree stage; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
 `signoff_s3` run again at commit 59949c7, for the top's routed figures, which rest on the RTL before commit
 38ae37a; the landing checks of commit b8a11f0 for the bench, coverage and mutants of the current RTL; and
 `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
@@ -60,7 +60,7 @@ that it has reached; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's E
 | Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.1% of 11,372 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s3_eco3`, 59949c7 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco3`, 59949c7 |
 | Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -19.1 ps (SS, `func_aged`, 4 endpoints, TNS -37.7 ps: a scan link behind a lockup latch, two of lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met | sign-off on `signoff_s3_eco3`, 59949c7 |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min | `signoff_s3` stage summary, 3b154aa |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min, on the RTL before 38ae37a; on the current RTL the clock tree stage read setup -70.1 ps and hold -13.1 ps at FF, and the global route stage was stopped in a hold repair that did not converge (-36.6 ps) | `signoff_s3` stage summary, 3b154aa; `signoff_s4`, 807925d |
 | Top data and clock transition | 80 ps, 40 ps | 24 data pins over at SS (5 at TT, 2 at FF), worst 119.6 ps at the `mtx_data[111]` port, the rest within 8.2 ps of the limit; every clock pin within the limit at every corner | sign-off electrical and clocks on `signoff_s3_eco3`, 59949c7 |
 | Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
@@ -156,9 +156,8 @@ Closed:
 
 Open:
 
-- The top of the current RTL has not been laid out to its end and judged: run `signoff_s4` ended with the
-  working session in its global route stage (`runs/signoff_s4.rst`, section 2). Its repair there closed
-  setup but stalled at -36.6 ps of hold on `u_stream/mtx_last`, a stream port register on lane 3's stream
+- The top of the current RTL has not been laid out to its end and judged: run `signoff_s4` was stopped in its
+  global route stage (`runs/signoff_s4.rst`, section 2). Its repair there closed setup but stalled at -36.6 ps of hold on `u_stream/mtx_last`, a stream port register on lane 3's stream
   run whose path from `u_stream/data_last` on the register branch passes the gates of `mtx_ready`'s setup
   path. After its clock tree the pilot registers of `u_coef_dist` lay about 100 um from their multiplier,
   and eleven repair buffers on that net cost -187.7 ps after placement. The pending rows are those of run
