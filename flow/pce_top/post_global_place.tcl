@@ -137,5 +137,46 @@ foreach inst [$block getInsts] {
     incr link_count
   }
 }
-global_connect
 utl::info FLW 702 "post_global_place.tcl: $link_count scan links of 20 um or more buffered at their source"
+
+# ============================================================================
+# Long register outputs
+# ============================================================================
+# Design repair spaces its repeaters on a net by what the net's own driver
+# can carry. Behind an SDFHx1 that is about 8 um, so in run signoff_s4 the
+# 92 um from a pilot register of u_coef_dist to its multiplier took eleven
+# BUFx2 (280 ps) and the path went from +8.9 ps to -187.7 ps. A BUFx6f beside
+# each register whose output spans 20 um or more drives the net instead.
+# Registers at a port and the synchronizers' first stages keep their nets.
+set drive_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set drive_count  0
+set drive_keep   [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : "*first_stage*"}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set skip 0
+  foreach pattern $drive_keep {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  set output [$inst findITerm QN]
+  if {$skip || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set span [$net getTermBBox]
+  if {[llength [$net getBTerms]] || [$span dx] + [$span dy] < $link_limit} continue
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block $drive_master "register_drive_${drive_count}_buffer"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set drive [odb::dbNet_create $block "register_drive_${drive_count}"]
+  foreach load [$net getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $drive
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $drive
+  incr drive_count
+}
+global_connect
+utl::info FLW 705 "post_global_place.tcl: $drive_count register outputs of 20 um or more buffered at their source"
