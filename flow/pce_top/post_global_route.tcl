@@ -191,10 +191,33 @@ reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 # repair on placement parasitics then mends the slews that it leaves.
 estimate_parasitics -global_routing
 if {$::env(TOP_GRT_BUFFER_REMOVAL)} {
-  repair_timing_helper
+  repair_timing_helper -setup
 } else {
-  repair_timing_helper -skip_buffer_removal
+  repair_timing_helper -setup -skip_buffer_removal
 }
+
+# Hold misses behind gates that a setup-critical path shares are mended on
+# the path's own pins first (hold_on_slack.tcl). In run signoff_s4 hold
+# repair stalled for 490 iterations at -36.6 ps on u_stream/mtx_last, whose
+# last gates carry mtx_ready's setup path. Each round takes the worst path
+# of each such endpoint, so an endpoint with several launching registers
+# takes several rounds.
+source $::env(FLOW_SCRIPTS)/hold_on_slack.tcl
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  set inserted [repair_hold_on_slack [lindex $::env(CORNERS) 1] $::env(HOLD_SLACK_MARGIN)]
+  detailed_placement
+  reroute_incremental $::env(REPORTS_DIR)/congestion_post_hold_on_slack.rpt
+  estimate_parasitics -global_routing
+  if {!$inserted} {
+    break
+  }
+}
+
+# A stall of hold repair on an endpoint that the rounds above left ends at
+# 0.5% of the instances in buffers, where run signoff_s4's repair needed
+# about 370 buffers for every endpoint that it could mend.
+repair_timing_helper -hold -max_buffer_percent 0.5
 global_route -start_incremental
 detailed_placement
 reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -110,7 +110,7 @@ grt-top: cts-top
 	@$(TOP_IF_CHANGED) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT) \
 	  flow/pce_top/pre_global_route.tcl flow/pce_top/post_global_route.tcl flow/pce_top/branch_balance.tcl \
-	  flow/scripts/clock_tree_steps.tcl $(TOP_SUMMARY) -- \
+	  flow/scripts/clock_tree_steps.tcl flow/scripts/hold_on_slack.tcl $(TOP_SUMMARY) -- \
 	  $(TOP_ORFS_LAYOUT) do-5_1_grt
 	@grep -A 12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log | tail -n 13
 	@head -n 7 $(TOP_REPORTS)/5_1_grt_summary.rpt
