@@ -219,7 +219,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # the stage goes on with what was mended), where run signoff_s4's repair
 # needed about 370 buffers for every endpoint that it could mend.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
-  utl::warn FLW 757 "post_global_route.tcl: hold repair stopped: $message"
+  utl::warn FLW 763 "post_global_route.tcl: hold repair stopped: $message"
 }
 global_route -start_incremental
 detailed_placement
