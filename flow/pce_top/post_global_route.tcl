@@ -224,6 +224,20 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
 global_route -start_incremental
 detailed_placement
 reroute_incremental $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# The hold buffers and their legalization cost setup again: in run
+# signoff_s5 setup went from +0.01 ps after its repair to -51.2 ps at the
+# end of the stage, on lane 3's outputs and the stream's port registers.
+# Setup is repaired once more on the rerouted design.
+estimate_parasitics -global_routing
+if {$::env(TOP_GRT_BUFFER_REMOVAL)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper -setup -skip_buffer_removal
+}
+global_route -start_incremental
+detailed_placement
+reroute_incremental $::env(REPORTS_DIR)/congestion_post_setup_recovery.rpt
 if {$::env(TOP_GRT_BUFFER_REMOVAL)} {
   global_route -start_incremental
   estimate_parasitics -placement
