@@ -110,3 +110,28 @@ proc extracted_branch_delays {corner} {
 
 set changed [extracted_branch_delays [lindex $::env(CORNERS) 0]]
 utl::info FLW 760 "eco_branches.tcl: $changed delay buffers changed on the legs, the register branch and the lane runs"
+
+# ============================================================================
+# Hold repair with a buffer limit
+# ============================================================================
+# Hold repair stalls where the last gates before a register also carry a
+# setup-critical path: at global route in run signoff_s4 it added a buffer
+# an iteration for over an hour without gain. In this session each hold
+# repair ends at 0.5% of the instances in buffers, and the limit's error
+# (RSZ-0060) is logged and passed over, so the ECO goes on with the misses
+# that are left. Any other error stands. Run signoff_s3's ECO needed 267
+# hold buffers.
+if {[info commands ::repair_timing_unlimited] eq ""} {
+  rename ::repair_timing ::repair_timing_unlimited
+  proc ::repair_timing {args} {
+    if {"-hold" ni $args} {
+      return [repair_timing_unlimited {*}$args]
+    }
+    if {[catch {repair_timing_unlimited {*}$args -max_buffer_percent 0.5} message options]} {
+      if {![string match *RSZ-0060* $message]} {
+        return -options $options $message
+      }
+      utl::warn FLW 764 "eco_branches.tcl: hold repair stopped at the buffer limit"
+    }
+  }
+}
