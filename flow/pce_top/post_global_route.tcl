@@ -216,10 +216,14 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # A stall of hold repair on an endpoint that the rounds above left ends at
 # 0.5% of the instances in buffers (RSZ-0060, an error that is caught, so
-# the stage goes on with what was mended), where run signoff_s4's repair
-# needed about 370 buffers for every endpoint that it could mend.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
-  utl::warn FLW 763 "post_global_route.tcl: hold repair stopped: $message"
+# the stage goes on with what was mended; any other error stands), where
+# run signoff_s4's repair needed about 370 buffers for every endpoint that
+# it could mend.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message options]} {
+  if {![string match *RSZ-0060* $message]} {
+    return -options $options $message
+  }
+  utl::warn FLW 763 "post_global_route.tcl: hold repair stopped at the buffer limit"
 }
 global_route -start_incremental
 detailed_placement
