@@ -462,7 +462,9 @@ registers therefore shares the clock down to the pair buffer. The top's other re
 configuration and coefficient buses among them, hang on the tree builder's tree, a separate branch. The delay
 buffers of every branch and run are chosen for the smaller of the worse gaps at SS and FF to their
 partitions' register means, because the runs carry more wire delay than the builder's tree and the two
-drift apart with the corner. A register that lies across an SRAM from its leaf buffer gets a leaf buffer of
+drift apart with the corner. At FF the stream run reaches its registers about 116 ps after the builder's tree reaches the stream's other
+registers, so those paths need hold delay. It goes on the pins of each path with setup slack to spare, since
+the last gates before a port register also carry ``mtx_ready``'s setup path. A register that lies across an SRAM from its leaf buffer gets a leaf buffer of
 its own on its side, since leaf nets carry no trunk rule and would be routed round the SRAM on M2 and M3.
 A scan link between two of these branches gets a lockup latch beside its launching register, because the
 branches share only the root buffer and such a link fails hold at FF by up to 60 ps without it. The

@@ -55,6 +55,9 @@ signoff_s3_eco3 p1  pce_top   b090314     ECO to GDS       -11.9      -31       
 signoff_s3_eco3     pce_top   b090314     signoff          -19.1      -38         +6.2      0         0 router     see record
 signoff_s4          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 signoff_s4 cts      pce_top   38ae37a     clock tree       -70.1      -1,636      -13.1     not run   not run      see record
+signoff_s5 cts      pce_top   38ae37a     clock tree       -0.7       -2          -5.5      not run   not run      see record
+signoff_s5 grt1     pce_top   38ae37a     global route     -51.2      -1,690      +9.5      0         not run      see record
+signoff_s5 grt      pce_top   38ae37a     global route     -1.1       -1          +7.4      0         not run      see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -110,3 +113,6 @@ The runs that decided something have a record of their own:
 - ``signoff_s4.rst``: the fourth whole ``make signoff`` from a fresh clone, the first on the mended RTL of
   commit 38ae37a; the partition signed off again with its own checks and hand-off, the top through its
   clock tree stage, stopped in global route where hold repair did not converge (signoff_s4).
+- ``signoff_s5.rst``: the top of the mended RTL laid out again in run signoff_s4's clone, with a buffer at
+  each long register output after global placement, hold at global route put on the path pins with setup
+  slack, and setup repaired again after hold repair (signoff_s5).

@@ -1,0 +1,114 @@
+==============================================
+Run s5: the top of the mended RTL laid out
+==============================================
+
+Run ``signoff_s5`` lays out the top of the RTL of commit 38ae37a again, from global placement on, after the
+two faults that stopped run ``signoff_s4``'s top were found and fixed in the flow. It ran in run
+``signoff_s4``'s clone, pulled forward to each commit named below, so every stage whose inputs had not
+changed was kept: the partition (signed off in run ``signoff_s4``), and the top's synthesis and floorplan.
+The top's flow ran at 8 threads. Slack is in ps, at SS in ``func_aged`` unless named.
+
+=========================================  ============  ===================================================
+Part                                       Commit        Note
+=========================================  ============  ===================================================
+Top global placement to clock tree         117aa34       buffer beside each long register output
+Top global route onward                    8b2799d       hold on the pins with setup slack
+=========================================  ============  ===================================================
+
+1 Placement
+===========
+
+After global placement run ``signoff_s4`` read +8.9 ps on the path from the pilot register
+``u_coef_dist/pilot_real[15]`` to ``u_coef_dist/partial_rr[74]``, and -187.7 ps once design repair and
+detailed placement had run. Design repair had strung eleven BUFx2 along the 92 um from the register to the
+multiplier's buffer tree, each driving about 2 fF (8 um of wire), 280 ps in all::
+
+     3    2.4   40.6   70.5   70.5 v u_coef_dist/pilot_real[15]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     1    1.9   15.5   35.9  106.4 v u_coef_dist/load_slew174940/Y (BUFx2_ASAP7_75t_L)
+     1    2.0   14.8   28.8  135.2 v u_coef_dist/wire174939/Y (BUFx2_ASAP7_75t_L)
+     ...
+     1    2.1   13.6   23.3  347.6 v u_coef_dist/wire174930/Y (BUFx2_ASAP7_75t_L)
+
+Repeated on that run's global placement in a separate session, design repair gave the same chain with the
+flow's dont-use list loaded. With a BUFx6f inserted beside the register to drive the net, it put two BUFx4f
+on the same net, each driving 8.4 fF, and the path read -18.8 ps. Design repair spaces repeaters by what
+the net's own driver can carry, and an SDFHx1 carries little. The same session with a BUFx6f beside each of
+the 212 top registers whose output spans 20 um or more gave:
+
+==========================================  ================  ================
+Design repair after global placement        As run            Buffer at long
+                                                              register outputs
+==========================================  ================  ================
+Buffers inserted                            13,626            12,630
+Worst setup slack (ideal clock)             -189.5            -54.6
+Total negative slack                        -4,974            -219
+==========================================  ================  ================
+
+``post_global_place.tcl`` now adds that buffer (commit 117aa34); it found 211 such registers in this run.
+Global placement itself is unchanged, and gave the same figures as run ``signoff_s4``.
+
+2 Clock tree
+============
+
+The clock tree stage closed setup to -0.7 ps, where run ``signoff_s4`` had read -70.1 ps::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow             -0.7           -2.0         12.8            0.0
+    fast            139.9            0.0         -5.5          -22.1
+
+Its timing repair took 682 s. The register branch took 5 delay buffers and ended 23.6 ps behind the
+partitions' mean at SS and 10.3 ps ahead at FF, as in run ``signoff_s4``.
+
+3 Global route
+==============
+
+In run ``signoff_s4`` hold repair at global route stalled at -36.6 ps on ``u_stream/mtx_last`` for 490
+iterations. The same stage, run again on that run's clock tree database with setup repair alone, showed
+why. After setup repair every hold miss at FF was at a stream port register (-27 to -50 ps), and the
+worst was::
+
+    u_stream/data_last$_DFF_P_/CLK                  343.9   register branch
+    u_stream/mtx_last$_SDFFE_PN0P_/D                420.9   data arrival
+    u_stream/mtx_last$_SDFFE_PN0P_/CLK              459.7   lane 3's stream run
+    slack                                           -49.6
+
+At FF the stream run, mostly trunk wire, reaches its registers 116 ps after the register branch, mostly
+cells, although both are balanced at SS. The last three gates before ``mtx_last`` also carry ``mtx_ready``'s
+setup path, which has the 420 ps input budget, so a delay in front of the register breaks that path, and
+hold repair, which delays at the endpoint, finds no move there and adds buffers elsewhere. The path's
+input ``u_stream/_5275_/A``, which only ``data_last`` reaches, had 686 ps of setup slack.
+
+``flow/scripts/hold_on_slack.tcl`` (commit 26939cf) takes each endpoint whose own input lacks the setup
+slack for the delay it needs (2.5 times the hold miss, the SS cost of an FF delay) and puts a chain of
+BUFx2, one per 10 ps missed, on the input pin of its worst hold path with the most setup slack. At global
+route it runs in up to four rounds between setup repair and hold repair, since an endpoint reached from
+several registers needs one round per path; hold repair then stops at 0.5% of the instances in buffers
+rather than stall. In this run:
+
+::
+
+    [INFO FLW-1200] hold_on_slack.tcl: 41 pins take 77 buffers, 634 endpoints left to repair_timing's hold repair, 0 without a pin
+    [INFO FLW-1200] hold_on_slack.tcl: 21 pins take 38 buffers, 648 endpoints left to repair_timing's hold repair, 0 without a pin
+    [INFO FLW-1200] hold_on_slack.tcl: 10 pins take 16 buffers, 655 endpoints left to repair_timing's hold repair, 0 without a pin
+    [INFO FLW-1200] hold_on_slack.tcl: 5 pins take 8 buffers, 657 endpoints left to repair_timing's hold repair, 0 without a pin
+
+Hold repair then started at -4.9 ps (TNS -92 ps, 659 endpoints within the 10 ps margin) instead of -49.6
+ps (TNS -3,524 ps, 1,403 endpoints).
+
+The first pass of the stage (commit 8b2799d) then ran hold repair to its buffer limit (659 buffers, worst
+hold +9.5 ps, inside the 10 ps margin), and ended with hold met but setup at -51.2 ps (TNS -1,690 ps),
+where setup repair had left +0.01 ps. The worst endpoints were lane 3's output registers and the stream's
+port registers: the hold buffers, their legalization and the reroute of the moved nets had cost setup on
+paths that run through the corridor and the stream's crowded north end. Lane 3's worst path from
+``u_part3`` runs through twenty buffers, one of them a BUFx3 driving 21.5 fF (92 ps). A second setup repair
+now follows hold repair (commit 8a84b51), and the stage was run again:
+
+==================  ==========  ==========  ==========  ==========  ==========  ====================
+Global route        Setup SS    TNS         Hold SS     Hold FF     Overflow    Time
+==================  ==========  ==========  ==========  ==========  ==========  ====================
+First pass          -51.2       -1,690      +13.5       +9.5        0           19:37 to 20:13
+With setup again    -1.1        -1.1        +13.5       +7.4        0           20:14 to 20:48
+==================  ==========  ==========  ==========  ==========  ==========  ====================
+
+The second setup repair took 56 s. Global route ends with one endpoint short by 1.1 ps (``u_part0``'s
+``coef_data[9]``) and no overflow, the best of any top so far (run ``signoff_s3`` read -7.8 ps).
