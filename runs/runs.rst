@@ -58,6 +58,8 @@ signoff_s4 cts      pce_top   38ae37a     clock tree       -70.1      -1,636    
 signoff_s5 cts      pce_top   38ae37a     clock tree       -0.7       -2          -5.5      not run   not run      see record
 signoff_s5 grt1     pce_top   38ae37a     global route     -51.2      -1,690      +9.5      0         not run      see record
 signoff_s5 grt      pce_top   38ae37a     global route     -1.1       -1          +7.4      0         not run      see record
+signoff_s5 final    pce_top   38ae37a     final stage      -50.5      -4,832      -5.4 SS   0         1 router     see record
+signoff_s5          pce_top   38ae37a     ECO to GDS       -16.3      -53         +3.0      0         2 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records

@@ -12,8 +12,14 @@ The top's flow ran at 8 threads. Slack is in ps, at SS in ``func_aged`` unless n
 Part                                       Commit        Note
 =========================================  ============  ===================================================
 Top global placement to clock tree         117aa34       buffer beside each long register output
-Top global route onward                    8b2799d       hold on the pins with setup slack
+Top global route, first pass               8b2799d       hold on the pins with setup slack
+Top global route onward                    8a84b51       setup repaired again after hold repair
+ECO                                        3d625d2       buffer limit on the ECO's hold repair
 =========================================  ============  ===================================================
+
+Commit 5b174a8, which passes over only the buffer limit's error (RSZ-0060) in the global route stage's
+hold repair where 8a84b51 passed over any error, came after that stage had run; the stage met only that
+error.
 
 1 Placement
 ===========
@@ -112,3 +118,95 @@ With setup again    -1.1        -1.1        +13.5       +7.4        0           
 
 The second setup repair took 56 s. Global route ends with one endpoint short by 1.1 ps (``u_part0``'s
 ``coef_data[9]``) and no overflow, the best of any top so far (run ``signoff_s3`` read -7.8 ps).
+
+4 Detailed route and final stage
+================================
+
+The detailed route took 61 minutes and ended with one violation, as in run ``signoff_s3``, which the ECO's
+detailed route then clears. The final stage's report, on the extraction::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow            -50.5        -4831.5         -5.4          -15.9
+    fast            173.8            0.0         -3.7           -3.7
+
+Every one of the worst setup endpoints is an output register of lane 3 (``smp_out_data[2015]`` -50.5 ps,
+``[1623]``, ``[1587]``, ``[1954]``, ``[1824]``), whose paths from ``u_part3`` run about 490 um of top wire
+through the corridor. Run ``signoff_s3``'s final stage read -38.5 ps (TNS -4,071 ps) on the same paths.
+The final stage's own drop analysis read 1.30% on VDD.
+
+5 ECO
+=====
+
+The top's ECO stage (one pass, 8 threads) took from 22:14 to 23:57, most of it in the detailed route of
+every net, which ended with 2 violations. Its hold repair reached the new buffer limit twice, in the
+first repair and in the first round on the extraction, and went on::
+
+    [INFO FLW-1101] eco_route.tcl: before the ECO, 198 pins over the slew limit
+    [WARNING FLW-0764] eco_branches.tcl: hold repair stopped at the buffer limit
+    [INFO FLW-1124] eco_route.tcl: round 1 on the extraction, setup -6.4 ps, hold -10.1 ps, 11 pins over the slew limit
+    [WARNING FLW-0764] eco_branches.tcl: hold repair stopped at the buffer limit
+    [INFO FLW-1124] eco_route.tcl: round 2 on the extraction, setup -10.7 ps, hold 4.3 ps, 10 pins over the slew limit
+    [INFO FLW-1124] eco_route.tcl: round 3 on the extraction, setup 0.8 ps, hold 5.0 ps, 10 pins over the slew limit
+    [INFO FLW-1103] eco_route.tcl: 3392 changed nets, 109515 cells held in place
+
+The flow's report on the ECO's own extraction::
+
+    corner      setup WNS      setup TNS     hold WNS       hold TNS
+    slow            -16.3          -53.2         24.6            0.0
+    fast            180.2            0.0          3.0            0.0
+
+The worst endpoints are again lane 3's output registers (``smp_out_data[1829]`` -16.3 ps, ``[1954]``
+-7.7 ps, ``[1587]``, ``[2015]``) and one configuration input of ``u_part0`` (-4.5 ps). Run
+``signoff_s3_eco3``'s first pass had read -11.9 ps (TNS -31 ps) in the same report.
+
+6 Sign-off and own checks
+=========================
+
+The ECO stage ended at 23:57 in a session that had to land by 00:40, so the whole sign-off run (104
+minutes on run ``signoff_s3_eco3``) was not started. Sign-off's timing and layout groups ran instead,
+at 8 threads, with ``--only timing,placement,macros,grid,routing,antenna`` into a folder of their own,
+which is no sign-off::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 123 s
+    PASS  grid         7 of 7 items passed, 434 s
+    PASS  macros       15 of 15 items passed, 1485 s
+    PASS  parasitics   3 of 3 items passed, 1649 s
+    OPEN  electrical   13 of 25 items passed, 1650 s
+            fail slew/func_aged/SS: 21 pins over; worst scan_out[6] 0.1028 ns (at most 0.08), mtx_data[67] 0.08881 ns (at most 0.08)
+            fail slew/func_aged/TT: 2 pins over; worst scan_out[6] 0.09975 ns (at most 0.08), scan_out[23] 0.08484 ns (at most 0.08)
+            fail slew/func_aged/FF: 2 pins over; worst scan_out[6] 0.09794 ns (at most 0.08), scan_out[23] 0.08367 ns (at most 0.08)
+    OPEN  slack        83 of 84 items passed, 1652 s
+            fail setup/func_aged/SS: -0.016308 ns (at least 0), u_part3/smp_out_data[293] to u_out_retime/smp_out_data[1829]$_DFF_P_/D; 9 of 15015 endpoints miss, by 0.05315 ns in all
+    PASS  corners      17 of 17 items passed, 1652 s
+
+The slew items of the other three modes read the same pins. Every hold check passes, worst +3.0 ps at FF
+in ``func_aged`` (+24.6 ps at SS). The routing, clocks, sdc, constrained and exceptions checks had not
+reported when the session landed, and DRC, LVS, power, IR drop and the function and logic checks were not
+run on this top.
+
+=========================================  ====================  ====================
+Sign-off item, top                         signoff_s3_eco3       signoff_s5 (--only)
+=========================================  ====================  ====================
+Setup, ``func_aged`` SS                    -19.1, 4 endpoints    -16.3, 9 endpoints
+Setup TNS                                  -37.7                 -53.2
+Worst hold (FF)                            +6.2                  +3.0
+Data pins over the slew limit, SS          24, worst 119.6       21, worst 102.8
+=========================================  ====================  ====================
+
+The project's own checks on the ECO's database:
+
+==================  ======================================================================================
+Check               Result
+==================  ======================================================================================
+SLVT share          PASS, 13.3% (limit 32%)
+Trunk share         PASS, 95.9% of 11,068.9 um on M6/M7 (limit 95%)
+Channels            PASS, widest plain channel 7.56 um (limit 12 um)
+Clock tree          PASS, port registers -26.9 to +17.5 ps about their mean of 638.2 ps (limit 30 ps)
+Scan shift          not finished when the session landed
+Flat timing         not run
+==================  ======================================================================================
+
+Lane 3's output paths from ``u_part3`` remain the top's setup limit, as in every run before: about 490 um
+of top wire through the corridor on a chain of about twenty repeaters. The hand-off of this top was not
+built.

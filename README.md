@@ -7,20 +7,24 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions after its ECO stage, run signoff_s3_eco3](runs/pictures/pce_top_routed_eco3.png)
+![Routed top with its four partitions after its ECO stage, run signoff_s5](runs/pictures/pce_top_routed_s5.png)
 
 The partition is **signed off**: in the whole runs `signoff_s2`, `signoff_s3` and `signoff_s4`, each a
 `make signoff` from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own
 checks on the same partition pass, in run `signoff_s4` with the registers behind clock gates timed in the
-shift modes too. The top is **not signed off**, and no routed top of the current RTL has been judged yet.
-The top's RTL was mended at commit 38ae37a: a write raised during a second, short core reset no longer takes
-effect, and a lane more than three windows ahead no longer loses a window close. The new layout, the top of
-run `signoff_s4` (`runs/signoff_s4.rst`), was stopped in its global route stage: the
-clock tree stage read -70.1 ps of setup (the pilot registers of `u_coef_dist` placed about 100 um from
-their multiplier) and -13.1 ps of hold at FF, and repair at global route closed setup but stalled at -36.6
-ps of hold on a stream port register, adding buffers without gain for 490 iterations.
+shift modes too. The top is **not signed off**. The top of the current RTL (the two mends of commit
+38ae37a: a write raised during a second, short core reset no longer takes effect, and a lane more than
+three windows ahead no longer loses a window close) was laid out to its ECO stage in run `signoff_s5`
+(`runs/signoff_s5.rst`), after the two faults that stopped run `signoff_s4`'s top were fixed in the
+flow: its global route ended at -1.1 ps with hold met and no overflow, and its ECO's own report reads
+setup -16.3 ps (TNS -53.2 ps, lane 3's output registers) and hold +3.0 ps at FF.
+Sign-off's timing and layout groups on that top (`signoff run --only`, which is no sign-off; the whole run
+did not fit the session) read setup -16.3 ps on 9 endpoints in `func_aged` at SS (TNS -53.2 ps, lane 3's
+output registers and one configuration input of `u_part0`), every other mode and every hold check met
+(+3.0 ps at FF), 21 data pins over the slew limit at SS (worst 102.8 ps at the port `scan_out[6]`), and
+placement, grid, macros, parasitics and corners pass.
 
-The latest judged top is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
+The latest top judged by a whole sign-off run is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
 the top's ECO stage of the third whole run `signoff_s3` run again on the same routed database in two passes
 at commit 59949c7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26 passed; open: slack,
 electrical`, all that fails being on its pending list. Setup misses by 19.1 ps on 4 endpoints (TNS -37.7 ps):
@@ -36,8 +40,9 @@ The rest is given below and in `signoff/pending`. Release 1.0 (below) rests on t
 ## Targets and results
 
 The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
-fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition and the top's clock
-tree stage; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
+fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition; `signoff_s5`
+(`runs/signoff_s5.rst`), the top of the current RTL laid out to its ECO stage in that run's clone at commit
+8a84b51, for the top's stage figures and the own checks run on it; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
 `signoff_s3` run again at commit 59949c7, for the top's routed figures, which rest on the RTL before commit
 38ae37a; the landing checks of commit b8a11f0 for the bench, coverage and mutants of the current RTL; and
 `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
@@ -56,15 +61,15 @@ tree stage; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage 
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode | `make flat-timing-part`, `signoff_s4`, 7037100 |
-| SLVT share of cells | at most 32% | partition 21.5%, top 14.6%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s3_eco3`, 59949c7 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.1% of 11,372 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s3_eco3`, 59949c7 |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s3_eco3`, 59949c7 |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -19.1 ps (SS, `func_aged`, 4 endpoints, TNS -37.7 ps: a scan link behind a lockup latch, two of lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met | sign-off on `signoff_s3_eco3`, 59949c7 |
-| Top setup and hold at global route, overflow | no negative slack, none | setup -7.8 ps (TNS -16 ps), hold +11.1 ps SS, +10.0 ps FF, overflow 0, stage 16 min, on the RTL before 38ae37a; on the current RTL the clock tree stage read setup -70.1 ps and hold -13.1 ps at FF, and the global route stage was stopped in a hold repair that did not converge (-36.6 ps) | `signoff_s3` stage summary, 3b154aa; `signoff_s4`, 807925d |
-| Top data and clock transition | 80 ps, 40 ps | 24 data pins over at SS (5 at TT, 2 at FF), worst 119.6 ps at the `mtx_data[111]` port, the rest within 8.2 ps of the limit; every clock pin within the limit at every corner | sign-off electrical and clocks on `signoff_s3_eco3`, 59949c7 |
+| SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5`, 8a84b51 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 95.9% of 11,069 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5`, 8a84b51 |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5`, 8a84b51 |
+| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -16.3 ps (SS, `func_aged`, 9 endpoints, TNS -53.2 ps: lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met (worst hold +3.0 ps at FF); on the RTL before 38ae37a, -19.1 ps on 4 endpoints | sign-off's timing group (`--only`) on `signoff_s5`, 8a84b51; sign-off on `signoff_s3_eco3`, 59949c7 |
+| Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
+| Top data and clock transition | 80 ps, 40 ps | 21 data pins over at SS (2 at TT, 2 at FF), worst 102.8 ps at the `scan_out[6]` port and 88.8 ps at `mtx_data[67]`; clocks within the limit at every corner on `signoff_s3_eco3` (not judged on `signoff_s5`) | sign-off's electrical (`--only`) on `signoff_s5`, 8a84b51; clocks on `signoff_s3_eco3`, 59949c7 |
 | Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -22.6 to +15.6 ps about 635.6 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s3_eco3`, 59949c7 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.9 to +17.5 ps about 638.2 ps; sign-off port skew met in every mode and corner on `signoff_s3_eco3` | `make clock-tree-top` on `signoff_s5`, 8a84b51; sign-off clocks on `signoff_s3_eco3`, 59949c7 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met; in the shift modes without the registers behind clock gates, which that check left untimed | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
 | Bench on RTL and netlists, both levels | pass | top bench 12 of 12 runs on the current RTL; partition bench and gatesim pass; the top's gatesim of the current RTL not yet run | sign-off's bench in the landing checks, b8a11f0; `signoff_s4` partition, 7037100 |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top 99.4% and 98.5% | `signoff_s1`, e5ac35d; top in the landing checks, b8a11f0 |
@@ -153,15 +158,24 @@ Closed:
   (`flow/scripts/clock_gate_view.py`), and fail unless every such register is timed.
 - The top's pending rows name the items of sign-off that fail (`pce_top:slack:setup/func_aged/SS` and the
   slew items), so that any other failing item fails sign-off.
+- The two faults that stopped run `signoff_s4`'s top are fixed in the flow (`runs/signoff_s5.rst`). Design
+  repair after global placement spaced its repeaters by what a register's SDFHx1 output could carry, about
+  8 um, and strung eleven BUFx2 from a pilot register to its multiplier; a BUFx6f now drives each register
+  output that spans 20 um or more, and the clock tree stage reads -0.7 ps where it read -70.1 ps. Hold
+  repair at global route stalled on the stream's port registers, whose last gates also carry `mtx_ready`'s
+  setup path; their hold delay now goes on the path's pins with setup slack to spare
+  (`flow/scripts/hold_on_slack.tcl`), hold repair and the ECO's hold repair stop at a buffer limit instead
+  of stalling, and setup is repaired again after hold repair. Global route then ends at -1.1 ps with hold
+  met and no overflow.
 
 Open:
 
-- The top of the current RTL has not been laid out to its end and judged: run `signoff_s4` was stopped in its
-  global route stage (`runs/signoff_s4.rst`, section 2). Its repair there closed setup but stalled at -36.6 ps of hold on `u_stream/mtx_last`, a stream port register on lane 3's stream
-  run whose path from `u_stream/data_last` on the register branch passes the gates of `mtx_ready`'s setup
-  path. After its clock tree the pilot registers of `u_coef_dist` lay about 100 um from their multiplier,
-  and eleven repair buffers on that net cost -187.7 ps after placement. The pending rows are those of run
-  `signoff_s3_eco3` until the sign-off of a top of the current RTL sets them again.
+- The top of the current RTL, run `signoff_s5`, has not had a whole sign-off run: its ECO stage ended at
+  00:00 of a session that had to land by 00:40, so only sign-off's timing and layout groups ran on it
+  (`--only`, which is no sign-off). Those groups read setup -16.3 ps on lane 3's
+  output registers and 21 data pins over the slew limit at SS, the same two items that run
+  `signoff_s3_eco3` failed, and the pending rows now give these figures. Its DRC, LVS, IR drop, power,
+  clocks, routing, bench, equivalence and crossings checks, its flat timing and its hand-off were not run.
 - The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco3`
   (`runs/signoff_s3_eco3.rst`), on the RTL before commit 38ae37a: setup -19.1 ps on 4 endpoints (TNS -37.7 ps) and 24 data pins over the
   slew limit at SS (worst 119.6 ps). The worst endpoint is the scan input of a lane 2 output register,
@@ -233,6 +247,10 @@ Known weaknesses:
   `signoff_s3_eco3` were taken on the libraries as installed, so their shift-mode setup and hold leave out
   those registers, about one register bit in six.
 - The tree builder is not deterministic at the top at 4 threads: a repeat run gave another split of leaves.
+- The hold steps at global route take a BUFx2 as 10 ps at FF and its cost at SS as 2.5 times that, figures
+  read off this design rather than measured per cell, and they take only each endpoint's worst path in a
+  round, four rounds at most. The buffer limits of hold repair (0.5% of the instances) end a stall but also
+  any long repair, whose misses are then left to the ECO and sign-off.
 - Flat timing read hold 7.5 ps worse than sign-off on the partition's views at the top's capture
   registers of the partitions' `est_data` and `cfg_rdata` outputs on run `signoff_s3` (-3.1 ps against
   +4.4 ps at FF). The top's ECO repairs hold 8 ps further inside at the 2,368 registers behind the
