@@ -250,7 +250,9 @@ Known weaknesses:
 - The hold steps at global route take a BUFx2 as 10 ps at FF and its cost at SS as 2.5 times that, figures
   read off this design rather than measured per cell, and they take only each endpoint's worst path in a
   round, four rounds at most. The buffer limits of hold repair (0.5% of the instances) end a stall but also
-  any long repair, whose misses are then left to the ECO and sign-off.
+  any long repair, whose misses are then left to the ECO and sign-off. In run `signoff_s5` hold repair
+  reached its limit in the global route stage (at +9.5 ps, inside its 10 ps margin) and twice in the ECO,
+  whose last round still met hold.
 - Flat timing read hold 7.5 ps worse than sign-off on the partition's views at the top's capture
   registers of the partitions' `est_data` and `cfg_rdata` outputs on run `signoff_s3` (-3.1 ps against
   +4.4 ps at FF). The top's ECO repairs hold 8 ps further inside at the 2,368 registers behind the
