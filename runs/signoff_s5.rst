@@ -203,8 +203,8 @@ SLVT share          PASS, 13.3% (limit 32%)
 Trunk share         PASS, 95.9% of 11,068.9 um on M6/M7 (limit 95%)
 Channels            PASS, widest plain channel 7.56 um (limit 12 um)
 Clock tree          PASS, port registers -26.9 to +17.5 ps about their mean of 638.2 ps (limit 30 ps)
-Scan shift          not finished when the session landed
-Flat timing         not run
+Scan shift          PASS, 40 chains hold 48,334 of 48,334 scan flops, 89 to 1,318 a chain
+Flat timing         started after the scan check, not finished when the session landed
 ==================  ======================================================================================
 
 Lane 3's output paths from ``u_part3`` remain the top's setup limit, as in every run before: about 490 um

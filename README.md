@@ -22,7 +22,8 @@ Sign-off's timing and layout groups on that top (`signoff run --only`, which is 
 did not fit the session) read setup -16.3 ps on 9 endpoints in `func_aged` at SS (TNS -53.2 ps, lane 3's
 output registers and one configuration input of `u_part0`), every other mode and every hold check met
 (+3.0 ps at FF), 21 data pins over the slew limit at SS (worst 102.8 ps at the port `scan_out[6]`), and
-placement, grid, macros, parasitics and corners pass.
+placement, grid, macros, parasitics and corners pass. The project's scan shift (48,334 of 48,334 scan
+flops), SLVT (13.3%), trunk share (95.9%), channel and clock tree checks pass on it.
 
 The latest top judged by a whole sign-off run is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
 the top's ECO stage of the third whole run `signoff_s3` run again on the same routed database in two passes
