@@ -112,6 +112,183 @@ set changed [extracted_branch_delays [lindex $::env(CORNERS) 0]]
 utl::info FLW 760 "eco_branches.tcl: $changed delay buffers changed on the legs, the register branch and the lane runs"
 
 # ============================================================================
+# Stacked repeaters on failing paths
+# ============================================================================
+# Design repair at placement strings repeaters along straight estimates
+# that cross the partitions and SRAMs, and legalization piles the ones
+# inside them onto the nearest free rows. On u_out_retime/smp_out_data[1829]
+# in run signoff_s5 (-16.3 ps) a buffer stood within 5 um of the buffer
+# driving it five times on one path, each costing 20 to 35 ps. On each
+# path within the setup margin, a buffer that is the only load of a buffer
+# less than 5 um away is taken off, and the repairs that follow size the
+# drivers that are left. The walk compares each buffer with the last one
+# kept, so a pile goes down to one.
+proc stacked_buffers {margin reach} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    set names {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend paths $names
+  }
+
+  set stacked [dict create]
+  foreach names $paths {
+    set kept ""
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        set kept ""
+        continue
+      }
+      set input  [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set single [expr {[llength [$input getITerms]] == 2 && [llength [$input getBTerms]] == 0
+                        && $output ne "NULL" && [llength [$output getBTerms]] == 0}]
+      lassign [$inst getLocation] x y
+      if {$kept ne "" && $single && abs($x - [lindex $kept 0]) + abs($y - [lindex $kept 1]) < $reach} {
+        dict set stacked [$inst getName] 1
+        continue
+      }
+      set kept [list $x $y]
+    }
+  }
+  return [dict keys $stacked]
+}
+
+# The buffer's loads move to its input net, and its output net goes with it.
+# The resizer's remove_buffers is not used: given the list of run
+# signoff_s5's route stage it changed 24,861 nets and left -18.5 ns.
+proc take_off_buffer {block name} {
+  set inst   [$block findInst $name]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+set stacked [stacked_buffers $::env(ECO_SETUP_MARGIN) [expr {5 * [$block getDbUnitsPerMicron]}]]
+foreach name $stacked {
+  take_off_buffer $block $name
+}
+utl::info FLW 765 "eco_branches.tcl: [llength $stacked] stacked buffers taken off paths within the setup margin"
+
+# ============================================================================
+# Output port drivers
+# ============================================================================
+# The slew sizing ahead of this step reads a net's load pins and no port,
+# so the drivers of output ports kept their cells. In run signoff_s5
+# scan_out[6] read 102.8 ps at SS behind a BUFx12f at the far end of an
+# 80 um route on M3, and mtx_data[67] 88.8 ps behind a BUFx3. Each output
+# port over the slew target gets the first faster driver that brings it
+# inside. Where none does, a buffer of the driver's cell halfway along the
+# line to the port takes the port, and the driver keeps the first half.
+proc port_slew {port} {
+  expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}
+}
+
+set data_limits [sdc_values {^set_max_transition\s+([0-9.]+)\s+\[current_design\]}]
+if {![llength $data_limits]} {
+  utl::error FLW 766 "eco_branches.tcl: $::env(ECO_SDC) sets no data transition limit"
+}
+set port_target [expr {[tcl::mathfunc::min {*}$data_limits] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set port_splits 0
+foreach port [all_outputs] {
+  set before [port_slew $port]
+  if {$before <= $port_target} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  set port_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    utl::warn FLW 767 [format "eco_branches.tcl: %s at %.1f ps has no driver that can be sized or split" [$bterm getName] $before]
+    continue
+  }
+  set inst [$driver getInst]
+  set cell [get_cells -of_objects [get_pins -of_objects [sta::find_net [$port_net getName]] -filter "direction==output"]]
+  set master [[$inst getMaster] getName]
+  set chosen $master
+  foreach faster [faster_cells $master] {
+    replace_cell $cell $faster
+    if {[port_slew $port] <= $port_target} {
+      set chosen $faster
+      break
+    }
+  }
+  if {[get_property $cell ref_name] ne $chosen} {
+    replace_cell $cell $chosen
+  }
+  set after [port_slew $port]
+
+  set place ""
+  if {$after > $port_target} {
+    set pin_box [$bterm getBBox]
+    lassign [$inst getLocation] driver_x driver_y
+    set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set step [$block getDbUnitsPerMicron]
+    set span [expr {max(1, (abs($port_x - $driver_x) + abs($port_y - $driver_y)) / $step)}]
+    for {set offset 0} {$offset <= $span / 4 && $place eq ""} {incr offset} {
+      foreach side {1 -1} {
+        set share [expr {0.5 + $side * $offset / double($span)}]
+        set x [expr {round($driver_x + ($port_x - $driver_x) * $share)}]
+        set y [expr {round($driver_y + ($port_y - $driver_y) * $share)}]
+        if {[placeable $block $x $y]} {
+          set place [list $x $y]
+          break
+        }
+      }
+    }
+  }
+  if {$place ne ""} {
+    incr port_splits
+    set buffer_master [$inst getMaster]
+    if {![string match BUF* [$buffer_master getName]]} {
+      set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    }
+    set suffix $port_splits
+    while {[$block findInst eco_port_buffer_$suffix] ne "NULL" || [$block findNet eco_port_net_$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_port_buffer_$suffix]
+    lassign $place x y
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set near_net [odb::dbNet_create $block eco_port_net_$suffix]
+    $driver disconnect
+    $driver connect $near_net
+    [$buffer findITerm A] connect $near_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  utl::info FLW 768 [format "eco_branches.tcl: output %s %s to %s, %.1f to %.1f ps%s" [$bterm getName] $master \
+    [get_property $cell ref_name] $before $after [expr {$place eq "" ? "" : ", split halfway"}]]
+}
+
+# ============================================================================
 # Hold repair with a buffer limit
 # ============================================================================
 # Hold repair stalls where the last gates before a register also carry a
