@@ -119,10 +119,12 @@ utl::info FLW 760 "eco_branches.tcl: $changed delay buffers changed on the legs,
 # inside them onto the nearest free rows. On u_out_retime/smp_out_data[1829]
 # in run signoff_s5 (-16.3 ps) a buffer stood within 5 um of the buffer
 # driving it five times on one path, each costing 20 to 35 ps. On each
-# path within the setup margin, a buffer that is the only load of a buffer
-# less than 5 um away is taken off, and the repairs that follow size the
-# drivers that are left. The walk compares each buffer with the last one
-# kept, so a pile goes down to one.
+# path within 20 ps of the setup margin, a buffer that is the only load of
+# a buffer less than 5 um away is taken off, and the repairs that follow
+# size the drivers that are left. The walk compares each buffer with the
+# last one kept, so a pile goes down to one. The 20 ps cover what routing
+# every net again takes from a path: that ECO's session read +0.8 ps and
+# its route -16.3 ps.
 proc stacked_buffers {margin reach} {
   set block [ord::get_db_block]
   set paths {}
@@ -185,11 +187,11 @@ proc take_off_buffer {block name} {
   odb::dbNet_destroy $output
 }
 
-set stacked [stacked_buffers $::env(ECO_SETUP_MARGIN) [expr {5 * [$block getDbUnitsPerMicron]}]]
+set stacked [stacked_buffers [expr {$::env(ECO_SETUP_MARGIN) + 20}] [expr {5 * [$block getDbUnitsPerMicron]}]]
 foreach name $stacked {
   take_off_buffer $block $name
 }
-utl::info FLW 765 "eco_branches.tcl: [llength $stacked] stacked buffers taken off paths within the setup margin"
+utl::info FLW 765 "eco_branches.tcl: [llength $stacked] stacked buffers taken off paths within 20 ps of the setup margin"
 
 # ============================================================================
 # Output port drivers
