@@ -162,36 +162,53 @@ The worst endpoints are again lane 3's output registers (``smp_out_data[1829]`` 
 6 Sign-off and own checks
 =========================
 
-The ECO stage ended at 23:57 in a session that had to land by 00:40, so the whole sign-off run (104
-minutes on run ``signoff_s3_eco3``) was not started. Sign-off's timing and layout groups ran instead,
-at 8 threads, with ``--only timing,placement,macros,grid,routing,antenna`` into a folder of their own,
-which is no sign-off::
+The ECO stage ended at 23:57 in a session that had to land by 00:40, so sign-off's timing and layout
+groups ran first (``--only timing,placement,macros,grid,routing,antenna``, which is no sign-off). The
+whole sign-off run followed in the next session, from 02:10 to 04:58, at 11 threads, on the same
+database and in the same clone at commit 3d625d2::
 
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 123 s
-    PASS  grid         7 of 7 items passed, 434 s
-    PASS  macros       15 of 15 items passed, 1485 s
-    PASS  parasitics   3 of 3 items passed, 1649 s
-    OPEN  electrical   13 of 25 items passed, 1650 s
+    PASS  lvs          7 of 7 items passed, 2182 s
+    OPEN  electrical   13 of 25 items passed, 2587 s
             fail slew/func_aged/SS: 21 pins over; worst scan_out[6] 0.1028 ns (at most 0.08), mtx_data[67] 0.08881 ns (at most 0.08)
             fail slew/func_aged/TT: 2 pins over; worst scan_out[6] 0.09975 ns (at most 0.08), scan_out[23] 0.08484 ns (at most 0.08)
             fail slew/func_aged/FF: 2 pins over; worst scan_out[6] 0.09794 ns (at most 0.08), scan_out[23] 0.08367 ns (at most 0.08)
-    OPEN  slack        83 of 84 items passed, 1652 s
+    OPEN  slack        83 of 84 items passed, 2590 s
             fail setup/func_aged/SS: -0.016308 ns (at least 0), u_part3/smp_out_data[293] to u_out_retime/smp_out_data[1829]$_DFF_P_/D; 9 of 15015 endpoints miss, by 0.05315 ns in all
-    PASS  corners      17 of 17 items passed, 1652 s
+    PASS  drc          3 of 3 items passed, 7181 s
+    FAIL  clocks       28 of 32 items passed, 7333 s
+            fail slew/func_aged/TT: 54.055 ps (at most 40), u_apb_bridge/request_wdata[14]$_DFFE_PP_/CLK; 5 of 6175 pins over
+    PASS  ir           2 of 2 items passed, 7434 s
+    FAIL  routing      5 of 6 items passed, 10035 s
+            fail rules/Short/M6: 2 in build/signoff/pce_top/routing/violations.txt: inst:u_part2 and lane_data[1288] at 175.601 473.616 um, inst:u_part3 and lane_data[2042] at 175.601 739.216 um
+    FAIL  record       17 of 18 items passed, 0 s
+            fail cell_area_um2: 12818, recorded as 12477 (within 250)
+    SIGNOFF FAIL pce_top (not signed off): 24 passed; failed: routing, clocks, record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The slew items of the other three modes read the same pins. Every hold check passes, worst +3.0 ps at FF
-in ``func_aged`` (+24.6 ps at SS). The routing, clocks, sdc, constrained and exceptions checks had not
-reported when the session landed, and DRC, LVS, power, IR drop and the function and logic checks were not
-run on this top.
+The slew and clock items of the other three modes read the same pins. Every other check passes: the
+design, bench (16 of 16), coverage, mutants, gate simulation, equivalence, crossings, LVS, DRC (no rule
+beyond those that stock blocks break, on 696 windows), power, grid, IR drop (1.31% VDD, 1.16% VSS),
+constraints and hold in every mode and corner (+3.0 ps at FF).
+
+Three checks fail that run ``signoff_s3_eco3`` passed. The routing check finds the ECO route's two
+violations: M6 shorts where top wires of ``lane_data[1288]`` and ``lane_data[2042]`` meet ``u_part2``
+and ``u_part3`` at their east edges. The clock check finds five register clock pins over 40 ps at TT
+(54.1 ps at ``u_apb_bridge/request_wdata[14]``, and ``request_wdata[10]``, ``u_coef_dist/coef_valid[2]``,
+``u_gather/est_request[2]`` and ``u_regs/u_bridge_reset_sync/data_out``). Each hangs on the far half of
+a leaf that the ECO split between two drivers: the APB clock's ``clknet_3_1__leaf_pclk``,
+``clk_boundary2_leaf_1_net`` and ``clknet_leaf_124_clk_regs``, estimated in the ECO's session at 40.8,
+42.4 and 34.8 ps at SS. Once routed they read up to 54.1, 51.8 and 43.2 ps at TT, the corner at which
+sign-off's clock check judges them (57.3 and 54.9 ps at SS on the first two). The record check reads the cell area 2.7% above that of run ``signoff_s3_eco3``.
 
 =========================================  ====================  ====================
-Sign-off item, top                         signoff_s3_eco3       signoff_s5 (--only)
+Sign-off item, top                         signoff_s3_eco3       signoff_s5
 =========================================  ====================  ====================
 Setup, ``func_aged`` SS                    -19.1, 4 endpoints    -16.3, 9 endpoints
 Setup TNS                                  -37.7                 -53.2
 Worst hold (FF)                            +6.2                  +3.0
 Data pins over the slew limit, SS          24, worst 119.6       21, worst 102.8
+Clock pins over 40 ps, TT                  none (36.6)           5, worst 54.1
+Routing violations                         0                     2
+IR drop, VDD / VSS                         1.31% / 1.13%         1.31% / 1.16%
 =========================================  ====================  ====================
 
 The project's own checks on the ECO's database:
@@ -204,9 +221,14 @@ Trunk share         PASS, 95.9% of 11,068.9 um on M6/M7 (limit 95%)
 Channels            PASS, widest plain channel 7.56 um (limit 12 um)
 Clock tree          PASS, port registers -26.9 to +17.5 ps about their mean of 638.2 ps (limit 30 ps)
 Scan shift          PASS, 40 chains hold 48,334 of 48,334 scan flops, 89 to 1,318 a chain
-Flat timing         started after the scan check, not finished when the session landed
+Flat timing         FAIL, no result for ``func_aged`` at fast (the session was killed for memory when
+                    four flat sessions ran beside sign-off); the other seven: setup -14.8 ps
+                    (``func_aged`` slow, TNS -43.9 ps), hold +3.1 ps (``shift_aged`` fast), every
+                    register behind a clock gate timed
 ==================  ======================================================================================
 
 Lane 3's output paths from ``u_part3`` remain the top's setup limit, as in every run before: about 490 um
-of top wire through the corridor on a chain of about twenty repeaters. The hand-off of this top was not
-built.
+of top wire through the corridor on a chain of about twenty repeaters, several of them piled within a
+few microns of each other (``runs/signoff_s5_eco2.rst``, section 1). The hand-off of this top was not
+built, and the session of flat timing that was killed was not run again, since run ``signoff_s5_eco2``
+followed on the same routed database.
