@@ -60,6 +60,8 @@ signoff_s5 grt1     pce_top   38ae37a     global route     -51.2      -1,690    
 signoff_s5 grt      pce_top   38ae37a     global route     -1.1       -1          +7.4      0         not run      see record
 signoff_s5 final    pce_top   38ae37a     final stage      -50.5      -4,832      -5.4 SS   0         1 router     see record
 signoff_s5          pce_top   38ae37a     ECO to GDS       -16.3      -53         +3.0      0         2 router     see record
+signoff_s5 whole    pce_top   38ae37a     signoff          -16.3      -53         +3.0      0         2 routing    see record
+signoff_s5_eco2     pce_top   38ae37a     ECO to GDS       -4.2       -14         +2.3      0         2 router     see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -118,3 +120,6 @@ The runs that decided something have a record of their own:
 - ``signoff_s5.rst``: the top of the mended RTL laid out again in run signoff_s4's clone, with a buffer at
   each long register output after global placement, hold at global route put on the path pins with setup
   slack, and setup repaired again after hold repair (signoff_s5).
+- ``signoff_s5_eco2.rst``: the top's ECO stage of run signoff_s5 run again on the same routed database,
+  with stacked buffers taken off the failing paths and the output ports' drivers sized or split, with its
+  sign-off, own checks and hand-off (signoff_s5_eco2). The ECO row gives the flow's report.

@@ -7,46 +7,44 @@ subcarriers on two polarizations, estimates a 2x2 Jones matrix per subcarrier fr
 256-point interpolated matrix table to the equalizer. It is built as one partition, `pce_part`, hardened
 once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
-![Routed top with its four partitions after its ECO stage, run signoff_s5](runs/pictures/pce_top_routed_s5.png)
+![Routed top with its four partitions after its ECO stage, run signoff_s5_eco2](runs/pictures/pce_top_routed_s5_eco2.png)
 
 The partition is **signed off**: in the whole runs `signoff_s2`, `signoff_s3` and `signoff_s4`, each a
 `make signoff` from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own
 checks on the same partition pass, in run `signoff_s4` with the registers behind clock gates timed in the
 shift modes too. The top is **not signed off**. The top of the current RTL (the two mends of commit
 38ae37a: a write raised during a second, short core reset no longer takes effect, and a lane more than
-three windows ahead no longer loses a window close) was laid out to its ECO stage in run `signoff_s5`
-(`runs/signoff_s5.rst`), after the two faults that stopped run `signoff_s4`'s top were fixed in the
-flow: its global route ended at -1.1 ps with hold met and no overflow, and its ECO's own report reads
-setup -16.3 ps (TNS -53.2 ps, lane 3's output registers) and hold +3.0 ps at FF.
-Sign-off's timing and layout groups on that top (`signoff run --only`, which is no sign-off; the whole run
-did not fit the session) read setup -16.3 ps on 9 endpoints in `func_aged` at SS (TNS -53.2 ps, lane 3's
-output registers and one configuration input of `u_part0`), every other mode and every hold check met
-(+3.0 ps at FF), 21 data pins over the slew limit at SS (worst 102.8 ps at the port `scan_out[6]`), and
-placement, grid, macros, parasitics and corners pass. The project's scan shift (48,334 of 48,334 scan
-flops), SLVT (13.3%), trunk share (95.9%), channel and clock tree checks pass on it.
+three windows ahead no longer loses a window close) was laid out in run `signoff_s5`
+(`runs/signoff_s5.rst`), whose global route ended at -1.1 ps with hold met and no overflow. Its ECO stage
+was then run again on the same routed database in run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at
+commit 9307995), which takes off buffers piled within 5 um of each other on the failing paths and sizes
+or splits the drivers of output ports. That is the latest top. Its whole sign-off reads
+`SIGNOFF FAIL pce_top (not signed off): 23 passed; failed: routing, clocks, levels; open: slack,
+electrical`. Setup misses by 4.2 ps on 6 of lane 3's output registers (TNS -13.8 ps, -16.3 ps before), 18
+data pins are over the slew limit at SS (worst 92.4 ps, no port among them), five clock pins are over
+40 ps at TT (53.4 ps) on the far halves of leaves that the ECO splits, and the ECO's detailed route left
+two M6 shorts at the partitions' east edges. The levels check failed because the run's copy of the clone
+lacked the partition's own sign-off run, which also left the partitions' power out of its power and IR
+drop checks; with that run in place those checks were run again (`--only`, no sign-off): LEVELS_AGAIN.
+Hold, LVS, DRC, bench, gate simulation, mutants, equivalence, crossings and constraints pass. The
+project's scan shift, SLVT, trunk share, channel and clock tree checks pass on it, and flat timing misses
+setup by 2.4 ps. The clock, routing and slew items and setup now stand in `signoff/pending`.
 
-The latest top judged by a whole sign-off run is run `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), on the RTL before those mends:
-the top's ECO stage of the third whole run `signoff_s3` run again on the same routed database in two passes
-at commit 59949c7. Its sign-off reads `SIGNOFF OPEN pce_top (not signed off): 26 passed; open: slack,
-electrical`, all that fails being on its pending list. Setup misses by 19.1 ps on 4 endpoints (TNS -37.7 ps):
-a scan link behind a lockup latch, two of lane 3's output registers and one of `u_part0`'s configuration
-inputs. 24 data pins are over the slew limit at SS, worst 119.6 ps at the `mtx_data[111]` port, whose driver
-the ECO does not size, and the rest within 8.2 ps of the limit. Hold, static drop (1.31% VDD, 1.13% VSS),
-LVS, grid, power and every check of the design and its bench pass, and so do clocks (worst clock pin 36.6
-ps; port skew met), routing and the DRC deck. The project's clock, trunk share (96.1%), scan shift, SLVT and
-channel checks pass on that top; flat timing misses setup by 19.1 ps in `func_aged` at slow and meets hold
-in every mode, though in the shift modes that run's check left the registers behind clock gates untimed.
-The rest is given below and in `signoff/pending`. Release 1.0 (below) rests on these runs.
+The ECO of run `signoff_s5` had left setup at -16.3 ps (9 endpoints) and 21 data pins over the slew limit
+at SS, worst 102.8 ps at the port `scan_out[6]`, and its whole sign-off (`SIGNOFF FAIL`) also failed the
+routing, clock and record checks named above. Release 1.0 (below) still rests on run `signoff_s3_eco3`,
+on the RTL before the mends, the last top whose routing and clock checks passed.
 
 ## Targets and results
 
 The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
-fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition; `signoff_s5`
-(`runs/signoff_s5.rst`), the top of the current RTL laid out to its ECO stage in that run's clone at commit
-8a84b51, for the top's stage figures and the own checks run on it; `signoff_s3_eco3` (`runs/signoff_s3_eco3.rst`), the top's ECO stage of run
-`signoff_s3` run again at commit 59949c7, for the top's routed figures, which rest on the RTL before commit
-38ae37a; the landing checks of commit b8a11f0 for the bench, coverage and mutants of the current RTL; and
-`signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are estimates.
+fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition; `signoff_s5_eco2`
+(`runs/signoff_s5_eco2.rst`), the top of the current RTL, whose ECO stage ran at commit 9307995 on the
+routed database of run `signoff_s5` (`runs/signoff_s5.rst`, commit 8a84b51), for the top's routed figures,
+its sign-off and the own checks run on it; `signoff_s5` for the top's global route; the landing checks of
+commit b8a11f0 for the top's coverage; and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the
+others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -62,21 +60,21 @@ fourth whole `make signoff` from a fresh clone, on the current RTL, for the part
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
 | Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode | `make flat-timing-part`, `signoff_s4`, 7037100 |
-| SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5`, 8a84b51 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 95.9% of 11,069 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5`, 8a84b51 |
-| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5`, 8a84b51 |
-| Top setup and hold, every mode and corner, routed | no negative slack | sign-off slack: setup -16.3 ps (SS, `func_aged`, 9 endpoints, TNS -53.2 ps: lane 3's output registers, one of `u_part0`'s configuration inputs); every other mode, and every hold check, met (worst hold +3.0 ps at FF); on the RTL before 38ae37a, -19.1 ps on 4 endpoints | sign-off's timing group (`--only`) on `signoff_s5`, 8a84b51; sign-off on `signoff_s3_eco3`, 59949c7 |
+| SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5_eco2`, 9307995 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.0% of 11,066 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
+| Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5_eco2`, 9307995 |
+| Top setup and hold, every mode and corner, routed | no negative slack | setup -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); every other mode, and every hold check, met (worst hold +2.3 ps at FF) | sign-off on `signoff_s5_eco2`, 9307995 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
-| Top data and clock transition | 80 ps, 40 ps | 21 data pins over at SS (2 at TT, 2 at FF), worst 102.8 ps at the `scan_out[6]` port and 88.8 ps at `mtx_data[67]`; clocks within the limit at every corner on `signoff_s3_eco3` (not judged on `signoff_s5`) | sign-off's electrical (`--only`) on `signoff_s5`, 8a84b51; clocks on `signoff_s3_eco3`, 59949c7 |
-| Top static IR drop | 1.5% | 1.31% VDD, 1.13% VSS; grid check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
-| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; both ECO passes' detailed routes ended with no violation and sign-off's routing check passes | sign-off on `signoff_s3_eco3`, 59949c7 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.9 to +17.5 ps about 638.2 ps; sign-off port skew met in every mode and corner on `signoff_s3_eco3` | `make clock-tree-top` on `signoff_s5`, 8a84b51; sign-off clocks on `signoff_s3_eco3`, 59949c7 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -19.1 ps (`func_aged` slow, TNS -40.3 ps); every other mode, and hold in every mode (+5.0 ps at fast), met; in the shift modes without the registers behind clock gates, which that check left untimed | `make flat-timing` on `signoff_s3_eco3`, 59949c7 |
-| Bench on RTL and netlists, both levels | pass | top bench 12 of 12 runs on the current RTL; partition bench and gatesim pass; the top's gatesim of the current RTL not yet run | sign-off's bench in the landing checks, b8a11f0; `signoff_s4` partition, 7037100 |
+| Top data and clock transition | 80 ps, 40 ps | 18 data pins over at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input `place144779/A`, no port among them; 5 register clock pins over 40 ps at TT, worst 53.4 ps, on the far halves of three split leaves | sign-off on `signoff_s5_eco2`, 9307995 |
+| Top static IR drop | 1.5% | 1.18% VDD, 1.16% VSS; grid check passes | sign-off on `signoff_s5_eco2`, 9307995 |
+| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; sign-off's routing check fails on two M6 shorts that the ECO's detailed route left at the east edges of `u_part2` and `u_part3` | sign-off on `signoff_s5_eco2`, 9307995 |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.5 to +17.8 ps about 638.3 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s5_eco2`, 9307995 |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -2.4 ps (`func_aged` slow, TNS -4.7 ps); every other mode, and hold in every mode (+2.3 ps at fast), met, with all 8,700 registers behind clock gates timed in every mode | `make flat-timing` on `signoff_s5_eco2`, 9307995 |
+| Bench on RTL and netlists, both levels | pass | top bench (16 of 16 items) and gate simulation (24 of 24) on the current RTL; partition bench and gatesim pass | sign-off on `signoff_s5_eco2`, 9307995; `signoff_s4` partition, 7037100 |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top 99.4% and 98.5% | `signoff_s1`, e5ac35d; top in the landing checks, b8a11f0 |
-| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top 100% and 90% (30 of 30, 18 of 20) | `signoff_s4` partition, 7037100; top in the landing checks, b8a11f0 |
-| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps | `make handoff` on `signoff_s3_eco3`, 59949c7 |
-| Hand-off views against flat timing | within +2/-5 ps at every port | partition -4.6 to +1.2 ps (pass, 3 corners); top -4.2 to 0.0 ps at every port but `mtx_ready`, which reads up to 6.3 ps pessimistic for hold and 5.1 ps for setup | `make handoff` on `signoff_s3_eco3`, 59949c7 |
+| Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top 100% and 90% (30 of 30, 18 of 20) | `signoff_s4` partition, 7037100; sign-off on `signoff_s5_eco2`, 9307995 |
+| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps, with the registers behind clock gates timed in the shift modes | `make handoff-part` on `signoff_s4`, 7037100; `make handoff-top` on `signoff_s5_eco2`, 9307995 |
+| Hand-off views against flat timing | within +2/-5 ps at every port | partition within the bounds at every port, worst 4.6 ps at slow (pass, 3 corners); top within the bounds at every port but `mtx_ready`, which reads up to 5.7 ps pessimistic for setup and 6.3 ps for hold | `signoff_s4` partition, 7037100; `make handoff-top` on `signoff_s5_eco2`, 9307995 |
 
 ## Status
 
@@ -168,24 +166,33 @@ Closed:
   (`flow/scripts/hold_on_slack.tcl`), hold repair and the ECO's hold repair stop at a buffer limit instead
   of stalling, and setup is repaired again after hold repair. Global route then ends at -1.1 ps with hold
   met and no overflow.
+- The top's ECO takes off buffers that design repair piled within 5 um of each other on the failing paths,
+  and sizes the drivers of output ports by the slew at the port, or splits their nets halfway
+  (`runs/signoff_s5_eco2.rst`). On run `signoff_s5`'s routed database, setup went from -16.3 ps (9
+  endpoints) to -4.2 ps (6 endpoints) and every output port came within the slew limit, where
+  `scan_out[6]` read 102.8 ps.
 
 Open:
 
-- The top of the current RTL, run `signoff_s5`, has not had a whole sign-off run: its ECO stage ended at
-  00:00 of a session that had to land by 00:40, so only sign-off's timing and layout groups ran on it
-  (`--only`, which is no sign-off). Those groups read setup -16.3 ps on lane 3's
-  output registers and 21 data pins over the slew limit at SS, the same two items that run
-  `signoff_s3_eco3` failed, and the pending rows now give these figures. Its DRC, LVS, IR drop, power,
-  clocks, routing, bench, equivalence and crossings checks, its flat timing and its hand-off were not run.
-- The top's sign-off (`signoff/pending`). Its latest judgement is run `signoff_s3_eco3`
-  (`runs/signoff_s3_eco3.rst`), on the RTL before commit 38ae37a: setup -19.1 ps on 4 endpoints (TNS -37.7 ps) and 24 data pins over the
-  slew limit at SS (worst 119.6 ps). The worst endpoint is the scan input of a lane 2 output register,
-  reached at the half cycle from the lockup latch `clk_scan_lockup_3` on lane 3's clock leg through seven
-  buffers; the ECO's session read it met, and every net was then routed again. The worst slews are at
-  the ports `mtx_data[111]` and `mtx_data[124]` and two scan outputs: the ECO sizes a driver by the slew
-  at its loads' input pins and reads none at a port. Lane 3's top wire from `u_part3` runs about 490 um
-  through about 20 buffers, mostly BUFx3 at a 25 um pitch, and costs 690 ps (`runs/signoff_s3.rst`); a
-  chain of stronger repeaters in the corridor, planned at placement, would need about half of that.
+- The top's sign-off (`signoff/pending`), on run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`). Setup
+  misses by 4.2 ps on 6 of lane 3's output registers (TNS -13.8 ps). Their paths from `u_part3` run about
+  490 um of top wire through the corridor, and the worst still carries four BUFx3 within a few microns of
+  each other (`place139961` to `place139964`): the ECO's step left them because that path was not within
+  25 ps of slack (the margin and 20 ps) when the step ran, and routing every net again then took more.
+  Taking off every such pile on the lane outputs, whatever its slack, is the next step.
+- 18 data pins over the slew limit at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input
+  `place144779/A`. The ECO's last round left 4 over on its own estimate, and routing every net again
+  lengthened the others. Every output port is now within the limit.
+- Five register clock pins over 40 ps at TT (worst 53.4 ps at `u_gather/est_request[2]`), which sign-off's
+  clock check fails. Each hangs on the far half of a clock leaf that the ECO splits between two drivers of
+  the same cell, the second at the far sinks' centroid. The session estimates those halves at 34.8 to
+  42.4 ps at SS, and routing every net again takes them to 43 to 57 ps. Splitting a half that is still
+  over the limit again in the session is the next step.
+- Two M6 shorts, which sign-off's routing check fails: the ECO's detailed route runs top wires of
+  `lane_data[1288]` and `lane_data[2042]` into the east edges of `u_part2` and `u_part3` (x 175.6 um),
+  12 to 25 um from those nets' partition pins, and ends with them, as in run `signoff_s5`. A keep-out of
+  one pitch along the partitions' edges during the ECO's detailed route, like the ring round the notch,
+  is the next step.
 - The ECO routes every net again from its guides, so each pass changes routes that its own session did
   not see. Nets whose pins stay within 3 um of their route-stage guides now take those guides back (821
   of 1,119 changed nets in run `signoff_s3_eco3`'s first pass), but new nets, such as hold buffers' and
@@ -253,7 +260,7 @@ Known weaknesses:
   round, four rounds at most. The buffer limits of hold repair (0.5% of the instances) end a stall but also
   any long repair, whose misses are then left to the ECO and sign-off. In run `signoff_s5` hold repair
   reached its limit in the global route stage (at +9.5 ps, inside its 10 ps margin) and twice in the ECO,
-  whose last round still met hold.
+  whose last round still met hold, and twice again in the ECO of run `signoff_s5_eco2`.
 - Flat timing read hold 7.5 ps worse than sign-off on the partition's views at the top's capture
   registers of the partitions' `est_data` and `cfg_rdata` outputs on run `signoff_s3` (-3.1 ps against
   +4.4 ps at FF). The top's ECO repairs hold 8 ps further inside at the 2,368 registers behind the
@@ -302,7 +309,9 @@ of both levels were built.
   files (GDS with the partitions merged, LEF, Liberty, netlists, SPEF, SDC) were built by `make handoff`
   from that ECO stage; the hand-off SDC times the same as the project's SDC in all twelve sessions, and
   the views agree with flat timing within their bounds at every port but `mtx_ready` (integration notes,
-  section 10). No release run of the top was made.
+  section 10). No release run of the top was made. The hand-off of the current RTL's top was built and
+  checked on run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, section 5), outside any release; its
+  views miss the bounds at `mtx_ready` alone, as before.
 - Open items of the release are those of the Status section above and of `signoff/pending`.
 
 ## Building
