@@ -61,7 +61,7 @@ signoff_s5 grt      pce_top   38ae37a     global route     -1.1       -1        
 signoff_s5 final    pce_top   38ae37a     final stage      -50.5      -4,832      -5.4 SS   0         1 router     see record
 signoff_s5          pce_top   38ae37a     ECO to GDS       -16.3      -53         +3.0      0         2 router     see record
 signoff_s5 whole    pce_top   38ae37a     signoff          -16.3      -53         +3.0      0         2 routing    see record
-signoff_s5_eco2     pce_top   38ae37a     ECO to GDS       -4.2       -14         +2.3      0         2 router     see record
+signoff_s5_eco2     pce_top   38ae37a     signoff          -4.2       -14         +2.3      0         2 routing    see record
 ==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -122,4 +122,4 @@ The runs that decided something have a record of their own:
   slack, and setup repaired again after hold repair (signoff_s5).
 - ``signoff_s5_eco2.rst``: the top's ECO stage of run signoff_s5 run again on the same routed database,
   with stacked buffers taken off the failing paths and the output ports' drivers sized or split, with its
-  sign-off, own checks and hand-off (signoff_s5_eco2). The ECO row gives the flow's report.
+  sign-off, own checks and hand-off (signoff_s5_eco2).

@@ -118,7 +118,9 @@ partition's own had judged its GDS here. The same gap left each partition's own 
 and IR drop checks, which passed on 78.1 mW for the top (386.7 mW in run ``signoff_s5``) and read a drop
 of 1.18% on VDD and 1.16% on VSS, and of the power figure that ``--record`` wrote. Those figures are not
 used. The partition's run was then put in place and the checks size, placement, power, IR drop and levels
-ran again with ``--record`` (``--only``, which is no sign-off) at 07:33: POWER_RESULT
+were started again with ``--record`` (``--only``, which is no sign-off) at 07:33, and had not ended when
+this record was written. Run ``signoff_s5``'s whole sign-off, with the partitions' power, read 1.31% on
+VDD and 1.16% on VSS on the same grid.
 
 The clock and routing items are new against run ``signoff_s3_eco3`` and were failed by run
 ``signoff_s5`` the same way (``runs/signoff_s5.rst``, section 6). The five clock pins, worst 53.4 ps at
@@ -138,7 +140,7 @@ Data pins over the slew limit, SS          21, worst 102.8       18, worst 92.4
 Output ports over the slew limit, SS       6, worst 102.8        none
 Clock pins over 40 ps, TT                  5, worst 54.1         5, worst 53.4
 Routing violations                         2                     ROUTING_S6
-IR drop, VDD / VSS                         1.31% / 1.16%         IR_AGAIN
+IR drop, VDD / VSS                         1.31% / 1.16%         not judged
 =========================================  ====================  ====================
 
 The project's own checks on the ECO's database::

@@ -25,7 +25,8 @@ data pins are over the slew limit at SS (worst 92.4 ps, no port among them), fiv
 40 ps at TT (53.4 ps) on the far halves of leaves that the ECO splits, and the ECO's detailed route left
 two M6 shorts at the partitions' east edges. The levels check failed because the run's copy of the clone
 lacked the partition's own sign-off run, which also left the partitions' power out of its power and IR
-drop checks; with that run in place those checks were run again (`--only`, no sign-off): LEVELS_AGAIN.
+drop checks; with that run in place those checks were started again (`--only`, no sign-off) and had not
+ended when this was written.
 Hold, LVS, DRC, bench, gate simulation, mutants, equivalence, crossings and constraints pass. The
 project's scan shift, SLVT, trunk share, channel and clock tree checks pass on it, and flat timing misses
 setup by 2.4 ps. The clock, routing and slew items and setup now stand in `signoff/pending`.
@@ -66,7 +67,7 @@ estimates.
 | Top setup and hold, every mode and corner, routed | no negative slack | setup -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); every other mode, and every hold check, met (worst hold +2.3 ps at FF) | sign-off on `signoff_s5_eco2`, 9307995 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
 | Top data and clock transition | 80 ps, 40 ps | 18 data pins over at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input `place144779/A`, no port among them; 5 register clock pins over 40 ps at TT, worst 53.4 ps, on the far halves of three split leaves | sign-off on `signoff_s5_eco2`, 9307995 |
-| Top static IR drop | 1.5% | 1.18% VDD, 1.16% VSS; grid check passes | sign-off on `signoff_s5_eco2`, 9307995 |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.16% VSS; grid check passes (run `signoff_s5_eco2`'s own reading, 1.18% VDD, left the partitions' power out) | sign-off on `signoff_s5`, 8a84b51 |
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; sign-off's routing check fails on two M6 shorts that the ECO's detailed route left at the east edges of `u_part2` and `u_part3` | sign-off on `signoff_s5_eco2`, 9307995 |
 | Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.5 to +17.8 ps about 638.3 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s5_eco2`, 9307995 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -2.4 ps (`func_aged` slow, TNS -4.7 ps); every other mode, and hold in every mode (+2.3 ps at fast), met, with all 8,700 registers behind clock gates timed in every mode | `make flat-timing` on `signoff_s5_eco2`, 9307995 |
@@ -155,8 +156,9 @@ Closed:
 - Flat timing and the hand-off sessions time the registers behind clock gates in the shift modes, on
   copies of the kit's sequential libraries in which a gate held open by `test_mode` passes the clock
   (`flow/scripts/clock_gate_view.py`), and fail unless every such register is timed.
-- The top's pending rows name the items of sign-off that fail (`pce_top:slack:setup/func_aged/SS` and the
-  slew items), so that any other failing item fails sign-off.
+- The top's pending rows name the items of sign-off that fail (`pce_top:slack:setup/func_aged/SS`, the
+  slew items, `pce_top:clocks:slew/*/TT` and `pce_top:routing:rules/Short/M6`), so that any other failing
+  item fails sign-off.
 - The two faults that stopped run `signoff_s4`'s top are fixed in the flow (`runs/signoff_s5.rst`). Design
   repair after global placement spaced its repeaters by what a register's SDFHx1 output could carry, about
   8 um, and strung eleven BUFx2 from a pilot register to its multiplier; a BUFx6f now drives each register
@@ -193,6 +195,12 @@ Open:
   12 to 25 um from those nets' partition pins, and ends with them, as in run `signoff_s5`. A keep-out of
   one pitch along the partitions' edges during the ECO's detailed route, like the ring round the notch,
   is the next step.
+- `scan_en` is timed in no mode. Every sign-off mode holds it by case analysis (`constraints/modes.tcl`),
+  and the flow false-paths the scan inputs' setup outside shift, so the path from the port through its
+  buffer tree to every scan flop's SE pin and to the clock gates is never checked against the 5 ns budget
+  of the scan inputs. Timing it as a data input in the shift modes with `test_mode` held at 1, at both
+  levels and in flat timing, is not done; its hold against the clock tree's insertion delay (about
+  640 ps at the top) has not been looked at.
 - The ECO routes every net again from its guides, so each pass changes routes that its own session did
   not see. Nets whose pins stay within 3 um of their route-stage guides now take those guides back (821
   of 1,119 changed nets in run `signoff_s3_eco3`'s first pass), but new nets, such as hold buffers' and
