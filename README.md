@@ -32,8 +32,8 @@ project's scan shift, SLVT, trunk share, channel and clock tree checks pass on i
 setup by 2.4 ps. The clock, routing and slew items and setup now stand in `signoff/pending`.
 
 The ECO of run `signoff_s5` had left setup at -16.3 ps (9 endpoints) and 21 data pins over the slew limit
-at SS, worst 102.8 ps at the port `scan_out[6]`, and its whole sign-off (`SIGNOFF FAIL`) also failed the
-routing, clock and record checks named above. Release 1.0 (below) still rests on run `signoff_s3_eco3`,
+at SS, worst 102.8 ps at the port `scan_out[6]`, and its whole sign-off (`SIGNOFF FAIL`) also failed its
+routing, clock and record checks. Release 1.0 (below) still rests on run `signoff_s3_eco3`,
 on the RTL before the mends, the last top whose routing and clock checks passed.
 
 ## Targets and results
