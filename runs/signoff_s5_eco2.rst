@@ -115,12 +115,18 @@ constraints, port skew and hold in every mode and corner (+2.3 ps at FF) pass.
 The levels check failed through a fault of this run's set-up, not of the design: the copy of the clone
 was made without run ``signoff_s4``'s partition sign-off under ``build/signoff``, so no run of the
 partition's own had judged its GDS here. The same gap left each partition's own power out of the power
-and IR drop checks, which passed on 78.1 mW for the top (386.7 mW in run ``signoff_s5``) and read a drop
-of 1.18% on VDD and 1.16% on VSS, and of the power figure that ``--record`` wrote. Those figures are not
-used. The partition's run was then put in place and the checks size, placement, power, IR drop and levels
-were started again with ``--record`` (``--only``, which is no sign-off) at 07:33, and had not ended when
-this record was written. Run ``signoff_s5``'s whole sign-off, with the partitions' power, read 1.31% on
-VDD and 1.16% on VSS on the same grid.
+and IR drop checks and out of the power figure that ``--record`` wrote: they passed on 78.1 mW for the
+top (386.7 mW in run ``signoff_s5``) and read a drop of 1.18% on VDD and 1.16% on VSS. Those figures are
+not used. The partition's run was then put in place and the checks size, placement, power, IR drop and levels
+ran again with ``--record`` (``--only``, which is no sign-off) from 07:33 to 08:11, so the record holds
+the whole run's figures with the power of this one::
+
+    PASS  power        4 of 4 items passed, 383 s
+    PASS  ir           2 of 2 items passed, 2265 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: synth_cells=41387 die_area_um2=3.469e+05 core_area_um2=3.4417e+05 cell_area_um2=12806 power_mw=386.64
+
+The static drop is 1.31% on VDD and 1.16% on VSS, as in run ``signoff_s5``.
 
 The clock and routing items are new against run ``signoff_s3_eco3`` and were failed by run
 ``signoff_s5`` the same way (``runs/signoff_s5.rst``, section 6). The five clock pins, worst 53.4 ps at
@@ -140,7 +146,7 @@ Data pins over the slew limit, SS          21, worst 102.8       18, worst 92.4
 Output ports over the slew limit, SS       6, worst 102.8        none
 Clock pins over 40 ps, TT                  5, worst 54.1         5, worst 53.4
 Routing violations                         2                     ROUTING_S6
-IR drop, VDD / VSS                         1.31% / 1.16%         not judged
+IR drop, VDD / VSS                         1.31% / 1.16%         1.31% / 1.16%
 =========================================  ====================  ====================
 
 The project's own checks on the ECO's database::

@@ -25,8 +25,8 @@ data pins are over the slew limit at SS (worst 92.4 ps, no port among them), fiv
 40 ps at TT (53.4 ps) on the far halves of leaves that the ECO splits, and the ECO's detailed route left
 two M6 shorts at the partitions' east edges. The levels check failed because the run's copy of the clone
 lacked the partition's own sign-off run, which also left the partitions' power out of its power and IR
-drop checks; with that run in place those checks were started again (`--only`, no sign-off) and had not
-ended when this was written.
+drop checks; with that run in place, those checks and size and placement were run again with `--record`
+(`--only`, no sign-off): all pass, with 386.6 mW and a static drop of 1.31% on VDD and 1.16% on VSS.
 Hold, LVS, DRC, bench, gate simulation, mutants, equivalence, crossings and constraints pass. The
 project's scan shift, SLVT, trunk share, channel and clock tree checks pass on it, and flat timing misses
 setup by 2.4 ps. The clock, routing and slew items and setup now stand in `signoff/pending`.
@@ -67,7 +67,7 @@ estimates.
 | Top setup and hold, every mode and corner, routed | no negative slack | setup -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); every other mode, and every hold check, met (worst hold +2.3 ps at FF) | sign-off on `signoff_s5_eco2`, 9307995 |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
 | Top data and clock transition | 80 ps, 40 ps | 18 data pins over at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input `place144779/A`, no port among them; 5 register clock pins over 40 ps at TT, worst 53.4 ps, on the far halves of three split leaves | sign-off on `signoff_s5_eco2`, 9307995 |
-| Top static IR drop | 1.5% | 1.31% VDD, 1.16% VSS; grid check passes (run `signoff_s5_eco2`'s own reading, 1.18% VDD, left the partitions' power out) | sign-off on `signoff_s5`, 8a84b51 |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.16% VSS; grid check passes | sign-off's power and IR checks again (`--only`) on `signoff_s5_eco2`, 9307995, the whole run's reading having left the partitions' power out |
 | Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; sign-off's routing check fails on two M6 shorts that the ECO's detailed route left at the east edges of `u_part2` and `u_part3` | sign-off on `signoff_s5_eco2`, 9307995 |
 | Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.5 to +17.8 ps about 638.3 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s5_eco2`, 9307995 |
 | Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -2.4 ps (`func_aged` slow, TNS -4.7 ps); every other mode, and hold in every mode (+2.3 ps at fast), met, with all 8,700 registers behind clock gates timed in every mode | `make flat-timing` on `signoff_s5_eco2`, 9307995 |
