@@ -56,10 +56,13 @@ foreach macro $typical_only_macros {
 # ============================================================================
 # Test inputs
 # ============================================================================
+# The tester holds test_mode high for the whole scan session, so the clock
+# gates pass every edge. Scan enable is low in the functional modes. In shift
+# it stays a data input at the shift period, so that its fall before the
+# capture edge and its rise after it are timed to every scan flop.
 if {!$test_inputs_free} {
-  # Scan enable is low in functional modes and high in shift.
-  set_case_analysis $shift [get_ports scan_en]
-  # Test mode follows it, because the tester holds test_mode high for the
-  # whole scan session and the clock gates then pass every edge.
   set_case_analysis $shift [get_ports test_mode]
+  if {!$shift} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }

@@ -86,12 +86,13 @@ worst_setup=""
 worst_hold=""
 table=()
 gated=()
+enables=()
 problems=()
 for session in "${sessions[@]}"; do
   set -- $session
   result=$work/$1.$2.txt
   line=$( [ -f "$result" ] && cat "$result" )
-  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)\ gated\ ([0-9]+)\ ([0-9]+)$ ]]; then
+  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)\ gated\ ([0-9]+)\ ([0-9]+)\ enable\ ([0-9]+)$ ]]; then
     setup=${BASH_REMATCH[1]}
     hold=${BASH_REMATCH[3]}
     entry=$(printf '%s %s %+.1f/%+.1f' "$1" "$2" "$setup" "$hold")
@@ -100,6 +101,7 @@ for session in "${sessions[@]}"; do
     fi
     table+=("$entry")
     gated+=("$1 $2 ${BASH_REMATCH[6]}")
+    [[ $1 == shift_* ]] && enables+=("$1 $2 ${BASH_REMATCH[7]}")
     if [ -z "$worst_setup" ] || awk "BEGIN {exit !($setup < ${worst_setup%% *})}"; then
       worst_setup="$setup $1 $2"
     fi
@@ -121,8 +123,9 @@ read -r setup setup_mode setup_corner <<< "$worst_setup"
 read -r hold hold_mode hold_corner <<< "$worst_hold"
 verdict=PASS
 awk "BEGIN {exit !($setup < 0 || $hold < 0)}" && verdict=FAIL
-line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); setup/hold ps: %s; registers behind clock gates, all timed: %s' \
+line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); setup/hold ps: %s; registers behind clock gates, all timed: %s; scan enable pins, all timed: %s' \
   $verdict "$setup" "$setup_mode" "$setup_corner" "$hold" "$hold_mode" "$hold_corner" \
-  "$(IFS=','; echo "${table[*]}" | sed 's/,/, /g')" "$(IFS=','; echo "${gated[*]}" | sed 's/,/, /g')")
+  "$(IFS=','; echo "${table[*]}" | sed 's/,/, /g')" "$(IFS=','; echo "${gated[*]}" | sed 's/,/, /g')" \
+  "$(IFS=','; echo "${enables[*]:-none}" | sed 's/,/, /g')")
 echo "flat_timing $design: $line" | tee "$figure"
 [ $verdict = PASS ]

@@ -205,5 +205,45 @@ if {$gates > 0 && ($registers == 0 || $setup < $registers || $hold < $registers)
     $::env(FLAT_MODE) $corner $setup $registers $hold [expr {$untimed eq "" ? "" : ", first untimed $untimed"}]]
   exit 1
 }
-finish [format "%s %s setup %.1f %.1f hold %.1f %.1f gated %d %d" $::env(FLAT_MODE) $corner {*}$figures \
-  $gates $registers]
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+# The shift modes time scan_en as a data input, so every scan flop's SE pin
+# must have its setup and hold timed there. The functional modes hold it low.
+set enable_pins {}
+foreach flop [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] {
+  lappend enable_pins {*}[get_pins -quiet -of_objects $flop -filter "lib_pin_name == SE"]
+}
+set enables_timed 0
+set enable_untimed ""
+foreach pin $enable_pins {
+  set timed 1
+  foreach side {max min} {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+      set timed 0
+    }
+  }
+  if {$timed} {
+    incr enables_timed
+  } elseif {$enable_untimed eq ""} {
+    set enable_untimed [get_full_name $pin]
+  }
+}
+foreach side {max min} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side]
+  if {[llength $paths] > 0} {
+    puts [format "flat_timing: worst %s slack from scan_en %.1f ps" $side [get_property [lindex $paths 0] slack]]
+  }
+}
+puts "flat_timing: [llength $enable_pins] scan enable pins, $enables_timed timed for setup and hold"
+if {$shift_mode && ([llength $enable_pins] == 0 || $enables_timed < [llength $enable_pins])} {
+  finish [format "%s %s FAIL %d of %d scan enable pins timed for setup and hold%s" \
+    $::env(FLAT_MODE) $corner $enables_timed [llength $enable_pins] \
+    [expr {$enable_untimed eq "" ? "" : ", first untimed $enable_untimed"}]]
+  exit 1
+}
+
+finish [format "%s %s setup %.1f %.1f hold %.1f %.1f gated %d %d enable %d" $::env(FLAT_MODE) $corner {*}$figures \
+  $gates $registers $enables_timed]

@@ -142,8 +142,8 @@ flat-timing-part:
 # The partition at slow, func_aged must fail setup with the core period cut
 # to 900 ps, and must fail on parasitics that end after about half the nets.
 # In shift_aged it must fail with the kit's sequential libraries as installed
-# in place of the clock gate views, and with no views at all, and the view
-# writer must fail on a library without clock gates.
+# in place of the clock gate views, with no views at all, and with scan_en
+# held high, and the view writer must fail on a library without clock gates.
 test-flat-timing-part:
 	rm -rf $(FLAT_TIGHT)
 	mkdir -p $(FLAT_TIGHT)/constraints
@@ -173,6 +173,18 @@ test-flat-timing-part:
 	  FLAT_RESULT=$(CHECKS)/test_flat_timing_no_gates.txt \
 	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_TIGHT)/no_gates.log 2>&1
 	grep -q "FAIL no clock gate view of asap7sc7p5t_SEQ_LVT_SS" $(CHECKS)/test_flat_timing_no_gates.txt
+	mkdir -p $(FLAT_TIGHT)/held/constraints
+	cp constraints/pce_part.sdc $(FLAT_TIGHT)/held/constraints/
+	sed 's/^  set_case_analysis $$shift \[get_ports test_mode\]$$/&\n  set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/modes.tcl > $(FLAT_TIGHT)/held/constraints/modes.tcl
+	grep -q "^  set_case_analysis 1 \[get_ports scan_en\]$$" $(FLAT_TIGHT)/held/constraints/modes.tcl
+	bash flow/scripts/clock_gate_views.sh $(FLAT_TIGHT)/held/clock_gates slow
+	cd $(FLAT_TIGHT)/held && ! FLAT_DESIGN=pce_part FLAT_NETLISTS=$(abspath $(PART_WORK))/final.v \
+	  FLAT_SPEF=$(abspath $(PART_WORK))/final.spef FLAT_SDC=constraints/pce_part.sdc \
+	  FLAT_MODE=shift_aged FLAT_CORNER=slow FLAT_CLOCK_GATES=clock_gates \
+	  FLAT_RESULT=$(abspath $(CHECKS))/test_flat_timing_enable.txt \
+	  sta -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/flat_timing.tcl > held.log 2>&1
+	grep -q "FAIL 0 of [1-9][0-9]* scan enable pins timed for setup and hold" $(CHECKS)/test_flat_timing_enable.txt
 	sed '/clock_gating_integrated_cell/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib \
 	  > $(FLAT_TIGHT)/no_gate_cells.lib
 	! python3 flow/scripts/clock_gate_view.py $(FLAT_TIGHT)/no_gate_cells.lib \

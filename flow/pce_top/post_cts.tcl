@@ -388,8 +388,9 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Scan enable and test mode stay free in the flow so that hold repair sees
-# the shift paths. Sign-off holds both constant in every mode and never times
-# their setup at the functional period, so repair leaves that alone.
+# the shift paths. Sign-off holds both low in the functional modes and times
+# scan enable only at the 10 ns shift period, so repair leaves their setup at
+# the functional period alone.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # ============================================================================

@@ -90,11 +90,13 @@ emit ""
 
 emit $section "# Mode" $section
 if {$shift} {
-  emit "# Scan shift: scan enable high, and test mode high for the whole session"
+  emit "# Scan shift: test mode high for the whole session, scan enable timed" \
+    "# as a data input at the shift period" \
+    "set_case_analysis 1 \[get_ports test_mode\]" ""
 } else {
-  emit "# Functional: scan enable and test mode low"
+  emit "# Functional: scan enable and test mode low" \
+    "set_case_analysis 0 \[get_ports scan_en\]" "set_case_analysis 0 \[get_ports test_mode\]" ""
 }
-emit "set_case_analysis $shift \[get_ports scan_en\]" "set_case_analysis $shift \[get_ports test_mode\]" ""
 
 # ============================================================================
 # Clocks and boundary
