@@ -7,12 +7,9 @@
 # Repairs and margins
 # ============================================================================
 # Flat timing reads hold 4 to 6 ps worse than the top's own timing on the
-# views, so setup and hold are repaired 5 ps inside. Slews are repaired 15%
-# inside the limits: routing every net again after the session took data
-# pins up to 12 ps and split clock leaves up to 13 ps past their session's
-# figures in run signoff_s5_eco2, which was repaired 10% inside.
+# views, so setup and hold are repaired 5 ps inside.
 TOP_ECO_REPAIR       = design setup hold
-TOP_ECO_SLEW_MARGIN  = 15
+TOP_ECO_SLEW_MARGIN  = 10
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN  = 5
 

@@ -11,123 +11,6 @@ source $::env(FLOW_SCRIPTS)/clock_tree_steps.tcl
 source [file join [file dirname [info script]] branch_balance.tcl]
 
 # ============================================================================
-# Clock leaves along the partitions' edges
-# ============================================================================
-# The boundary registers stand along the partitions' east edges, and some
-# leaves reach them over 80 to 150 um. The split ahead of this step hands
-# the farther half of such a leaf to a second driver at its centre, but
-# the half keeps the spread: in run signoff_s5_eco2 the far halves read
-# 34.8 to 42.4 ps at SS in the ECO's session and up to 53.4 ps at TT in
-# sign-off (u_gather/est_request[2] on clk_boundary2_leaf_1_net_split,
-# seven sinks over 86 um, and u_regs/u_bridge_reset_sync/data_out at
-# 42.7 ps on a half of two sinks 96 um apart that the session read at
-# 34.8 ps). Every leaf whose register sinks read over the ECO's clock
-# target, or spread over more than 60 um, is therefore cut along its
-# longer side into groups of at most 30 um, and each group but the one
-# nearest the driver gets its own copy of the driver at its centre, on the
-# same input net, so that every sink keeps one stage. Returns the spread
-# and the groups.
-proc clock_leaf_groups {block db_net span} {
-  set sinks {}
-  foreach iterm [$db_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [box_centre [[$iterm getInst] getBBox]] x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set groups {}
-  set group {}
-  foreach sink [lsort -integer -index $axis $sinks] {
-    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-  set spread [expr {[lindex $groups end end $axis] - [lindex $groups 0 0 $axis]}]
-  return [list $spread $groups]
-}
-
-set clock_limits [sdc_values {^set_max_transition\s+-clock_path\s+([0-9.]+)}]
-if {![llength $clock_limits]} {
-  utl::error FLW 769 "eco_branches.tcl: $::env(ECO_SDC) sets no clock path transition limit"
-}
-set clock_target [expr {[tcl::mathfunc::min {*}$clock_limits] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set micron [$block getDbUnitsPerMicron]
-set group_count 0
-foreach db_net [$block getNets] {
-  if {[$db_net isSpecial] || [$db_net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set net [sta::find_net [$db_net getName]]
-  set driver ""
-  set leaf 1
-  foreach iterm [$db_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$master isBlock] || [string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-      set leaf 0
-    }
-  }
-  if {!$leaf || $driver eq "" || [$driver findITerm A] eq "NULL" || $net eq "" || $net eq "NULL"} {
-    continue
-  }
-  set before [clock_sink_slew $net]
-  lassign [clock_leaf_groups $block $db_net [expr {30 * $micron}]] spread groups
-  if {[llength $groups] < 2 || ($before <= $clock_target && $spread <= 60 * $micron)} {
-    continue
-  }
-  lassign [box_centre [$driver getBBox]] driver_x driver_y
-  set nearest ""
-  set nearest_distance ""
-  foreach group $groups {
-    foreach sink $group {
-      set distance [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $group
-        set nearest_distance $distance
-      }
-    }
-  }
-  set input [[$driver findITerm A] getNet]
-  set made 0
-  foreach group $groups {
-    if {$group eq $nearest} {
-      continue
-    }
-    set index 1
-    while {[$block findInst [$driver getName]_group_$index] ne "NULL" || [$block findNet [$db_net getName]_group_$index] ne "NULL"} {
-      incr index
-    }
-    set centre_x [expr {round(double([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / [llength $group])}]
-    set centre_y [expr {round(double([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / [llength $group])}]
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_group_$index]
-    $copy setLocation [expr {$centre_x - [[$driver getMaster] getWidth] / 2}] [expr {$centre_y - [[$driver getMaster] getHeight] / 2}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    set group_net [odb::dbNet_create $block [$db_net getName]_group_$index]
-    $group_net setSigType CLOCK
-    [$copy findITerm Y] connect $group_net
-    foreach sink $group {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $group_net
-    }
-    incr made
-  }
-  incr group_count $made
-  utl::info FLW 770 [format "eco_branches.tcl: clock leaf %s at %.1f ps (target %.1f), %.1f um, cut into %d groups of at most 30 um" \
-    [$db_net getName] $before $clock_target [expr {double($spread) / $micron}] [expr {$made + 1}]]
-}
-utl::info FLW 771 "eco_branches.tcl: $group_count drivers added to clock leaves"
-parasitics_on_extraction $block $topology_before
-
-# ============================================================================
 # Branch delays from extraction
 # ============================================================================
 # For a post-route step that has read the run's own extracted parasitics.
@@ -236,17 +119,16 @@ utl::info FLW 760 "eco_branches.tcl: $changed delay buffers changed on the legs,
 # inside them onto the nearest free rows. On u_out_retime/smp_out_data[1829]
 # in run signoff_s5 (-16.3 ps) a buffer stood within 5 um of the buffer
 # driving it five times on one path, each costing 20 to 35 ps. On each
-# path within 60 ps of the setup margin, a buffer that is the only load of
+# path within 20 ps of the setup margin, a buffer that is the only load of
 # a buffer less than 5 um away is taken off, and the repairs that follow
 # size the drivers that are left. The walk compares each buffer with the
-# last one kept, so a pile goes down to one. With a window of 20 ps, run
-# signoff_s5_eco2 kept four BUFx3 within 1 um of each other on its worst
-# path (u_out_retime/smp_out_data[2044], -4.2 ps in sign-off), whose slack
-# the branch step and routing every net again had moved by more than that.
+# last one kept, so a pile goes down to one. The 20 ps cover what routing
+# every net again takes from a path: that ECO's session read +0.8 ps and
+# its route -16.3 ps.
 proc stacked_buffers {margin reach} {
   set block [ord::get_db_block]
   set paths {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
     set names {}
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
@@ -305,11 +187,11 @@ proc take_off_buffer {block name} {
   odb::dbNet_destroy $output
 }
 
-set stacked [stacked_buffers [expr {$::env(ECO_SETUP_MARGIN) + 60}] [expr {5 * [$block getDbUnitsPerMicron]}]]
+set stacked [stacked_buffers [expr {$::env(ECO_SETUP_MARGIN) + 20}] [expr {5 * [$block getDbUnitsPerMicron]}]]
 foreach name $stacked {
   take_off_buffer $block $name
 }
-utl::info FLW 765 "eco_branches.tcl: [llength $stacked] stacked buffers taken off paths within 60 ps of the setup margin"
+utl::info FLW 765 "eco_branches.tcl: [llength $stacked] stacked buffers taken off paths within 20 ps of the setup margin"
 
 # ============================================================================
 # Output port drivers
@@ -329,11 +211,11 @@ set data_limits [sdc_values {^set_max_transition\s+([0-9.]+)\s+\[current_design\
 if {![llength $data_limits]} {
   utl::error FLW 766 "eco_branches.tcl: $::env(ECO_SDC) sets no data transition limit"
 }
-set data_target [expr {[tcl::mathfunc::min {*}$data_limits] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set port_target [expr {[tcl::mathfunc::min {*}$data_limits] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set port_splits 0
 foreach port [all_outputs] {
   set before [port_slew $port]
-  if {$before <= $data_target} {
+  if {$before <= $port_target} {
     continue
   }
   set bterm [$block findBTerm [get_full_name $port]]
@@ -354,7 +236,7 @@ foreach port [all_outputs] {
   set chosen $master
   foreach faster [faster_cells $master] {
     replace_cell $cell $faster
-    if {[port_slew $port] <= $data_target} {
+    if {[port_slew $port] <= $port_target} {
       set chosen $faster
       break
     }
@@ -365,7 +247,7 @@ foreach port [all_outputs] {
   set after [port_slew $port]
 
   set place ""
-  if {$after > $data_target} {
+  if {$after > $port_target} {
     set pin_box [$bterm getBBox]
     lassign [$inst getLocation] driver_x driver_y
     set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -407,88 +289,6 @@ foreach port [all_outputs] {
   utl::info FLW 768 [format "eco_branches.tcl: output %s %s to %s, %.1f to %.1f ps%s" [$bterm getName] $master \
     [get_property $cell ref_name] $before $after [expr {$place eq "" ? "" : ", split halfway"}]]
 }
-
-# ============================================================================
-# Slew margin for routing every net again
-# ============================================================================
-# The repairs ahead of this step take only pins over the limit. Routing every
-# net again lengthens some wires, and in run signoff_s5_eco2 sign-off found
-# 18 pins at SS over the 80 ps limit, 9 of them within 2.1 ps, where the
-# ECO's session had left 4. Here each net with a load pin over the slew
-# target on the extraction gets the first faster driver that brings its
-# loads inside the target. Clock nets keep their flavor.
-parasitics_on_extraction $block $topology_before
-set_max_transition $data_target [current_design]
-set margin_pins [slew_violators]
-set_max_transition [tcl::mathfunc::min {*}$data_limits] [current_design]
-set margin_drivers {}
-dict for {name limit} $margin_pins {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {![llength $pin]} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    set cell [get_cells -of_objects $driver_pin]
-    if {[llength [faster_cells [get_property $cell ref_name]]]} {
-      dict set margin_drivers [get_full_name $cell] [list $cell $net]
-    }
-  }
-}
-set margin_sized 0
-dict for {name entry} $margin_drivers {
-  lassign $entry cell net
-  set master [get_property $cell ref_name]
-  set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
-  set before [data_load_slew $net]
-  if {$before <= $data_target || ($clock && ![string match BUF* $master])} {
-    continue
-  }
-  set chosen $master
-  foreach faster [faster_cells $master] {
-    if {$clock && [lindex [split $faster _] end] ne [lindex [split $master _] end]} {
-      continue
-    }
-    replace_cell $cell $faster
-    if {[data_load_slew $net] <= $data_target} {
-      set chosen $faster
-      break
-    }
-  }
-  if {[get_property $cell ref_name] ne $chosen} {
-    replace_cell $cell $chosen
-  }
-  if {$chosen ne $master} {
-    incr margin_sized
-  }
-  utl::info FLW 772 [format "eco_branches.tcl: %s %s to %s, load slew %.1f to %.1f (target %.1f)" \
-    $name $master $chosen $before [data_load_slew $net] $data_target]
-}
-utl::info FLW 773 "eco_branches.tcl: [dict size $margin_drivers] drivers over the slew target, $margin_sized given a faster cell"
-
-# ============================================================================
-# M5 keep-out along the partitions' pin edges
-# ============================================================================
-# The partitions' pins are on M4 and M6 at their east and west edges. In
-# runs signoff_s5 and signoff_s5_eco2 the detailed route ran an M5 wire
-# down the first track outside u_part2's and u_part3's east edges, and the
-# M6 end of its via reached 0.12 um into the partition's obstruction
-# between two M6 pins (two M6 shorts in sign-off). A strip of 0.3 um on M5
-# along each pin edge keeps the top's M5 and its vias off the edge. The
-# strips stay in the database.
-set strip [expr {round(0.3 * $micron)}]
-set m5 [[ord::get_db_tech] findLayer M5]
-set strips 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "pce_part"} {
-    continue
-  }
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $m5 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
-  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-  incr strips 2
-}
-utl::info FLW 774 "eco_branches.tcl: $strips M5 keep-out strips of 0.3 um along the partitions' east and west edges"
 
 # ============================================================================
 # Hold repair with a buffer limit
