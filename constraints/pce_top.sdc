@@ -126,6 +126,19 @@ set_output_delay {*}$core_outside -min 0           [get_ports $core_scan_outputs
 set_output_delay {*}$apb_outside  -max $test_delay [get_ports {scan_out[39]}]
 set_output_delay {*}$apb_outside  -min 0           [get_ports {scan_out[39]}]
 
+# In shift scan_en also reaches chain 39's registers, which the tester clocks
+# on pclk, so it carries the same budget against apb_clk. Each clock's launch
+# of it is timed to that clock's registers only, since the crossing bounds
+# would otherwise take it as a crossing.
+if {$shift} {
+  set_input_delay {*}$apb_outside -max $test_delay -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_outside -min 0           -add_delay [get_ports scan_en]
+  # scan_en on core_clk's edge does not time the APB chain
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+  # scan_en on apb_clk's edge does not time the core chains
+  set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
+
 # Outside shift the scan ports carry nothing at the core clock's speed, so
 # their setup is not timed against the functional period. Hold does not depend
 # on the period and stays checked.

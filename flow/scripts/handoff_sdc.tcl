@@ -214,6 +214,16 @@ if {$design eq "pce_top"} {
     "set_output_delay -clock core_clk -min [budget $core 0 min output] \[get_ports {$core_scan_outputs}\]" \
     "set_output_delay -clock apb_clk  -max [budget $apb $test_delay max output] \[get_ports {scan_out\[39\]}\]" \
     "set_output_delay -clock apb_clk  -min [budget $apb 0 min output] \[get_ports {scan_out\[39\]}\]"
+  if {$shift} {
+    emit "# scan_en also reaches chain 39's registers, with the same budget against" \
+      "# apb_clk, and each clock's launch of it times that clock's registers only." \
+      "set_input_delay  -clock apb_clk  -max [budget $apb $test_delay max input] -add_delay \[get_ports scan_en\]" \
+      "set_input_delay  -clock apb_clk  -min [budget $apb 0 min input] -add_delay \[get_ports scan_en\]" \
+      "# scan_en on core_clk's edge does not time the APB chain" \
+      "set_false_path -from \[get_clocks core_clk\] -through \[get_ports scan_en\] -to \[get_clocks apb_clk\]" \
+      "# scan_en on apb_clk's edge does not time the core chains" \
+      "set_false_path -from \[get_clocks apb_clk\] -through \[get_ports scan_en\] -to \[get_clocks core_clk\]"
+  }
   if {!$shift} {
     emit "# Outside shift the scan ports carry nothing at the core clock's speed, so" \
       "# their setup is not timed. Hold stays checked." \
