@@ -88,7 +88,9 @@ Ports               Budget            Reason
 ==================  ================  =====================================================
 
 Every port is driven as by a ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF. ``rst_n`` and ``presetn`` are
-asynchronous, enter reset synchronizers, and are bounded by one core period from their pins.
+asynchronous, enter reset synchronizers, and are bounded by one core period from their pins. The shift
+modes hold ``test_mode`` at 1 and time ``scan_en`` against the scan budget like the scan data, and the
+functional modes hold both at 0.
 
 The project's SDC finds the register nearest the mean at every corner and counts the budgets from its clock
 pin. The hand-off SDC gives the resolved numbers instead: an input delay is the budget plus that register's
@@ -168,6 +170,11 @@ pce_top     func_fresh    +21.2 (SS)                +8.3 (FF)
 pce_top     shift_aged    +43.7 (SS)                +6.2 (FF)                 48.1 at SS
 pce_top     shift_fresh   +91.8 (SS)                +8.3 (FF)
 ==========  ============  ========================  ========================  ========================
+
+These runs held ``scan_en`` at 1 in the shift modes. With it timed there, on the latest databases
+(``runs/scan_enable.rst``), the partition's shift-mode setup is +3,351.1 ps at SS and its hold unchanged,
+while the top misses setup by 655.2 ps at SS in ``shift_aged`` on its ``scan_en`` buffer chain and hold by
+up to 26.2 ps at the first register of the APB chain.
 
 The transitions and the trunk layers of the same runs are given below, for every mode.
 

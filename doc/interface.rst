@@ -53,7 +53,9 @@ Port               Dir   Width  Clock    Function
 ``scan_out``       out   40     both     Scan chain outputs
 =================  ===== =====  =======  ==========================================================
 
-In functional operation ``scan_en`` and ``test_mode`` are low. Scan chains 0 to 31 run through the
+In functional operation ``scan_en`` and ``test_mode`` are low. In a scan session ``test_mode`` is held
+high, and ``scan_en`` and ``scan_in`` may change only within 5 ns after a rising edge of ``clk`` (of ``pclk``
+for ``scan_in[39]``), in the 10 ns shift period. Scan chains 0 to 31 run through the
 partitions (chain 8p+c is chain c of ``u_part<p>``), chains 32 to 38 through the top's core logic, and chain
 39 through the APB logic. In the RTL the scan outputs are tied low and the chains are connected by the
 implementation flow.

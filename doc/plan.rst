@@ -363,6 +363,10 @@ times the aging factor late (1.166 aged), set on their library cells, because Op
 derate by a cell's own rather than multiplying them. Every mode is timed at SS (0.63 V, 100 C), TT and FF.
 The transition limits are 80 ps on data and 40 ps on clock paths at both levels.
 
+The functional modes hold ``scan_en`` and ``test_mode`` at 0. The shift modes hold ``test_mode`` at 1, which
+opens every clock gate, and time ``scan_en`` as a data input at the 10 ns shift period with the scan ports'
+budget, so that its fall before a capture edge and its rise after it are checked at every scan flip-flop.
+
 The long-life set-up is applied at build time from the installed platform and only tightens it: the aging
 derate in the SDC, the transition limits in the SDC and the repair settings, and the clock routing layers in
 the clock tree scripts.

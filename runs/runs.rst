@@ -11,58 +11,61 @@ not measured before routing and are marked as such. Rows that reached sign-off g
 and propagated clocks, with hold at FF. Area is the standard-cell and macro area of the placed
 design.
 
-==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
-Run                 Level     RTL commit  Stage reached    WNS (ps)   TNS (ps)    Hold      Overflow  DRC          Area (um2)
-==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
-part_gp_speed       pce_part  d203832     global place     -228.6     -74,094     not run   not run   not run      14,608
-part_gp_area        pce_part  d203832     global place     -40.3      -976        not run   not run   not run      16,243
-part_gp_rtl_before  pce_part  d203832     global place     -47.9      -1,657      not run   not run   not run      16,426
-part_gp_rtl_after   pce_part  9dd487f     global place     +45.7      0           not run   not run   not run      16,426
-top_gp_standin      pce_top   6cf1150     global place     -28.3      -557        not run   not run   not run      59,391
-top_gp_real         pce_top   6cf1150     global place     -7,698     -17.4e6     not run   not run   not run      see record
-part_route_f1       pce_part  84f8574     signoff          +28.5      0           +8.2      0         0            18,990
-part_route_f3       pce_part  a9794cd     signoff          +29.5      0           +8.0      0         0            19,222
-top_gp_pipelined    pce_top   b090314     global place     +33.8      0           not run   not run   not run      see record
-part_route_f4       pce_part  b090314     signoff          +28.0      0           +7.1      0         0            19,225
-top_route_r1        pce_top   b090314     signoff          -144.0     -17,570     -46.4     0         24,692       see record
-top_route_r2        pce_top   b090314     signoff          -27.7      -671        -6.2      0         24,679       see record
-part_trunk_c1       pce_part  b090314     clock tree       +11.5      0           not run   not run   not run      18,815
-top_clock_c1        pce_top   b090314     clock tree       +0.7       0           not run   not run   not run      see record
-top_clock_c1g       pce_top   b090314     global route     stopped    stopped     stopped   0         not run      see record
-top_grid_g4         pce_top   b090314     grid on r2       not run    not run     not run   not run   see record   see record
-part_eco_e1         pce_part  b090314     ECO to GDS       +26.0      0           +7.1      0         not run      see record
-part_eco_e2         pce_part  b090314     signoff          +26.0      0           +7.1      0         0            19,225
-top_route_r3        pce_top   b090314     global route     -20.0      -30         not run   0         not run      see record
-signoff_s1          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
-signoff_s1          pce_top   b090314     final stage      -47.2      -1,186      +4.2      0         240 router   see record
-top_clock_c3        pce_top   b090314     global route     -20.5      -504        +9.6      0         not run      see record
-top_clock_c4        pce_top   b090314     global route     -20.8      -353        +9.6      0         not run      see record
-signoff_s2          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
-signoff_s2          pce_top   b090314     global route     -19.3      -15,413     -47.0*    0         not run      see record
-top_grt_p1          pce_top   b090314     final stage      -45.4      -1,142      +0.9      0         1 router     see record
-top_grt_p1 ECO      pce_top   b090314     ECO to GDS       -165.1     -2,328      +3.7      0         1 router     see record
-top_boundary_rm     pce_top   b090314     global route     -119.5     -4,157      +4.6      0         not run      see record
-top_boundary        pce_top   b090314     final stage      -31.9      -2,187      +4.4      0         0 router     see record
-top_boundary_eco3   pce_top   b090314     ECO to GDS       -76.2      -710        -13.6     0         0 router     see record
-exp6                pce_top   b090314     global route     -40.0      -684        +9.2      0         not run      see record
-exp6b               pce_top   b090314     global route     -66.4      -5,604      +10.0     0         not run      see record
-top_boundary_eco4   pce_top   b090314     ECO to GDS       -62.7      -769        -0.2      0         0 router     see record
-signoff_s3          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
-signoff_s3 final    pce_top   b090314     final stage      -38.5      -4,071      -7.2 SS   0         1 router     see record
-signoff_s3          pce_top   b090314     ECO to GDS       -84.6      -300        +4.4      0         1 router     see record
-signoff_s3_eco2     pce_top   b090314     signoff          -54.3      -256        +4.2      0         0 router     see record
-signoff_s3_eco3 p1  pce_top   b090314     ECO to GDS       -11.9      -31         +6.0      0         0 router     see record
-signoff_s3_eco3     pce_top   b090314     signoff          -19.1      -38         +6.2      0         0 router     see record
-signoff_s4          pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
-signoff_s4 cts      pce_top   38ae37a     clock tree       -70.1      -1,636      -13.1     not run   not run      see record
-signoff_s5 cts      pce_top   38ae37a     clock tree       -0.7       -2          -5.5      not run   not run      see record
-signoff_s5 grt1     pce_top   38ae37a     global route     -51.2      -1,690      +9.5      0         not run      see record
-signoff_s5 grt      pce_top   38ae37a     global route     -1.1       -1          +7.4      0         not run      see record
-signoff_s5 final    pce_top   38ae37a     final stage      -50.5      -4,832      -5.4 SS   0         1 router     see record
-signoff_s5          pce_top   38ae37a     ECO to GDS       -16.3      -53         +3.0      0         2 router     see record
-signoff_s5 whole    pce_top   38ae37a     signoff          -16.3      -53         +3.0      0         2 routing    see record
-signoff_s5_eco2     pce_top   38ae37a     signoff          -4.2       -14         +2.3      0         2 routing    see record
-==================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
+=====================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
+Run                    Level     RTL commit  Stage reached    WNS (ps)   TNS (ps)    Hold      Overflow  DRC          Area (um2)
+=====================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
+part_gp_speed          pce_part  d203832     global place     -228.6     -74,094     not run   not run   not run      14,608
+part_gp_area           pce_part  d203832     global place     -40.3      -976        not run   not run   not run      16,243
+part_gp_rtl_before     pce_part  d203832     global place     -47.9      -1,657      not run   not run   not run      16,426
+part_gp_rtl_after      pce_part  9dd487f     global place     +45.7      0           not run   not run   not run      16,426
+top_gp_standin         pce_top   6cf1150     global place     -28.3      -557        not run   not run   not run      59,391
+top_gp_real            pce_top   6cf1150     global place     -7,698     -17.4e6     not run   not run   not run      see record
+part_route_f1          pce_part  84f8574     signoff          +28.5      0           +8.2      0         0            18,990
+part_route_f3          pce_part  a9794cd     signoff          +29.5      0           +8.0      0         0            19,222
+top_gp_pipelined       pce_top   b090314     global place     +33.8      0           not run   not run   not run      see record
+part_route_f4          pce_part  b090314     signoff          +28.0      0           +7.1      0         0            19,225
+top_route_r1           pce_top   b090314     signoff          -144.0     -17,570     -46.4     0         24,692       see record
+top_route_r2           pce_top   b090314     signoff          -27.7      -671        -6.2      0         24,679       see record
+part_trunk_c1          pce_part  b090314     clock tree       +11.5      0           not run   not run   not run      18,815
+top_clock_c1           pce_top   b090314     clock tree       +0.7       0           not run   not run   not run      see record
+top_clock_c1g          pce_top   b090314     global route     stopped    stopped     stopped   0         not run      see record
+top_grid_g4            pce_top   b090314     grid on r2       not run    not run     not run   not run   see record   see record
+part_eco_e1            pce_part  b090314     ECO to GDS       +26.0      0           +7.1      0         not run      see record
+part_eco_e2            pce_part  b090314     signoff          +26.0      0           +7.1      0         0            19,225
+top_route_r3           pce_top   b090314     global route     -20.0      -30         not run   0         not run      see record
+signoff_s1             pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s1             pce_top   b090314     final stage      -47.2      -1,186      +4.2      0         240 router   see record
+top_clock_c3           pce_top   b090314     global route     -20.5      -504        +9.6      0         not run      see record
+top_clock_c4           pce_top   b090314     global route     -20.8      -353        +9.6      0         not run      see record
+signoff_s2             pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s2             pce_top   b090314     global route     -19.3      -15,413     -47.0*    0         not run      see record
+top_grt_p1             pce_top   b090314     final stage      -45.4      -1,142      +0.9      0         1 router     see record
+top_grt_p1 ECO         pce_top   b090314     ECO to GDS       -165.1     -2,328      +3.7      0         1 router     see record
+top_boundary_rm        pce_top   b090314     global route     -119.5     -4,157      +4.6      0         not run      see record
+top_boundary           pce_top   b090314     final stage      -31.9      -2,187      +4.4      0         0 router     see record
+top_boundary_eco3      pce_top   b090314     ECO to GDS       -76.2      -710        -13.6     0         0 router     see record
+exp6                   pce_top   b090314     global route     -40.0      -684        +9.2      0         not run      see record
+exp6b                  pce_top   b090314     global route     -66.4      -5,604      +10.0     0         not run      see record
+top_boundary_eco4      pce_top   b090314     ECO to GDS       -62.7      -769        -0.2      0         0 router     see record
+signoff_s3             pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s3 final       pce_top   b090314     final stage      -38.5      -4,071      -7.2 SS   0         1 router     see record
+signoff_s3             pce_top   b090314     ECO to GDS       -84.6      -300        +4.4      0         1 router     see record
+signoff_s3_eco2        pce_top   b090314     signoff          -54.3      -256        +4.2      0         0 router     see record
+signoff_s3_eco3 p1     pce_top   b090314     ECO to GDS       -11.9      -31         +6.0      0         0 router     see record
+signoff_s3_eco3        pce_top   b090314     signoff          -19.1      -38         +6.2      0         0 router     see record
+signoff_s4             pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s4 cts         pce_top   38ae37a     clock tree       -70.1      -1,636      -13.1     not run   not run      see record
+signoff_s5 cts         pce_top   38ae37a     clock tree       -0.7       -2          -5.5      not run   not run      see record
+signoff_s5 grt1        pce_top   38ae37a     global route     -51.2      -1,690      +9.5      0         not run      see record
+signoff_s5 grt         pce_top   38ae37a     global route     -1.1       -1          +7.4      0         not run      see record
+signoff_s5 final       pce_top   38ae37a     final stage      -50.5      -4,832      -5.4 SS   0         1 router     see record
+signoff_s5             pce_top   38ae37a     ECO to GDS       -16.3      -53         +3.0      0         2 router     see record
+signoff_s5 whole       pce_top   38ae37a     signoff          -16.3      -53         +3.0      0         2 routing    see record
+signoff_s5_eco2        pce_top   38ae37a     signoff          -4.2       -14         +2.3      0         2 routing    see record
+signoff_s4 shift       pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
+signoff_s5_eco3        pce_top   38ae37a     detailed route   -1.8 \*    not run     +5.0 \*   not run   175 router   see record
+signoff_s5_eco2 shift  pce_top   38ae37a     signoff          -4.2       -14         -22.5     0         2 routing    see record
+=====================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
 =========
@@ -123,3 +126,10 @@ The runs that decided something have a record of their own:
 - ``signoff_s5_eco2.rst``: the top's ECO stage of run signoff_s5 run again on the same routed database,
   with stacked buffers taken off the failing paths and the output ports' drivers sized or split, with its
   sign-off, own checks and hand-off (signoff_s5_eco2).
+- ``signoff_s5_eco3.rst``: the top's ECO stage of run signoff_s5 a third time, with clock leaves cut into
+  groups, a wider window for stacked buffers, a slew margin and M5 strips along the partitions' pin edges;
+  its detailed route stayed at 175 shorts and the session was killed for memory (signoff_s5_eco3, whose
+  figures marked \* are the session's own on its estimates).
+- ``scan_enable.rst``: ``scan_en`` timed as a data input in the shift modes, and the sign-off of the
+  partition of run signoff_s4 (signoff_s4 shift) and of the top of run signoff_s5_eco2 (signoff_s5_eco2
+  shift, whose hold column is the shift modes' worst at FF) again under those modes.

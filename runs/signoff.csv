@@ -20,13 +20,13 @@ pce_top,bench_sample_bits_per_cycle,2048
 pce_top,cell_area_um2,12806.5
 pce_top,core_area_um2,344167
 pce_top,die_area_um2,346901
-pce_top,excepted_endpoints,896
-pce_top,exceptions,12
-pce_top,hold_slack_ns,0.002299
+pce_top,excepted_endpoints,25560
+pce_top,exceptions,14
+pce_top,hold_slack_ns,-0.026151
 pce_top,max_delays_ns,0.94117
 pce_top,period_ns,0.94117
 pce_top,power_mw,386.641
-pce_top,setup_slack_ns,-0.004218
+pce_top,setup_slack_ns,-0.655173
 pce_top,synth_cells,41387
-pce_top,timed_endpoints,69112
+pce_top,timed_endpoints,81444
 pce_top,wire_length_um,1.28334e+06

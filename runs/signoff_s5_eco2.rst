@@ -145,7 +145,7 @@ Worst hold (FF)                            +3.0                  +2.3
 Data pins over the slew limit, SS          21, worst 102.8       18, worst 92.4
 Output ports over the slew limit, SS       6, worst 102.8        none
 Clock pins over 40 ps, TT                  5, worst 54.1         5, worst 53.4
-Routing violations                         2                     ROUTING_S6
+Routing violations                         2                     2
 IR drop, VDD / VSS                         1.31% / 1.16%         1.31% / 1.16%
 =========================================  ====================  ====================
 

@@ -11,38 +11,43 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 The partition is **signed off**: in the whole runs `signoff_s2`, `signoff_s3` and `signoff_s4`, each a
 `make signoff` from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own
-checks on the same partition pass, in run `signoff_s4` with the registers behind clock gates timed in the
-shift modes too. The top is **not signed off**. The top of the current RTL (the two mends of commit
-38ae37a: a write raised during a second, short core reset no longer takes effect, and a lane more than
-three windows ahead no longer loses a window close) was laid out in run `signoff_s5`
-(`runs/signoff_s5.rst`), whose global route ended at -1.1 ps with hold met and no overflow. Its ECO stage
-was then run again on the same routed database in run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at
-commit 9307995), which takes off buffers piled within 5 um of each other on the failing paths and sizes
-or splits the drivers of output ports. That is the latest top. Its whole sign-off reads
-`SIGNOFF FAIL pce_top (not signed off): 23 passed; failed: routing, clocks, levels; open: slack,
-electrical`. Setup misses by 4.2 ps on 6 of lane 3's output registers (TNS -13.8 ps, -16.3 ps before), 18
-data pins are over the slew limit at SS (worst 92.4 ps, no port among them), five clock pins are over
-40 ps at TT (53.4 ps) on the far halves of leaves that the ECO splits, and the ECO's detailed route left
-two M6 shorts at the partitions' east edges. The levels check failed because the run's copy of the clone
-lacked the partition's own sign-off run, which also left the partitions' power out of its power and IR
-drop checks; with that run in place, those checks and size and placement were run again with `--record`
-(`--only`, no sign-off): all pass, with 386.6 mW and a static drop of 1.31% on VDD and 1.16% on VSS.
-Hold, LVS, DRC, bench, gate simulation, mutants, equivalence, crossings and constraints pass. The
-project's scan shift, SLVT, trunk share, channel and clock tree checks pass on it, and flat timing misses
-setup by 2.4 ps. The clock, routing and slew items and setup now stand in `signoff/pending`.
+checks on the same partition pass. Since commit 8d92be1 the shift modes time `scan_en` as a data input at
+the 10 ns shift period, with `test_mode` held at 1, at both levels, in flat timing and in the hand-off SDC
+(`runs/scan_enable.rst`). The partition's sign-off under those modes, on run `signoff_s4`'s database
+(`signoff_s4 shift`), gives SIGNOFF PASS, and its flat timing and hand-off pass with all 10,543 SE pins
+timed.
 
-The ECO of run `signoff_s5` had left setup at -16.3 ps (9 endpoints) and 21 data pins over the slew limit
-at SS, worst 102.8 ps at the port `scan_out[6]`, and its whole sign-off (`SIGNOFF FAIL`) also failed its
-routing, clock and record checks. Release 1.0 (below) still rests on run `signoff_s3_eco3`,
-on the RTL before the mends, the last top whose routing and clock checks passed.
+The top is **not signed off**. The top of the current RTL (the two mends of commit 38ae37a) was laid out
+in run `signoff_s5` (`runs/signoff_s5.rst`), and its ECO stage was run again on the same routed database in
+run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at commit 9307995). That is the latest top. Its whole
+sign-off under the shift modes that time `scan_en` (`signoff_s5_eco2 shift`, at commit bc3de1b) reads
+`SIGNOFF FAIL pce_top (not signed off): 22 passed; failed: slack, constrained, exceptions; open: routing,
+clocks, electrical`. Timing `scan_en` shows two faults of the layout that no earlier sign-off could see: design repair buffered the top's `scan_en` net for slew alone, as a chain of about 105 buffers, so
+setup in the shift modes misses by 655.2 ps at SS (460 endpoints), and `scan_en` reaches the first register
+of the APB chain through one buffer, so hold in the shift modes misses by up to 26.2 ps at that register.
+The other misses are those of the run's first sign-off: setup by 4.2 ps on 6 of lane 3's output registers
+in `func_aged`, 18 data pins over the slew limit at SS (worst 92.4 ps), five clock pins over 40 ps at TT
+(53.4 ps) on the far halves of leaves that the ECO splits, and two M6 shorts at the partitions' east
+edges. The exceptions and constrained checks fail on the two false paths of commit bc3de1b, which keep
+each clock's launch of `scan_en` off the other clock's scan flops but leave those launches without the
+crossing bound that sign-off asks for. Hold in the functional modes, LVS, DRC, IR drop, bench, gate
+simulation, mutants, equivalence, crossings and the SDC check pass. Every miss stands in
+`signoff/pending`. A third ECO of the top
+(`runs/signoff_s5_eco3.rst`, commit f6828bb) aimed at the clock, slew, setup and short misses together,
+but its detailed route stayed at 175 shorts, and its steps were taken out again (commit 1a09404).
+
+Release 1.0 (below) still rests on run `signoff_s3_eco3`, on the RTL before the mends, the last top whose
+routing and clock checks passed.
 
 ## Targets and results
 
 The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
 fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition; `signoff_s5_eco2`
 (`runs/signoff_s5_eco2.rst`), the top of the current RTL, whose ECO stage ran at commit 9307995 on the
-routed database of run `signoff_s5` (`runs/signoff_s5.rst`, commit 8a84b51), for the top's routed figures,
-its sign-off and the own checks run on it; `signoff_s5` for the top's global route; the landing checks of
+routed database of run `signoff_s5` (`runs/signoff_s5.rst`, commit 8a84b51), for the top's routed figures
+and the own checks run on it; `signoff_s4 shift` and `signoff_s5_eco2 shift` (`runs/scan_enable.rst`), the
+sign-off of those two databases again with `scan_en` timed in the shift modes, at commits 8d92be1 and
+bc3de1b, for timing and the top's sign-off; `signoff_s5` for the top's global route; the landing checks of
 commit b8a11f0 for the top's coverage; and `signoff_s1` at commit e5ac35d (`runs/signoff_s1.rst`) for the
 others, as each row names. Figures that involve the SRAMs rest on their typical-only views, so they are
 estimates.
@@ -51,8 +56,8 @@ estimates.
 |---|---|---|---|
 | Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s4`, 7037100 |
 | Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s4`, 7037100 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF) | `signoff_s4`, 7037100 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
 | Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s4`, 7037100 |
 | Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s4`, 7037100 |
 | Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s4`, 7037100 |
@@ -60,22 +65,22 @@ estimates.
 | Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s4`, 7037100 |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
-| Partition flat timing in sta, 4 modes, 3 corners | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode | `make flat-timing-part`, `signoff_s4`, 7037100 |
+| Partition flat timing in sta, 4 modes, slow and fast | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode, and all 10,543 SE pins in the shift modes | `make flat-timing-part` on `signoff_s4 shift`, 8d92be1 |
 | SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5_eco2`, 9307995 |
 | Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.0% of 11,066 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5_eco2`, 9307995 |
-| Top setup and hold, every mode and corner, routed | no negative slack | setup -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); every other mode, and every hold check, met (worst hold +2.3 ps at FF) | sign-off on `signoff_s5_eco2`, 9307995 |
+| Top setup and hold, every mode and corner, routed | no negative slack | setup -655.2 ps (SS, `shift_aged`, 460 endpoints, TNS -154.2 ns) and -339.6 ps (SS, `shift_fresh`, 265 endpoints), all from `scan_en`; -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); hold -26.2 ps (TT, `shift_aged`) at one register of the APB chain in both shift modes and every corner; functional hold met (+2.3 ps at FF) | sign-off `signoff_s5_eco2 shift`, bc3de1b |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
-| Top data and clock transition | 80 ps, 40 ps | 18 data pins over at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input `place144779/A`, no port among them; 5 register clock pins over 40 ps at TT, worst 53.4 ps, on the far halves of three split leaves | sign-off on `signoff_s5_eco2`, 9307995 |
-| Top static IR drop | 1.5% | 1.31% VDD, 1.16% VSS; grid check passes | sign-off's power and IR checks again (`--only`) on `signoff_s5_eco2`, 9307995, the whole run's reading having left the partitions' power out |
-| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; sign-off's routing check fails on two M6 shorts that the ECO's detailed route left at the east edges of `u_part2` and `u_part3` | sign-off on `signoff_s5_eco2`, 9307995 |
-| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.5 to +17.8 ps about 638.3 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` and sign-off clocks on `signoff_s5_eco2`, 9307995 |
-| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -2.4 ps (`func_aged` slow, TNS -4.7 ps); every other mode, and hold in every mode (+2.3 ps at fast), met, with all 8,700 registers behind clock gates timed in every mode | `make flat-timing` on `signoff_s5_eco2`, 9307995 |
-| Bench on RTL and netlists, both levels | pass | top bench (16 of 16 items) and gate simulation (24 of 24) on the current RTL; partition bench and gatesim pass | sign-off on `signoff_s5_eco2`, 9307995; `signoff_s4` partition, 7037100 |
+| Top data and clock transition | 80 ps, 40 ps | 18 data pins over at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input `place144779/A`, no port among them; 5 register clock pins over 40 ps at TT, worst 53.4 ps, on the far halves of three split leaves | sign-off on `signoff_s5_eco2`, 9307995, and `signoff_s5_eco2 shift`, bc3de1b |
+| Top static IR drop | 1.5% | 1.31% VDD, 1.16% VSS; grid check passes; 386.6 mW | sign-off `signoff_s5_eco2 shift`, bc3de1b |
+| Top DRC and LVS | clean | the DRC deck finds no rule beyond those that stock blocks break, on 696 of the die's 3,480 windows; LVS (7 of 7) passes; sign-off's routing check fails on two M6 shorts that the ECO's detailed route left at the east edges of `u_part2` and `u_part3` | sign-off on `signoff_s5_eco2`, 9307995, and `signoff_s5_eco2 shift`, bc3de1b |
+| Top port registers about their mean clock arrival | 30 ps (sign-off: 5% of the period, 47.1 ps) | -26.5 to +17.8 ps about 638.3 ps; sign-off port skew met in every mode and corner | `make clock-tree-top` on `signoff_s5_eco2`, bc3de1b; sign-off clocks `signoff_s5_eco2 shift`, bc3de1b |
+| Flat timing across the hierarchy, 4 modes, slow and fast | no negative slack | setup -661.8 ps (`shift_aged` slow, TNS -157.3 ns) and -346.0 ps (`shift_fresh` slow) from `scan_en`, -2.4 ps (`func_aged` slow); hold -24.9 ps (`shift_aged` slow) at the APB chain's first register, functional hold met (+2.3 ps at fast); all 8,700 registers behind clock gates and all 48,334 SE pins timed | `make flat-timing` on `signoff_s5_eco2`, bc3de1b |
+| Bench on RTL and netlists, both levels | pass | top bench (16 of 16 items) and gate simulation (24 of 24) on the current RTL; partition bench and gatesim pass | sign-off on `signoff_s5_eco2`, 9307995, and `signoff_s5_eco2 shift`, bc3de1b; `signoff_s4` partition, 7037100 |
 | Coverage, lines and branches | 90% | partition 100% and 99.1% (design bench alone); top 99.4% and 98.5% | `signoff_s1`, e5ac35d; top in the landing checks, b8a11f0 |
 | Mutants caught (all, control) | 85% and 70% | partition 93.3% and 85.0% by the design bench alone (100% with the partition bench); top 100% and 90% (30 of 30, 18 of 20) | `signoff_s4` partition, 7037100; sign-off on `signoff_s5_eco2`, 9307995 |
-| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps, with the registers behind clock gates timed in the shift modes | `make handoff-part` on `signoff_s4`, 7037100; `make handoff-top` on `signoff_s5_eco2`, 9307995 |
-| Hand-off views against flat timing | within +2/-5 ps at every port | partition within the bounds at every port, worst 4.6 ps at slow (pass, 3 corners); top within the bounds at every port but `mtx_ready`, which reads up to 5.7 ps pessimistic for setup and 6.3 ps for hold | `signoff_s4` partition, 7037100; `make handoff-top` on `signoff_s5_eco2`, 9307995 |
+| Hand-off SDC against the project's SDC | same slack at every port | 12 of 12 sessions at each level within 0.01 ps, with the registers behind clock gates and `scan_en` timed in the shift modes | `make handoff-part` on `signoff_s4`, 1a09404; `make handoff-top` on `signoff_s5_eco2`, bc3de1b |
+| Hand-off views against flat timing | within +2/-5 ps at every port | partition within the bounds at every port, worst 4.6 ps at slow (pass, 3 corners); top within the bounds at every port but `mtx_ready`, which reads up to 5.7 ps pessimistic for setup and 6.3 ps for hold | `make handoff-part` on `signoff_s4`, 1a09404; `make handoff-top` on `signoff_s5_eco2`, bc3de1b |
 
 ## Status
 
@@ -173,34 +178,52 @@ Closed:
   (`runs/signoff_s5_eco2.rst`). On run `signoff_s5`'s routed database, setup went from -16.3 ps (9
   endpoints) to -4.2 ps (6 endpoints) and every output port came within the slew limit, where
   `scan_out[6]` read 102.8 ps.
+- `scan_en` is timed as a data input at the 10 ns shift period in the shift modes, with `test_mode` held
+  at 1, at both levels, in flat timing and in the hand-off SDC (commits 8d92be1 and bc3de1b,
+  `runs/scan_enable.rst`); before, every mode held it by case analysis. Flat timing fails a shift session
+  unless every SE pin is timed for setup and hold, and `make test-flat-timing-part` shows it failing with
+  `scan_en` held at 1. The partition meets it (+3,351.1 ps setup at slow and +27.9 ps hold at fast from
+  `scan_en`); the top does not (below).
 
 Open:
 
-- The top's sign-off (`signoff/pending`), on run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`). Setup
-  misses by 4.2 ps on 6 of lane 3's output registers (TNS -13.8 ps). Their paths from `u_part3` run about
-  490 um of top wire through the corridor, and the worst still carries four BUFx3 within a few microns of
-  each other (`place139961` to `place139964`): the ECO's step left them because that path was not within
-  25 ps of slack (the margin and 20 ps) when the step ran, and routing every net again then took more.
-  Taking off every such pile on the lane outputs, whatever its slack, is the next step.
+- The top's sign-off (`signoff/pending`), on run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`,
+  `runs/scan_enable.rst`). In the shift modes setup misses by 655.2 ps at SS in `shift_aged` (460
+  endpoints) and 339.6 ps in `shift_fresh` (265), all from `scan_en`: the flow never timed `scan_en` at
+  the top, so design repair buffered it for slew alone, and its worst path to an SE pin runs through about
+  105 buffers in series (5,455 ps at SS, where the budget leaves 4,797 ps). A buffer tree for `scan_en`,
+  with the flow timing it at the shift period instead of false-pathing its setup, is the next step.
+- Hold in both shift modes misses by up to 26.2 ps (TT) at `apb_reset_settle_n`, the APB chain's first
+  register: `scan_en` reaches its SE pin through one buffer while its clock comes 40 ps late on a split
+  leaf. The flow's hold repair saw that pin only across the clock crossing, which has no hold check, until
+  commit bc3de1b timed `scan_en` against `apb_clk` as well. A hold buffer on that branch by ECO is the next
+  step.
+- The exceptions check and the crossings items of the constrained check fail on the two false paths of
+  commit bc3de1b, which keep each clock's launch of `scan_en` off the other clock's scan flops in the shift
+  modes. Sign-off takes those launches as crossings, which need a `set_max_delay -ignore_clock_latency`
+  bound, and reports the false paths as matching no path, although its slack shows them in effect.
+  Restating them as bounds of the shift period is the next step.
+- Setup misses by 4.2 ps on 6 of lane 3's output registers in `func_aged` (TNS -13.8 ps). Their paths from
+  `u_part3` run about 490 um of top wire through the corridor, and the worst still carries four BUFx3
+  within a few microns of each other (`place139961` to `place139964`): the ECO's step left them because
+  that path was not within 25 ps of slack when the step ran, and routing every net again then took more.
 - 18 data pins over the slew limit at SS (3 at TT, 7 at FF), worst 92.4 ps at the repeater input
   `place144779/A`. The ECO's last round left 4 over on its own estimate, and routing every net again
   lengthened the others. Every output port is now within the limit.
 - Five register clock pins over 40 ps at TT (worst 53.4 ps at `u_gather/est_request[2]`), which sign-off's
   clock check fails. Each hangs on the far half of a clock leaf that the ECO splits between two drivers of
-  the same cell, the second at the far sinks' centroid. The session estimates those halves at 34.8 to
-  42.4 ps at SS, and routing every net again takes them to 43 to 57 ps. Splitting a half that is still
-  over the limit again in the session is the next step.
-- Two M6 shorts, which sign-off's routing check fails: the ECO's detailed route runs top wires of
-  `lane_data[1288]` and `lane_data[2042]` into the east edges of `u_part2` and `u_part3` (x 175.6 um),
-  12 to 25 um from those nets' partition pins, and ends with them, as in run `signoff_s5`. A keep-out of
-  one pitch along the partitions' edges during the ECO's detailed route, like the ring round the notch,
-  is the next step.
-- `scan_en` is timed in no mode. Every sign-off mode holds it by case analysis (`constraints/modes.tcl`),
-  and the flow false-paths the scan inputs' setup outside shift, so the path from the port through its
-  buffer tree to every scan flop's SE pin and to the clock gates is never checked against the 5 ns budget
-  of the scan inputs. Timing it as a data input in the shift modes with `test_mode` held at 1, at both
-  levels and in flat timing, is not done; its hold against the clock tree's insertion delay (about
-  640 ps at the top) has not been looked at.
+  the same cell, the second at the far sinks' centroid, where the far sinks still spread over 66 to
+  103 um. The session estimates those halves at 34.8 to 42.4 ps at SS, and routing every net again takes
+  them to 43 to 57 ps.
+- Two M6 shorts, which sign-off's routing check fails: an M5 top wire runs down the first track outside
+  the east edges of `u_part2` and `u_part3`, and the M6 end of its via reaches 0.12 um into the partition
+  between two of its M6 pins (nets `lane_data[1288]` and `lane_data[2042]`), as in run `signoff_s5`.
+- Run `signoff_s5_eco3` (`runs/signoff_s5_eco3.rst`) tried four steps against the last four items
+  together in one ECO: a driver per 30 um group of a spread clock leaf, a 60 ps window for stacked
+  buffers, a 15% slew margin with a faster driver for every net over it, and M5 strips along the
+  partitions' pin edges. Its detailed route stayed at 175 shorts, where that of run `signoff_s5_eco2`
+  ended at 2, and the estimates put the inputs of the new clock drivers at up to 240 ps. The steps were taken out
+  again (commit 1a09404), to be tried one at a time.
 - The ECO routes every net again from its guides, so each pass changes routes that its own session did
   not see. Nets whose pins stay within 3 um of their route-stage guides now take those guides back (821
   of 1,119 changed nets in run `signoff_s3_eco3`'s first pass), but new nets, such as hold buffers' and
