@@ -52,10 +52,11 @@ All 10,543 SE pins are timed in each shift session, the worst hold from ``scan_e
 agree with flat timing within +2/-5 ps at every port (worst 4.6 ps at slow).
 
 A second partition run with ``--record`` at commit bc3de1b, beside the top's sign-off, was killed by the
-kernel for memory after five minutes, so ``runs/signoff.csv`` still holds the partition figures of an
-earlier run. The first run's figures::
+kernel for memory after five minutes. A third ran whole at commit 89867d6, after the top's sign-off, from
+13:56 to 14:34 at 9 threads, with the same figures, and ``runs/signoff.csv`` holds them::
 
     figures: synth_cells=1.0672e+05 cell_area_um2=16169 wire_length_um=5.4385e+05 power_mw=77.139 setup_slack_ns=0.028735 hold_slack_ns=0.008499 timed_endpoints=1.0905e+05
+    SIGNOFF PASS pce_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 3 Top
 =====
@@ -140,4 +141,4 @@ sessions (shift_aged at slow: setup -655.4 ps and hold -24.9 ps in both), with t
 Each miss stands in ``signoff/pending`` under its item: setup in both shift modes at SS, hold in both shift
 modes, the exceptions item and the two crossings items of the constrained check, beside the items of run
 ``signoff_s5_eco2`` that were already there, and flat timing. The record now holds the top's figures of this
-run.
+run and the partition's of its third run above.

@@ -17,24 +17,26 @@ the 10 ns shift period, with `test_mode` held at 1, at both levels, in flat timi
 (`signoff_s4 shift`), gives SIGNOFF PASS, and its flat timing and hand-off pass with all 10,543 SE pins
 timed.
 
-The top is **not signed off**. The top of the current RTL (the two mends of commit 38ae37a) was laid out
-in run `signoff_s5` (`runs/signoff_s5.rst`), and its ECO stage was run again on the same routed database in
-run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at commit 9307995). That is the latest top. Its whole
+The top is **not signed off**. The top of the current RTL (the two mends of commit 38ae37a) was laid out in
+run `signoff_s5` (`runs/signoff_s5.rst`), and its ECO stage was run again on the same routed database in run
+`signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at commit 9307995). That is the latest top. Its whole
 sign-off under the shift modes that time `scan_en` (`signoff_s5_eco2 shift`, at commit bc3de1b) reads
 `SIGNOFF FAIL pce_top (not signed off): 22 passed; failed: slack, constrained, exceptions; open: routing,
-clocks, electrical`. Timing `scan_en` shows two faults of the layout that no earlier sign-off could see: design repair buffered the top's `scan_en` net for slew alone, as a chain of about 105 buffers, so
-setup in the shift modes misses by 655.2 ps at SS (460 endpoints), and `scan_en` reaches the first register
-of the APB chain through one buffer, so hold in the shift modes misses by up to 26.2 ps at that register.
-The other misses are those of the run's first sign-off: setup by 4.2 ps on 6 of lane 3's output registers
-in `func_aged`, 18 data pins over the slew limit at SS (worst 92.4 ps), five clock pins over 40 ps at TT
-(53.4 ps) on the far halves of leaves that the ECO splits, and two M6 shorts at the partitions' east
-edges. The exceptions and constrained checks fail on the two false paths of commit bc3de1b, which keep
-each clock's launch of `scan_en` off the other clock's scan flops but leave those launches without the
-crossing bound that sign-off asks for. Hold in the functional modes, LVS, DRC, IR drop, bench, gate
-simulation, mutants, equivalence, crossings and the SDC check pass. Every miss stands in
-`signoff/pending`. A third ECO of the top
-(`runs/signoff_s5_eco3.rst`, commit f6828bb) aimed at the clock, slew, setup and short misses together,
-but its detailed route stayed at 175 shorts, and its steps were taken out again (commit 1a09404).
+clocks, electrical`. Timing `scan_en` shows two faults of the layout that no earlier sign-off could see:
+design repair buffered the top's `scan_en` net for slew alone, as a chain of about 105 buffers, so setup in
+the shift modes misses by 655.2 ps at SS (460 endpoints), and `scan_en` reaches the first register of the
+APB chain through one buffer, so hold in the shift modes misses by up to 26.2 ps at that register. The other
+misses are those of the run's first sign-off: setup by 4.2 ps on 6 of lane 3's output registers in
+`func_aged`, 18 data pins over the slew limit at SS (worst 92.4 ps), five clock pins over 40 ps at TT (53.4
+ps) on the far halves of leaves that the ECO splits, and two M6 shorts at the partitions' east edges. The
+exceptions and constrained checks fail on the two false paths of commit bc3de1b, which keep each clock's
+launch of `scan_en` off the other clock's scan flops but leave those launches without the crossing bound
+that sign-off asks for. Hold in the functional modes, LVS, DRC, IR drop, bench, gate simulation, mutants,
+equivalence, crossings and the SDC check pass. Every miss stands in `signoff/pending`. A third ECO of the
+top (`runs/signoff_s5_eco3.rst`, commit f6828bb) aimed at the clock, slew, setup and short misses together,
+but its detailed route stayed at 175 shorts, and its steps were taken out again (commit 1a09404). The
+changes to the constraints since commit 9307995 act only in sign-off's shift modes, which the flow does not
+time, and the flow's hook scripts changed only in comments.
 
 Release 1.0 (below) still rests on run `signoff_s3_eco3`, on the RTL before the mends, the last top whose
 routing and clock checks passed.
@@ -56,7 +58,7 @@ estimates.
 |---|---|---|---|
 | Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s4`, 7037100 |
 | Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s4`, 7037100 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 and 89867d6 |
 | Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
 | Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s4`, 7037100 |
 | Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s4`, 7037100 |
