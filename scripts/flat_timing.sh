@@ -15,7 +15,7 @@ set -u
 work=$1
 figure=$2
 modes=${FLAT_MODES:-func_aged func_fresh shift_aged shift_fresh}
-corners=${FLAT_CORNERS:-slow fast}
+corners=${FLAT_CORNERS:-slow typical fast}
 jobs=${FLAT_JOBS:-2}
 timeout=${FLAT_TIMEOUT:-3600}
 design=${FLAT_DESIGN:-}
@@ -87,12 +87,14 @@ worst_hold=""
 table=()
 gated=()
 enables=()
+clock_worst=""
+clock_over=()
 problems=()
 for session in "${sessions[@]}"; do
   set -- $session
   result=$work/$1.$2.txt
   line=$( [ -f "$result" ] && cat "$result" )
-  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)\ gated\ ([0-9]+)\ ([0-9]+)\ enable\ ([0-9]+)$ ]]; then
+  if [[ $line =~ ^$1\ $2\ setup\ (-?[0-9.]+)\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)\ (-?[0-9.]+)\ gated\ ([0-9]+)\ ([0-9]+)\ enable\ ([0-9]+)\ clock\ ([0-9.]+)\ ([0-9.]+)\ ([0-9]+)\ ([0-9]+)\ ([^ ]+)$ ]]; then
     setup=${BASH_REMATCH[1]}
     hold=${BASH_REMATCH[3]}
     entry=$(printf '%s %s %+.1f/%+.1f' "$1" "$2" "$setup" "$hold")
@@ -102,6 +104,11 @@ for session in "${sessions[@]}"; do
     table+=("$entry")
     gated+=("$1 $2 ${BASH_REMATCH[6]}")
     [[ $1 == shift_* ]] && enables+=("$1 $2 ${BASH_REMATCH[7]}")
+    clock_limit=${BASH_REMATCH[8]}
+    [ "${BASH_REMATCH[10]}" -gt 0 ] && clock_over+=("$1 $2 ${BASH_REMATCH[10]} of ${BASH_REMATCH[11]}")
+    if [ -z "$clock_worst" ] || awk "BEGIN {exit !(${BASH_REMATCH[9]} > ${clock_worst%% *})}"; then
+      clock_worst="${BASH_REMATCH[9]} ${BASH_REMATCH[12]} $1 $2"
+    fi
     if [ -z "$worst_setup" ] || awk "BEGIN {exit !($setup < ${worst_setup%% *})}"; then
       worst_setup="$setup $1 $2"
     fi
@@ -121,10 +128,14 @@ fi
 
 read -r setup setup_mode setup_corner <<< "$worst_setup"
 read -r hold hold_mode hold_corner <<< "$worst_hold"
+read -r clock_slew clock_pin clock_mode clock_corner <<< "$clock_worst"
 verdict=PASS
 awk "BEGIN {exit !($setup < 0 || $hold < 0)}" && verdict=FAIL
-line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); setup/hold ps: %s; registers behind clock gates, all timed: %s; scan enable pins, all timed: %s' \
+[ ${#clock_over[@]} -eq 0 ] || verdict=FAIL
+line=$(printf '%s worst setup %+.1f ps (%s %s), hold %+.1f ps (%s %s); clock transition worst %.1f ps at %s (%s %s), limit %.1f ps, pins over: %s; setup/hold ps: %s; registers behind clock gates, all timed: %s; scan enable pins, all timed: %s' \
   $verdict "$setup" "$setup_mode" "$setup_corner" "$hold" "$hold_mode" "$hold_corner" \
+  "$clock_slew" "$clock_pin" "$clock_mode" "$clock_corner" "$clock_limit" \
+  "$(IFS=','; echo "${clock_over[*]:-none}" | sed 's/,/, /g')" \
   "$(IFS=','; echo "${table[*]}" | sed 's/,/, /g')" "$(IFS=','; echo "${gated[*]}" | sed 's/,/, /g')" \
   "$(IFS=','; echo "${enables[*]:-none}" | sed 's/,/, /g')")
 echo "flat_timing $design: $line" | tee "$figure"

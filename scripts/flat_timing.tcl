@@ -245,5 +245,80 @@ if {$shift_mode && ([llength $enable_pins] == 0 || $enables_timed < [llength $en
   exit 1
 }
 
-finish [format "%s %s setup %.1f %.1f hold %.1f %.1f gated %d %d enable %d" $::env(FLAT_MODE) $corner {*}$figures \
-  $gates $registers $enables_timed]
+# ============================================================================
+# Clock transition
+# ============================================================================
+# Every pin of the clock network, from the clock ports through the tree
+# buffers and clock gates to the register and SRAM clock pins, is held to
+# the SDC's clock path limit. The timer's own slew report holds these pins
+# to the data limit only.
+set written_sdc [file rootname $::env(FLAT_RESULT)].sdc
+write_sdc -no_timestamp $written_sdc
+set channel [open $written_sdc r]
+set clock_limits [lmap {line limit} [regexp -all -inline -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} \
+  [read $channel]] {set limit}]
+close $channel
+if {![llength $clock_limits]} {
+  finish "$::env(FLAT_MODE) $corner FAIL the SDC sets no clock path transition limit"
+  exit 1
+}
+set clock_limit [tcl::mathfunc::min {*}$clock_limits]
+
+proc clock_network_pins {} {
+  set found [dict create]
+  set queue {}
+  foreach clock [all_clocks] {
+    lappend queue {*}[get_property $clock sources]
+  }
+  while {[llength $queue]} {
+    set pin [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set name [get_full_name $pin]
+    if {[dict exists $found $name]} {
+      continue
+    }
+    dict set found $name $pin
+    if {[$pin is_driver]} {
+      set loads [$pin connected_pin_iterator]
+      while {[$loads has_next]} {
+        set other [$loads next]
+        if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+          lappend queue $other
+        }
+      }
+      $loads finish
+    } elseif {[$pin is_leaf] && ![get_property $pin is_register_clock]} {
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set clock_pins [clock_network_pins]
+set clock_over 0
+set clock_worst 0.0
+set clock_worst_pin ""
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_limit} {
+    incr clock_over
+  }
+  if {$slew > $clock_worst} {
+    set clock_worst $slew
+    set clock_worst_pin [get_full_name $pin]
+  }
+}
+puts [format "flat_timing: %d clock network pins, %d over %.1f ps, worst %.1f ps at %s" \
+  [llength $clock_pins] $clock_over $clock_limit $clock_worst $clock_worst_pin]
+if {[llength $clock_pins] < 2} {
+  finish "$::env(FLAT_MODE) $corner FAIL no clock network found"
+  exit 1
+}
+
+finish [format "%s %s setup %.1f %.1f hold %.1f %.1f gated %d %d enable %d clock %.1f %.1f %d %d %s" \
+  $::env(FLAT_MODE) $corner {*}$figures $gates $registers $enables_timed \
+  $clock_limit $clock_worst $clock_over [llength $clock_pins] $clock_worst_pin]

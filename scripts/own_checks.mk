@@ -118,9 +118,12 @@ test-clock-layers-part:
 # ============================================================================
 # Both levels' final netlists, the top's parasitics and the partition's read
 # once per instance, one session per mode and corner. The partition alone
-# runs the same way against its own SDC. A flat session of the top takes
-# about 8.5 GB and 8 minutes, so two run at once unless FLAT_JOBS says more.
-FLAT_CORNERS ?= slow fast
+# runs the same way against its own SDC. Each session also holds every pin
+# of the clock network to the SDC's clock path transition limit, which
+# sign-off reads at the register clock pins only. A flat session of the top
+# takes about 8.5 GB and 8 minutes, so two run at once unless FLAT_JOBS says
+# more.
+FLAT_CORNERS ?= slow typical fast
 FLAT_JOBS    ?= 2
 FLAT_PARTS    = u_part0 u_part1 u_part2 u_part3
 FLAT_TIGHT    = $(CHECKS_WORK)/flat_tight
@@ -140,7 +143,8 @@ flat-timing-part:
 	  bash scripts/flat_timing.sh $(CHECKS_WORK)/flat_timing_part $(CHECKS)/flat_timing_part.txt
 
 # The partition at slow, func_aged must fail setup with the core period cut
-# to 900 ps, and must fail on parasitics that end after about half the nets.
+# to 900 ps, must fail its clock transitions with the clock path limit cut
+# to 20 ps, and must fail on parasitics that end after about half the nets.
 # In shift_aged it must fail with the kit's sequential libraries as installed
 # in place of the clock gate views, with no views at all, and with scan_en
 # held high, and the view writer must fail on a library without clock gates.
@@ -156,6 +160,17 @@ test-flat-timing-part:
 	  bash $(CURDIR)/scripts/flat_timing.sh $(abspath $(FLAT_TIGHT))/period \
 	  $(abspath $(CHECKS))/test_flat_timing_period.txt
 	grep -q "FAIL worst setup -[0-9.]* ps (func_aged slow)" $(CHECKS)/test_flat_timing_period.txt
+	mkdir -p $(FLAT_TIGHT)/clock/constraints
+	cp constraints/pce_part.sdc $(FLAT_TIGHT)/clock/constraints/
+	sed 's/^set clock_transition   40$$/set clock_transition   20/' constraints/modes.tcl \
+	  > $(FLAT_TIGHT)/clock/constraints/modes.tcl
+	grep -q "^set clock_transition   20$$" $(FLAT_TIGHT)/clock/constraints/modes.tcl
+	cd $(FLAT_TIGHT)/clock && ! FLAT_DESIGN=pce_part FLAT_NETLISTS=$(abspath $(PART_WORK))/final.v \
+	  FLAT_SPEF=$(abspath $(PART_WORK))/final.spef FLAT_SDC=constraints/pce_part.sdc \
+	  FLAT_MODES=func_aged FLAT_CORNERS=slow \
+	  bash $(CURDIR)/scripts/flat_timing.sh $(abspath $(FLAT_TIGHT))/clock/run \
+	  $(abspath $(CHECKS))/test_flat_timing_clock.txt
+	grep -q "limit 20.0 ps, pins over: func_aged slow [1-9][0-9]* of [1-9][0-9]*" $(CHECKS)/test_flat_timing_clock.txt
 	awk '{print} /^\*END/ && NR > 3000000 {exit}' $(PART_WORK)/final.spef > $(FLAT_TIGHT)/half.spef
 	! $(FLAT_PART_INPUTS) FLAT_SPEF=$(FLAT_TIGHT)/half.spef FLAT_MODES=func_aged FLAT_CORNERS=slow \
 	  bash scripts/flat_timing.sh $(FLAT_TIGHT)/half $(CHECKS)/test_flat_timing_spef.txt
