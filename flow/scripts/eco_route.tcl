@@ -20,7 +20,20 @@ read_sdc $::env(ECO_SDC)
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's own wire RC for the estimates: the layers fitted to the
+# sign-off extraction, and the clock on the trunk layers. On the partition
+# of run signoff_s4 the estimates of eleven trunk nets then read -3.4 to
+# +6.2 ps from their extraction, where the platform's clock RC (51 ohm/um,
+# 24 on M5 in the fit) put the nets that a split had changed at two to four
+# times theirs.
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if {[env_var_exists_and_non_empty CLOCK_LAYERS]} {
+  set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -110,19 +123,6 @@ proc faster_cells {master} {
     }
   }
   return $cells
-}
-
-# Clock sinks only: register and block clock pins, as sign-off reads them.
-# Inside the partition's tree the buffer inputs read up to 56 ps where every
-# sink met the limit.
-proc clock_sink_slew {net} {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if {[get_property $pin is_register_clock]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
 }
 
 # Named apart from the clock scripts' load_slew, which the branch step sources
@@ -474,116 +474,212 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock nets whose sinks are within ECO_SLEW_MARGIN percent of their slew
-# limit after extraction, or over it (45 clock pins at SS on the top of run
-# top_boundary, worst 55.9 ps), get the first stronger driver of the same
-# Vt that brings them that margin inside it, which design repair does not
-# do for a clock. The margin is kept because every net is routed again: in
-# run signoff_s3 a leaf read 38.9 ps on the route stage's extraction and
-# 49.8 ps after the ECO. This goes
-# ahead of the branch step, which measures the tree as it will be.
+# Every pin of a clock net is held to the clock path limit after
+# extraction: register and SRAM clock pins, and the inputs of the tree's
+# buffers, inverters and clock gates. Design repair does not do this for a
+# clock. Nets are taken deepest first, so that a net's stronger or second
+# driver is on its input net before that net is read. In the partition of
+# run signoff_s4 the trunk nets into the leaf buffers read up to 56.3 ps at
+# SS (134 pins over 40 ps) with BUFx24 drivers, their 25 to 29 fF of pins
+# and wire spread over about 130 um of M5 and M6.
+#
+# Each net over the target (ECO_SLEW_MARGIN percent inside the limit) first
+# gets the first stronger driver of the same Vt that brings it to the
+# target. The margin is kept because changed nets are routed again: in run
+# signoff_s3 a leaf read 38.9 ps on the route stage's extraction and 49.8 ps
+# after the ECO. This goes ahead of the branch step, which measures the tree
+# as it will be.
+#
+# A net still over the target at the strongest drive is set by its wire
+# (the APB clock's leaves along u_part3's edge in run top_boundary_eco3:
+# 55.9 ps, 49.9 ps with a BUFx24). A second driver of the same cell on the
+# same input net takes the half of the loads farther from the first, so
+# both halves keep one stage and their arrivals stay close. The new net
+# takes the first net's trunk rule and, where its pins lie near them, its
+# route-stage guides. Each round reads the changed nets' placement
+# estimates before the next, up to three rounds. A split loads the net
+# above it, so the last round's splits can leave that net over the limit.
+proc clock_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Nets of the clock network below the clock ports, deepest first
+proc clock_network_nets {block} {
+  set depths [dict create]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [list [$bterm getNet] 0]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {[dict exists $depths [$net getName]]} {
+      continue
+    }
+    dict set depths [$net getName] [list $net $depth]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output Y
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output GCLK
+      } else {
+        continue
+      }
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend queue [list $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  set nets [lsort -integer -decreasing -index 1 [dict values $depths]]
+  return [lmap entry $nets {lindex $entry 0}]
+}
+
+set split_parents {}
 if {"design" in $::env(ECO_REPAIR)} {
   # The timer's slew report leaves out the SDC's clock path limit, so each
-  # clock net's sinks are read against the tightest one here.
+  # clock net is read against the tightest one here.
   set limits [sdc_values {^set_max_transition\s+-clock_path\s+([0-9.]+)}]
   if {![llength $limits]} {
     utl::error FLW 1119 "eco_route.tcl: $::env(ECO_SDC) sets no clock path transition limit"
   }
   set clock_transition [tcl::mathfunc::min {*}$limits]
-  set clock_drivers {}
-  foreach db_net [$block getNets] {
-    if {[$db_net isSpecial] || [$db_net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set net [sta::find_net [$db_net getName]]
-    if {$net eq "" || $net eq "NULL"} {
-      utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName]"
-    }
-    if {[clock_sink_slew $net] <= $clock_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set cell [get_cells -of_objects $pin]
-      dict set clock_drivers [get_full_name $cell] [list $cell $net $clock_transition]
-    }
+  set clock_target [expr {$clock_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set clock_nets [clock_network_nets $block]
+  if {![llength $clock_nets]} {
+    utl::error FLW 1136 "eco_route.tcl: no clock network found from the clock ports"
   }
-  dict for {inst entry} $clock_drivers {
-    lassign $entry cell net limit
-    set master [get_property $cell ref_name]
-    set flavor [lindex [split $master _] end]
-    set target [expr {$limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-    set before [clock_sink_slew $net]
-    foreach stronger [faster_cells $master] {
-      if {[lindex [split $stronger _] end] ne $flavor} {
+  set split_nets {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    set split 0
+    foreach db_net $clock_nets {
+      set net [sta::find_net [$db_net getName]]
+      if {$net eq "" || $net eq "NULL"} {
+        utl::error FLW 1115 "eco_route.tcl: no timing net [$db_net getName]"
+      }
+      set before [clock_net_slew $net]
+      if {$before <= $clock_target} {
         continue
       }
-      replace_cell $cell $stronger
-      if {[clock_sink_slew $net] <= $target} {
-        break
+      set driver ""
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
-    }
-    utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, sink slew %.1f to %.1f (target %.1f)" \
-      $inst $master [get_property $cell ref_name] $before [clock_sink_slew $net] $target]
-  }
+      if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        utl::warn FLW 1137 [format "eco_route.tcl: clock net %s at %.1f ps has no buffer or inverter driver and is left" \
+          [$db_net getName] $before]
+        continue
+      }
 
-  # A leaf still over the limit at the strongest drive is set by its wire
-  # (the APB clock's leaves along u_part3's edge in run top_boundary_eco3:
-  # 55.9 ps, 49.9 ps with a BUFx24). A second driver of the same cell on the
-  # same input net takes the half of the sinks farther from the first, so
-  # both halves keep one stage and their arrivals stay close.
-  set split_nets {}
-  dict for {inst entry} $clock_drivers {
-    lassign $entry cell net limit
-    set before [clock_sink_slew $net]
-    if {$before <= $limit} {
-      continue
-    }
-    set driver [sta::sta_to_db_inst $cell]
-    set db_net [sta::sta_to_db_net $net]
-    set input  [[$driver findITerm A] getNet]
-    set sinks {}
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
+      # Stronger driver
+      set cell   [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+      set master [get_property $cell ref_name]
+      set flavor [lindex [split $master _] end]
+      foreach stronger [faster_cells $master] {
+        if {[lindex [split $stronger _] end] ne $flavor} {
+          continue
+        }
+        replace_cell $cell $stronger
+        if {[clock_net_slew $net] <= $clock_target} {
+          break
+        }
       }
+      if {[get_property $cell ref_name] ne $master} {
+        incr resized
+        utl::info FLW 1118 [format "eco_route.tcl: clock driver %s %s to %s, net slew %.1f to %.1f (target %.1f)" \
+          [$driver getName] $master [get_property $cell ref_name] $before [clock_net_slew $net] $clock_target]
+      }
+      set after [clock_net_slew $net]
+      if {$after <= $clock_target} {
+        continue
+      }
+
+      # Second driver for the far half
+      set input [[$driver findITerm A] getNet]
+      set sinks {}
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+      if {[llength $sinks] < 2 || $input eq "NULL"} {
+        utl::warn FLW 1120 [format "eco_route.tcl: clock net %s at %.1f ps has %d sinks and is not split" \
+          [$db_net getName] $after [llength $sinks]]
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
+      set sinks [lsort -command [list apply {{axis origin a b} {
+        expr {abs([lindex $a $axis] - $origin) < abs([lindex $b $axis] - $origin) ? -1 : 1}
+      }} $axis $origin] $sinks]
+      set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+      set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
+      set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
+      set suffix _split
+      for {set index 2} {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$db_net getName]$suffix] ne "NULL"} {incr index} {
+        set suffix _split$index
+      }
+      set name [$driver getName]$suffix
+      set clone [odb::dbInst_create $block [$driver getMaster] $name]
+      $clone setLocation $centre_x $centre_y
+      $clone setPlacementStatus PLACED
+      [$clone findITerm A] connect $input
+      set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
+      $far_net setSigType CLOCK
+      if {[$db_net getNonDefaultRule] ne "NULL"} {
+        $far_net setNonDefaultRule [$db_net getNonDefaultRule]
+      }
+      [$clone findITerm Y] connect $far_net
+      foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      set parent [$db_net getName]
+      if {[dict exists $split_parents $parent]} {
+        set parent [dict get $split_parents $parent]
+      }
+      dict set split_parents [$far_net getName] $parent
+      lappend split_nets [$db_net getName] [$far_net getName]
+      incr split
     }
-    if {[llength $sinks] < 2 || $input eq "NULL"} {
-      utl::warn FLW 1120 [format "eco_route.tcl: clock net %s at %.1f ps has %d sinks and is not split" \
-        [$db_net getName] $before [llength $sinks]]
-      continue
+    utl::info FLW 1138 "eco_route.tcl: clock round $round, $resized drivers resized, $split nets split"
+    if {!$resized && !$split} {
+      break
     }
-    lassign [$driver getLocation] driver_x driver_y
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set sinks [lsort -command [list apply {{axis origin a b} {
-      expr {abs([lindex $a $axis] - $origin) < abs([lindex $b $axis] - $origin) ? -1 : 1}
-    }} $axis $origin] $sinks]
-    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-    set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
-    set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
-    set suffix _split
-    for {set index 2} {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$db_net getName]$suffix] ne "NULL"} {incr index} {
-      set suffix _split$index
-    }
-    set name [$driver getName]$suffix
-    set clone [odb::dbInst_create $block [$driver getMaster] $name]
-    $clone setLocation $centre_x $centre_y
-    $clone setPlacementStatus PLACED
-    [$clone findITerm A] connect $input
-    set far_net [odb::dbNet_create $block [$db_net getName]$suffix]
-    $far_net setSigType CLOCK
-    [$clone findITerm Y] connect $far_net
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    lappend split_nets [$db_net getName] [$far_net getName]
+    parasitics_on_extraction $block $topology_before
+    set clock_nets [clock_network_nets $block]
   }
+  set clock_over {}
+  foreach db_net $clock_nets {
+    set slew [clock_net_slew [sta::find_net [$db_net getName]]]
+    if {$slew > $clock_transition} {
+      lappend clock_over [format "%s %.1f" [$db_net getName] $slew]
+    }
+  }
+  utl::info FLW 1139 "eco_route.tcl: [llength $clock_over] clock nets over $clock_transition ps on the session's parasitics: [lrange $clock_over 0 9]"
 }
 
 # The flow's stages bar these cells themselves, and this session is not one
@@ -603,12 +699,16 @@ if {"design" in $::env(ECO_REPAIR)} {
   set drivers {}
   dict for {name limit} [slew_violators] {
     # Names are found exactly in the database, not as patterns. The timer
-    # prints instance names without the database's escapes on brackets.
+    # prints instance names without the database's escapes on brackets and
+    # on the slashes that the tree builder puts in its buffers' names.
     set slash [string last / $name]
     set inst_name [string range $name 0 [expr {$slash - 1}]]
     set inst  [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\] / \\/} $inst_name]]
     }
     set bterm [$block findBTerm $name]
     if {$slash > 0 && $inst ne "NULL" && [$inst findITerm [string range $name [expr {$slash + 1}] end]] ne "NULL"} {
@@ -668,7 +768,6 @@ if {"design" in $::env(ECO_REPAIR)} {
   # cell at each cut.
   set split_count 0
   set split_index 1
-  set split_parents {}
   foreach entry $wire_bound {
     lassign $entry inst net slew target
     set db_net [sta::sta_to_db_net $net]
@@ -725,7 +824,7 @@ parasitics_on_extraction $block $topology_before
 if {[info exists split_nets]} {
   foreach {near far} $split_nets {
     utl::info FLW 1121 [format "eco_route.tcl: clock net %s split, sink slew %.1f and %.1f ps" $near \
-      [clock_sink_slew [sta::find_net $near]] [clock_sink_slew [sta::find_net $far]]]
+      [clock_net_slew [sta::find_net $near]] [clock_net_slew [sta::find_net $far]]]
   }
 }
 
