@@ -65,6 +65,7 @@ signoff_s5_eco2        pce_top   38ae37a     signoff          -4.2       -14    
 signoff_s4 shift       pce_part  b090314     signoff          +28.7      0           +8.5      0         0            18,978
 signoff_s5_eco3        pce_top   38ae37a     detailed route   -1.8 \*    not run     +5.0 \*   not run   175 router   see record
 signoff_s5_eco2 shift  pce_top   38ae37a     signoff          -4.2       -14         -22.5     0         2 routing    see record
+part_clock_eco         pce_part  b090314     signoff          +29.4      0           +2.2      0         0            see record
 =====================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -133,3 +134,6 @@ The runs that decided something have a record of their own:
 - ``scan_enable.rst``: ``scan_en`` timed as a data input in the shift modes, and the sign-off of the
   partition of run signoff_s4 (signoff_s4 shift) and of the top of run signoff_s5_eco2 (signoff_s5_eco2
   shift, whose hold column is the shift modes' worst at FF) again under those modes.
+- ``part_clock_eco.rst``: the partition built again on a new machine from commit c7d3ccd, and its ECO
+  stage holding every pin of the clock network to the 40 ps limit, with its sign-off, own checks and
+  the two ECOs taken out again (part_clock_eco).

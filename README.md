@@ -17,6 +17,15 @@ the 10 ns shift period, with `test_mode` held at 1, at both levels, in flat timi
 (`signoff_s4 shift`), gives SIGNOFF PASS, and its flat timing and hand-off pass with all 10,543 SE pins
 timed.
 
+Flat timing now holds every pin of the clock network to the 40 ps clock path limit (commit e20c794),
+which sign-off's electrical check does not show, and on run `signoff_s4`'s partition it found 134 leaf
+buffer inputs over it at SS (worst 56.3 ps). The partition's ECO stage (commit 73f3aad) now sizes and
+splits the trunk nets behind them. On its result, run `part_clock_eco` (`runs/part_clock_eco.rst`),
+sign-off gives SIGNOFF PASS (27 passed), but 5 clock pins remain over the limit at SS (worst 45.1 ps),
+so flat timing fails and the partition is **not signed off** under that check (Known issues below). The
+top has not been laid out against this partition; its figures below rest on the partition of run
+`signoff_s4`.
+
 The top is **not signed off**. The top of the current RTL (the two mends of commit 38ae37a) was laid out in
 run `signoff_s5` (`runs/signoff_s5.rst`), and its ECO stage was run again on the same routed database in run
 `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`, at commit 9307995). That is the latest top. Its whole
@@ -58,18 +67,18 @@ estimates.
 |---|---|---|---|
 | Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s4`, 7037100 |
 | Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s4`, 7037100 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 and 89867d6 |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +28.7 ps (SS, `func_aged`), hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
-| Partition data and clock transition | 80 ps, 40 ps | data 78.6 ps worst, none over; clocks 27.9 ps | `signoff_s4`, 7037100 |
-| Partition port registers against their mean | sign-off bars; 30 ps | port skew 15.1 ps; -13.1 to +15.7 ps by `make clock-tree-part` | `signoff_s4`, 7037100 |
-| Partition static IR drop | 0.5% | 0.364% VDD, 0.376% VSS | `signoff_s4`, 7037100 |
-| Partition DRC and LVS | clean | pass, pass | `signoff_s4`, 7037100 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the ECO that holds the clock network pins (27 pass, record written by `--record`); before it, SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `part_clock_eco`, 73f3aad; `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 and 89867d6 |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +29.4 ps (SS, `func_aged`), hold +2.2 ps (FF) on `part_clock_eco`, 73f3aad; before its ECO, setup +28.7 ps, hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
+| Partition data and clock transition | 80 ps, 40 ps | data within the limit (sign-off electrical passes); register clock pins 27.9 ps at TT; every clock network pin: 5 over at SS, worst 45.1 ps, none over at TT (39.7 ps) or FF (39.0 ps); on run `signoff_s4`'s partition 134 over at SS, worst 56.3 ps | sign-off and `make flat-timing-part` on `part_clock_eco`, 73f3aad; flat timing on `signoff_s4`'s partition rebuilt at c7d3ccd |
+| Partition port registers against their mean | sign-off bars; 30 ps | port skew 16.7 ps; -10.6 to +16.9 ps by `make clock-tree-part` | `part_clock_eco`, 73f3aad |
+| Partition static IR drop | 0.5% | 0.335% worst rail, 77.4 mW | `part_clock_eco`, 73f3aad |
+| Partition DRC and LVS | clean | pass, pass | `part_clock_eco`, 73f3aad |
 | Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s4`, 7037100 |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
-| Partition flat timing in sta, 4 modes, slow and fast | no negative slack | setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode, and all 10,543 SE pins in the shift modes | `make flat-timing-part` on `signoff_s4 shift`, 8d92be1 |
+| Partition flat timing in sta, 4 modes, slow and fast | no negative slack | on `part_clock_eco` (73f3aad, slow, typical and fast): FAIL on 5 clock pins over 40 ps at SS, setup +29.4 ps, hold +2.2 ps; on `signoff_s4 shift`: setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode, and all 10,543 SE pins in the shift modes | `make flat-timing-part` on `signoff_s4 shift`, 8d92be1 |
 | SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5_eco2`, 9307995 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.7% of 4,355 um; top 96.0% of 11,066 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.1% of 5,398 um (`part_clock_eco`, 73f3aad; 95.7% on `signoff_s4`); top 96.0% of 11,066 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5_eco2`, 9307995 |
 | Top setup and hold, every mode and corner, routed | no negative slack | setup -655.2 ps (SS, `shift_aged`, 460 endpoints, TNS -154.2 ns) and -339.6 ps (SS, `shift_fresh`, 265 endpoints), all from `scan_en`; -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); hold -26.2 ps (TT, `shift_aged`) at one register of the APB chain in both shift modes and every corner; functional hold met (+2.3 ps at FF) | sign-off `signoff_s5_eco2 shift`, bc3de1b |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
@@ -247,6 +256,22 @@ Open:
   holds about 91 ps of wire. Separating each check's wire share in `derate_view.py` is the next step.
 - Mutants surviving within the bars (`runs/mutants.rst`): at the top 94 and 107, each argued equivalent
   at the top's ports.
+
+Known issues:
+
+- `pce_part:electrical:slew/func_aged/SS`: 5 pins over; worst `clkbuf_2_0_0_clk_regs_split/A` 45.1 ps
+  (at most 40), `clkbuf_leaf_273_clk_regs/A` 42.4 ps; all 5 are over the SDC's limit on clock paths
+  (flat timing on run `part_clock_eco`, commit 73f3aad). Two lie on `clknet_1_0_0_clk_regs`, which the
+  ECO's third and last round loaded with a second driver below it, and four on the far half of
+  `clknet_5_11_0_clk_regs`, which took the whole net's guides and routed 80 um (`runs/part_clock_eco.rst`).
+- `pce_part:electrical:slew/func_fresh/SS`, `pce_part:electrical:slew/shift_aged/SS` and
+  `pce_part:electrical:slew/shift_fresh/SS`: the same 5 pins and figures, since derates change no slew.
+- The eight items at TT and FF are met on that run: worst 39.7 ps at TT and 39.0 ps at FF.
+- Sign-off's electrical check does not show clock network pins over 40 ps: OpenSTA holds them to the
+  80 ps data limit (`clkbuf_leaf_152_clk_regs/A`: max slew 80.00, slew 56.25 on run `signoff_s4`'s
+  partition). Flat timing's clock transition check stands in for it.
+- The top's clock network pins other than its register clock pins have no figure, and the top's ECO has
+  not run with the new clock step.
 
 Known weaknesses:
 
