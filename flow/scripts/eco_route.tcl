@@ -494,11 +494,20 @@ foreach inst [$block getInsts] {
 # (the APB clock's leaves along u_part3's edge in run top_boundary_eco3:
 # 55.9 ps, 49.9 ps with a BUFx24). A second driver of the same cell on the
 # same input net takes the half of the loads farther from the first, so
-# both halves keep one stage and their arrivals stay close. The new net
-# takes the first net's trunk rule and, where its pins lie near them, its
-# route-stage guides. Each round reads the changed nets' placement
-# estimates before the next, up to three rounds. A split loads the net
-# above it, so the last round's splits can leave that net over the limit.
+# both halves keep one stage and their arrivals stay close. The loads are
+# halved at their median along the longer side of their box, so each half
+# lies on one side: halved by distance from the first driver, the far half
+# of clknet_5_11_0_clk_regs took loads on both sides of it, routed 80 um,
+# and four of them read 40.1 to 42.4 ps at SS. In the first
+# round it is placed at those loads' centroid. Later rounds split nets
+# nearer the root, whose net above has longer wires, so it goes halfway from
+# the first driver to that centroid, and the net above gains half the wire:
+# at the centroid a third-round split took clknet_1_0_0_clk_regs to 55.5 ps.
+# Halfway in every round, two first-round drivers landed in the coefficient
+# bank's logic and the detailed route ended at 51 violations there.
+# The new net takes the first net's trunk rule and those of its route-stage
+# guides that lie over its own pins (below). Each round reads the changed
+# nets' placement estimates before the next, up to four rounds.
 proc clock_net_slew {net} {
   set worst 0
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -564,7 +573,7 @@ if {"design" in $::env(ECO_REPAIR)} {
     utl::error FLW 1136 "eco_route.tcl: no clock network found from the clock ports"
   }
   set split_nets {}
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set resized 0
     set split 0
     foreach db_net $clock_nets {
@@ -631,12 +640,21 @@ if {"design" in $::env(ECO_REPAIR)} {
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
       set origin [expr {$axis == 1 ? $driver_x : $driver_y}]
-      set sinks [lsort -command [list apply {{axis origin a b} {
-        expr {abs([lindex $a $axis] - $origin) < abs([lindex $b $axis] - $origin) ? -1 : 1}
-      }} $axis $origin] $sinks]
-      set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-      set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
-      set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
+      set sinks [lsort -integer -index $axis $sinks]
+      set middle [expr {[llength $sinks] / 2}]
+      set low  [lrange $sinks 0 [expr {$middle - 1}]]
+      set high [lrange $sinks $middle end]
+      set low_mean  [expr {[::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / double([llength $low])}]
+      set high_mean [expr {[::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / double([llength $high])}]
+      set far [expr {abs($high_mean - $origin) >= abs($low_mean - $origin) ? $high : $low}]
+      set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far]}]
+      set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far]}]
+      if {$round > 1} {
+        set centre_x [expr {($driver_x + $centre_x) / 2}]
+        set centre_y [expr {($driver_y + $centre_y) / 2}]
+      }
+      set centre_x [expr {round($centre_x)}]
+      set centre_y [expr {round($centre_y)}]
       set suffix _split
       for {set index 2} {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$db_net getName]$suffix] ne "NULL"} {incr index} {
         set suffix _split$index
@@ -983,8 +1001,44 @@ foreach layer [[ord::get_db_tech] getLayers] {
     dict set routing_levels [$layer getRoutingLevel] $layer
   }
 }
+# The far half of a split clock net takes the first net's guides cut to the
+# gcells of its own pins' box and one more round it, beside its own global
+# route, so that it is not routed back along the first net's path. With the
+# first net's whole guides, the far half of clknet_5_11_0_clk_regs,
+# estimated at 24.1 ps, read 40.7 ps at SS. Cut to the box, those guides
+# alone may not join the far half's pins, which the first net can join
+# through its own driver outside the box.
+proc guides_in_box {net boxes gcell} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set pin [$term getBBox]
+    lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  }
+  set left   [expr {([tcl::mathfunc::min {*}$xs] / $gcell - 1) * $gcell}]
+  set right  [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 2) * $gcell}]
+  set bottom [expr {([tcl::mathfunc::min {*}$ys] / $gcell - 1) * $gcell}]
+  set top    [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 2) * $gcell}]
+  set kept {}
+  foreach box $boxes {
+    lassign $box layer via_layer x_min y_min x_max y_max congested
+    if {$x_max >= $left && $x_min <= $right && $y_max >= $bottom && $y_min <= $top} {
+      lappend kept [list $layer $via_layer [expr {max($x_min, $left)}] [expr {max($y_min, $bottom)}] \
+        [expr {min($x_max, $right)}] [expr {min($y_max, $top)}] $congested]
+    }
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  return $kept
+}
+
 set guides_kept 0
 set bridged 0
+set far_halves 0
 foreach name $changed {
   set source $name
   if {[info exists split_parents] && [dict exists $split_parents $name]} {
@@ -995,6 +1049,11 @@ foreach name $changed {
   }
   set net [$block findNet $name]
   set boxes [dict get $guides_before $source]
+  set position [expr {[info exists split_nets] ? [lsearch -exact $split_nets $name] : -1}]
+  if {$position >= 0 && $position % 2 == 1} {
+    set boxes [guides_in_box $net $boxes $gcell]
+    incr far_halves
+  }
   set bridges {}
   foreach term [concat [$net getITerms] [$net getBTerms]] {
     set pin [$term getBBox]
@@ -1044,6 +1103,7 @@ foreach name $changed {
   incr guides_kept
 }
 utl::info FLW 1134 "eco_route.tcl: $guides_kept of [llength $changed] changed nets take back their guides of the route stage, $bridged pins bridged to them"
+utl::info FLW 1140 "eco_route.tcl: $far_halves far halves of split clock nets take their own global route and their first net's guides over their pins"
 
 # The other nets give up their guides, so that track assignment works on the
 # changed nets alone. The router's first pass still visits the whole block,
@@ -1293,6 +1353,66 @@ if {$unrouted > 0} {
   eco_detailed_route $block $kept_guides
 } else {
   utl::info FLW 1108 "eco_route.tcl: nothing to route, the routed database stands as it is"
+}
+
+# The router can end with a few violations where its last passes moved a
+# neighbour. The signal nets that its report names, and those of the cells
+# within 1 um of each violation, lose their wires, take back their guides
+# and are routed again, up to twice. In run part_clock_eco2 this did not
+# clear its 3 M2 end-of-line violations between two nets of one AND3 of
+# u_history beside clkbuf_leaf_152_clk_regs: the router came back to them.
+for {set attempt 1} {$unrouted > 0 && $attempt <= 2} {incr attempt} {
+  set channel [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
+  set text [read $channel]
+  close $channel
+  set violations [regexp -all {violation type:} $text]
+  set nets {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1141 "eco_route.tcl: no net $name of the router's violations"
+    }
+    if {![$net isSpecial] && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  set reach [$block getDbUnitsPerMicron]
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    set left   [expr {round($x0 * $reach) - $reach}]
+    set bottom [expr {round($y0 * $reach) - $reach}]
+    set right  [expr {round($x1 * $reach) + $reach}]
+    set top    [expr {round($y1 * $reach) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top
+          || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  if {!$violations || ![llength $nets]} {
+    break
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]] && [dict exists $kept_guides $name]} {
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+    }
+  }
+  utl::warn FLW 1142 "eco_route.tcl: $violations router violations, [llength $nets] nets routed again: [lrange $nets 0 9]"
+  eco_detailed_route $block $kept_guides
 }
 
 if {$unrouted > 0 && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
