@@ -190,8 +190,9 @@ pce_top     119.6 ps at SS, 24 pins over (5 at   36.6 ps, none over             
 The clock figures above are sign-off's, at the register clock pins. Over every pin of the clock network,
 as flat timing now reads it, the partition of those runs reached 56.3 ps at SS at the leaf buffers'
 inputs (134 pins over 40 ps, 25 at TT, 22 at FF). The partition's ECO stage now holds every such pin to
-the limit, and on run ``part_clock_eco`` (``runs/part_clock_eco.rst``) 5 pins remain over at SS, worst
-45.1 ps, and none at TT or FF. The top's tree pins other than its register clock pins were not measured.
+the limit: on run ``part_clock_eco2`` (``runs/part_clock_eco2.rst``) the worst is 35.8 ps at SS, 30.7 ps
+at TT and 29.5 ps at FF, and its sign-off passes. Its detailed route ends with 3 M2 end-of-line
+violations in the router's own report, which sign-off does not count (README, known issues). The top's tree pins other than its register clock pins were not measured.
 
 The trunk figures come from ``make clock-layers-part`` and ``make clock-layers-top``. The top's worst setup
 endpoint is a scan link from a lockup latch on lane 3's clock leg into a lane 2 output register, timed at

@@ -66,6 +66,7 @@ signoff_s4 shift       pce_part  b090314     signoff          +28.7      0      
 signoff_s5_eco3        pce_top   38ae37a     detailed route   -1.8 \*    not run     +5.0 \*   not run   175 router   see record
 signoff_s5_eco2 shift  pce_top   38ae37a     signoff          -4.2       -14         -22.5     0         2 routing    see record
 part_clock_eco         pce_part  b090314     signoff          +29.4      0           +2.2      0         0            see record
+part_clock_eco2        pce_part  b090314     signoff          +24.0      0           +3.4      0         3 router     see record
 =====================  ========  ==========  ===============  =========  ==========  ========  ========  ===========  ===========
 
 2 Records
@@ -137,3 +138,7 @@ The runs that decided something have a record of their own:
 - ``part_clock_eco.rst``: the partition built again on a new machine from commit c7d3ccd, and its ECO
   stage holding every pin of the clock network to the 40 ps limit, with its sign-off, own checks and
   the two ECOs taken out again (part_clock_eco).
+- ``part_clock_eco2.rst``: the partition's ECO stage again from the committed flow, with the loads of a
+  split halved at their median, later rounds' second drivers halfway and the far halves routed near
+  their pins: every clock network pin within 40 ps, three router violations left, and the trials taken
+  out (part_clock_eco2).

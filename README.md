@@ -9,22 +9,17 @@ once and placed four times, and a top, `pce_top`, on an L-shaped outline.
 
 ![Routed top with its four partitions after its ECO stage, run signoff_s5_eco2](runs/pictures/pce_top_routed_s5_eco2.png)
 
-The partition is **signed off**: in the whole runs `signoff_s2`, `signoff_s3` and `signoff_s4`, each a
-`make signoff` from a fresh clone, its own `signoff` run gives SIGNOFF PASS at once, and the project's own
-checks on the same partition pass. Since commit 8d92be1 the shift modes time `scan_en` as a data input at
-the 10 ns shift period, with `test_mode` held at 1, at both levels, in flat timing and in the hand-off SDC
-(`runs/scan_enable.rst`). The partition's sign-off under those modes, on run `signoff_s4`'s database
-(`signoff_s4 shift`), gives SIGNOFF PASS, and its flat timing and hand-off pass with all 10,543 SE pins
-timed.
-
-Flat timing now holds every pin of the clock network to the 40 ps clock path limit (commit e20c794),
-which sign-off's electrical check does not show, and on run `signoff_s4`'s partition it found 134 leaf
-buffer inputs over it at SS (worst 56.3 ps). The partition's ECO stage (commit 73f3aad) now sizes and
-splits the trunk nets behind them. On its result, run `part_clock_eco` (`runs/part_clock_eco.rst`),
-sign-off gives SIGNOFF PASS (27 passed), but 5 clock pins remain over the limit at SS (worst 45.1 ps),
-so flat timing fails and the partition is **not signed off** under that check (Known issues below). The
-top has not been laid out against this partition; its figures below rest on the partition of run
-`signoff_s4`.
+The partition is **signed off** as the flow now builds it (commit afd58c4, run `part_clock_eco2`,
+`runs/part_clock_eco2.rst`): its own `signoff` run gives SIGNOFF PASS (27 passed, written by
+`--record`), and the project's own checks on it pass, flat timing among them. Flat timing holds every pin
+of the clock network to the 40 ps clock path limit (commit e20c794), which sign-off's electrical check does
+not show. On run `signoff_s4`'s partition it found 134 leaf buffer inputs over it at SS (worst 56.3 ps),
+and the partition's ECO stage now sizes and splits the trunk nets behind them, so every clock network pin
+is within the limit (worst 35.8 ps at SS). The ECO's detailed route ends with 3 M2 end-of-line
+violations at one cell in the router's own report, which sign-off's routing check passes and its DRC
+windows did not cover (Known issues below). Since commit 8d92be1 the shift modes time `scan_en` as a data
+input at the 10 ns shift period (`runs/scan_enable.rst`). The top has not been laid out against this
+partition; its figures below rest on the partition of run `signoff_s4`.
 
 The top is **not signed off**. The top of the current RTL (the two mends of commit 38ae37a) was laid out in
 run `signoff_s5` (`runs/signoff_s5.rst`), and its ECO stage was run again on the same routed database in run
@@ -52,8 +47,10 @@ routing and clock checks passed.
 
 ## Targets and results
 
-The table below compares each target with the figure of a run: `signoff_s4` (`runs/signoff_s4.rst`), the
-fourth whole `make signoff` from a fresh clone, on the current RTL, for the partition; `signoff_s5_eco2`
+The table below compares each target with the figure of a run: `part_clock_eco2`
+(`runs/part_clock_eco2.rst`), the partition's ECO stage at commit afd58c4, for the partition's routed
+figures; `signoff_s4` (`runs/signoff_s4.rst`), the fourth whole `make signoff` from a fresh clone, on the
+current RTL, for the partition's other figures; `signoff_s5_eco2`
 (`runs/signoff_s5_eco2.rst`), the top of the current RTL, whose ECO stage ran at commit 9307995 on the
 routed database of run `signoff_s5` (`runs/signoff_s5.rst`, commit 8a84b51), for the top's routed figures
 and the own checks run on it; `signoff_s4 shift` and `signoff_s5_eco2 shift` (`runs/scan_enable.rst`), the
@@ -67,18 +64,18 @@ estimates.
 |---|---|---|---|
 | Sample bits in and out per cycle | at least 2,048 | 2,048 | bench `test=workload`, `signoff_s4`, 7037100 |
 | Window close to new coefficients | at most 240 cycles | 110 | bench `test=workload`, `signoff_s4`, 7037100 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the ECO that holds the clock network pins (27 pass, record written by `--record`); before it, SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `part_clock_eco`, 73f3aad; `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 and 89867d6 |
-| Partition setup and hold, every mode and corner, routed | no negative slack | setup +29.4 ps (SS, `func_aged`), hold +2.2 ps (FF) on `part_clock_eco`, 73f3aad; before its ECO, setup +28.7 ps, hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
-| Partition data and clock transition | 80 ps, 40 ps | data within the limit (sign-off electrical passes); register clock pins 27.9 ps at TT; every clock network pin: 5 over at SS, worst 45.1 ps, none over at TT (39.7 ps) or FF (39.0 ps); on run `signoff_s4`'s partition 134 over at SS, worst 56.3 ps | sign-off and `make flat-timing-part` on `part_clock_eco`, 73f3aad; flat timing on `signoff_s4`'s partition rebuilt at c7d3ccd |
-| Partition port registers against their mean | sign-off bars; 30 ps | port skew 16.7 ps; -10.6 to +16.9 ps by `make clock-tree-part` | `part_clock_eco`, 73f3aad |
-| Partition static IR drop | 0.5% | 0.335% worst rail, 77.4 mW | `part_clock_eco`, 73f3aad |
-| Partition DRC and LVS | clean | pass, pass | `part_clock_eco`, 73f3aad |
-| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `signoff_s4`, 7037100 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the ECO that holds every clock network pin within 40 ps (27 pass, record written by `--record`); SIGNOFF PASS on the ECO of commit 73f3aad, which left 5 clock pins over 40 ps at SS (27 pass); before it, SIGNOFF PASS in `make signoff` (28 pass; lock and 5 others not applicable in the clone); SIGNOFF PASS again with `scan_en` timed in the shift modes (27 pass, record not compared under `--record`) | `part_clock_eco2`, afd58c4; `part_clock_eco`, 73f3aad; `signoff_s4`, 7037100; `signoff_s3`, 95cfbc1; `signoff_s2`, 6263cbc; `signoff_s4 shift`, 8d92be1 and 89867d6 |
+| Partition setup and hold, every mode and corner, routed | no negative slack | setup +24.0 ps (SS, `func_aged`), hold +3.4 ps (FF); before the ECO, setup +28.7 ps, hold +8.5 ps (FF); with `scan_en` timed, the same, and +3,351.1 ps from `scan_en` in `shift_aged` at SS | sign-off on `part_clock_eco2`, afd58c4; `signoff_s4`, 7037100; `signoff_s4 shift`, 8d92be1 |
+| Partition data and clock transition | 80 ps, 40 ps | data within the limit (sign-off electrical passes); every clock network pin within the limit, worst 35.8 ps at SS, 30.7 ps at TT, 29.5 ps at FF (11,916 pins); on run `signoff_s4`'s partition 134 over at SS, worst 56.3 ps | sign-off and `make flat-timing-part` on `part_clock_eco2`, afd58c4; flat timing on `signoff_s4`'s partition rebuilt at c7d3ccd |
+| Partition port registers against their mean | sign-off bars; 30 ps | port skew 19.8 ps; -18.8 to +20.1 ps by `make clock-tree-part` | `part_clock_eco2`, afd58c4 |
+| Partition static IR drop | 0.5% | 0.335% worst rail, 77.4 mW | `part_clock_eco2`, afd58c4 |
+| Partition DRC and LVS | clean | pass, pass (the DRC deck on 72 of 357 windows); the ECO's detailed route ends with 3 M2 end-of-line violations between two nets of `u_history/_17727_` | `part_clock_eco2`, afd58c4 |
+| Partition utilization at global placement | 52% | 51.7% (55.3% routed) | `make utilization-part`, `part_clock_eco2`, afd58c4 |
 | Cells, without buffers and ties | partition 214,000, top 90,000 | partition 102,924, top within its limit (size passes) synthesized | signoff size, `signoff_s1`, e5ac35d |
 | Die area | partition 35,400 um2, top 347,000 um2 | 35,354 um2, 346,900 um2 | signoff figures, `signoff_s1`, e5ac35d |
-| Partition flat timing in sta, 4 modes, slow and fast | no negative slack | on `part_clock_eco` (73f3aad, slow, typical and fast): FAIL on 5 clock pins over 40 ps at SS, setup +29.4 ps, hold +2.2 ps; on `signoff_s4 shift`: setup +28.7 ps, hold +8.5 ps; all 1,921 registers behind clock gates timed in every mode, and all 10,543 SE pins in the shift modes | `make flat-timing-part` on `signoff_s4 shift`, 8d92be1 |
-| SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `signoff_s4`, 7037100; `make slvt-top` on `signoff_s5_eco2`, 9307995 |
-| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.1% of 5,398 um (`part_clock_eco`, 73f3aad; 95.7% on `signoff_s4`); top 96.0% of 11,066 um | `make clock-layers-part` on `signoff_s4`, 7037100; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
+| Partition flat timing in sta, 4 modes, slow, typical and fast | no negative slack | PASS on `part_clock_eco2`: setup +24.0 ps, hold +3.4 ps, no clock network pin over 40 ps; all 1,921 registers behind clock gates timed in every mode, and all 10,543 SE pins in the shift modes | `make flat-timing-part` on `part_clock_eco2`, afd58c4 |
+| SLVT share of cells | at most 32% | partition 21.5%, top 13.3%, routed | `make slvt-part` on `part_clock_eco2`, afd58c4; `make slvt-top` on `signoff_s5_eco2`, 9307995 |
+| Clock trunks on M5/M6 and M6/M7 | at least 95% | partition 95.4% of 5,116 um; top 96.0% of 11,066 um | `make clock-layers-part` on `part_clock_eco2`, afd58c4; `make clock-layers-top` on `signoff_s5_eco2`, 9307995 |
 | Top plain channels | at most 12 um | 7.56 um between partitions, 6.05 um west strip | `make utilization-top` on `signoff_s5_eco2`, 9307995 |
 | Top setup and hold, every mode and corner, routed | no negative slack | setup -655.2 ps (SS, `shift_aged`, 460 endpoints, TNS -154.2 ns) and -339.6 ps (SS, `shift_fresh`, 265 endpoints), all from `scan_en`; -4.2 ps (SS, `func_aged`, 6 endpoints, TNS -13.8 ps, all lane 3's output registers); hold -26.2 ps (TT, `shift_aged`) at one register of the APB chain in both shift modes and every corner; functional hold met (+2.3 ps at FF) | sign-off `signoff_s5_eco2 shift`, bc3de1b |
 | Top setup and hold at global route, overflow | no negative slack, none | setup -1.1 ps (one endpoint), hold +13.5 ps SS, +7.4 ps FF, overflow 0, stage 34 min; clock tree stage -0.7 ps | `signoff_s5` stage summaries, 8a84b51 |
@@ -106,7 +103,7 @@ Closed:
 - RTL freeze at commit b090314, with the placed outline of both levels recorded in the specification,
   section 7.1, the planned sizes corrected from the first synthesis (section 1), and coverage in CI from
   the freeze on. The RTL has changed since only by the two mends of commit 38ae37a, in the top.
-- The partition, built by `make signoff` from a fresh clone and signed off by that run's own sign-off
+- The partition, built by `make signoff` from a fresh clone, passed that run's own sign-off
   (`signoff_s2`), with every own check on it passing, the trunk share among them (95.7%). Its hand-off SDC
   times as the project's SDC in all twelve sessions, and its views agree with flat timing at every port
   within the +2/-5 ps bounds.
@@ -198,6 +195,9 @@ Closed:
 
 Open:
 
+- The partition's router violations of run `part_clock_eco2` (3, M2 end of line at one AND3 of
+  `u_history`), which its ECO leaves after routing the nets round them again twice. Mirroring or moving
+  that cell by the ECO is the next step. The top has not been laid out on this partition.
 - The top's sign-off (`signoff/pending`), on run `signoff_s5_eco2` (`runs/signoff_s5_eco2.rst`,
   `runs/scan_enable.rst`). In the shift modes setup misses by 655.2 ps at SS in `shift_aged` (460
   endpoints) and 339.6 ps in `shift_fresh` (265), all from `scan_en`: the flow never timed `scan_en` at
@@ -259,14 +259,16 @@ Open:
 
 Known issues:
 
-- `pce_part:electrical:slew/func_aged/SS`: 5 pins over; worst `clkbuf_2_0_0_clk_regs_split/A` 45.1 ps
-  (at most 40), `clkbuf_leaf_273_clk_regs/A` 42.4 ps; all 5 are over the SDC's limit on clock paths
-  (flat timing on run `part_clock_eco`, commit 73f3aad). Two lie on `clknet_1_0_0_clk_regs`, which the
-  ECO's third and last round loaded with a second driver below it, and four on the far half of
-  `clknet_5_11_0_clk_regs`, which took the whole net's guides and routed 80 um (`runs/part_clock_eco.rst`).
-- `pce_part:electrical:slew/func_fresh/SS`, `pce_part:electrical:slew/shift_aged/SS` and
-  `pce_part:electrical:slew/shift_fresh/SS`: the same 5 pins and figures, since derates change no slew.
-- The eight items at TT and FF are met on that run: worst 39.7 ps at TT and 39.0 ps at FF.
+- `pce_part:electrical:slew/func_aged/SS`, `pce_part:electrical:slew/func_fresh/SS`,
+  `pce_part:electrical:slew/shift_aged/SS` and `pce_part:electrical:slew/shift_fresh/SS` are met on run
+  `part_clock_eco2` (commit afd58c4): no clock network pin over 40 ps, worst 35.8 ps at
+  `clkbuf_2_3_0_clk_regs_split/A`. The eight items at TT and FF are met too (30.7 and 29.5 ps).
+- The partition's ECO of that run ends its detailed route with 3 M2 end-of-line keep-out violations
+  (`Lef58EolKeepOut`) between `u_history/_03734_` and `u_history/_03735_`, the A and B nets of one AND3
+  (`u_history/_17727_`) beside `clkbuf_leaf_152_clk_regs`, whose input net the clock step splits
+  (`runs/part_clock_eco2.rst`). Routing the nets round them again twice left them. Sign-off's routing
+  check passes (6 of 6) and reports none, and its DRC deck ran on 72 of the die's 357 windows, so no
+  sign-off item fails on them and none stands in `signoff/pending`. They stand here with that figure.
 - Sign-off's electrical check does not show clock network pins over 40 ps: OpenSTA holds them to the
   80 ps data limit (`clkbuf_leaf_152_clk_regs/A`: max slew 80.00, slew 56.25 on run `signoff_s4`'s
   partition). Flat timing's clock transition check stands in for it.
